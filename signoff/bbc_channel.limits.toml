@@ -1,0 +1,33 @@
+# bbc_channel: one channel partition of Plankton-BBC, hardened once and placed four times
+
+kind = "block"
+kit = "asap7"
+cells = 52000                      # ceiling: twice the planned 26,000
+
+[limits]
+ir_drop_pct = 1.0                  # the partition's share of the 3% static drop
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_delay_ns = 1.0                 # ADC-to-core crossing and asynchronous resets
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "adc_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
