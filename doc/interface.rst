@@ -1,0 +1,495 @@
+.. ============================================================================
+.. interface.rst : Plankton-BBC ports, registers and ordering rules
+.. ============================================================================
+
+=====================================
+Plankton-BBC interface specification
+=====================================
+
+1  Block
+========
+
+``bbc_top`` takes four pairs of 8-bit ADC samples at 1 GS/s, each on a 16-bit
+bus with its own forwarded clock, and delivers one 128-bit beat every 4 core
+cycles to the formatter. Software controls it over AXI4-Lite on cfg_clk, and
+the station's 1PPS strobe aligns its frame and its integrations. Each of its
+four ``bbc_channel`` partitions serves one channel. The units behind the
+ports and their timing are given in the Plankton-BBC specification.
+
+Bit 0 of every bus is its least significant bit, and every sample and
+coefficient is two's complement.
+
+
+2  Ports
+========
+
+2.1  bbc_top
+------------
+
+The ports of ``bbc_top`` are listed in this table. K is 0 to 3. The reset
+value is what an output shows while the reset of its domain is asserted. The
+timing references are defined in section 2.3.
+
+=====================  ===  =====  ==========  ===========  =========================
+port                   dir  width  clock       reset value  timing
+=====================  ===  =====  ==========  ===========  =========================
+core_clk               in   1      clock       input        clock, 1.0 ns
+core_rst_n             in   1      async       input        asynchronous, active low
+cfg_clk                in   1      clock       input        clock, 2.0 ns
+cfg_rst_n              in   1      async       input        asynchronous, active low
+adc_clkK               in   1      clock       input        clock, 1.0 ns
+adc_rst_nK             in   1      async       input        asynchronous, active low
+adc_dataK[15:0]        in   16     adc_clkK    input        in 0.05 to 0.40 ns, A
+out_data[127:0]        out  128    core_clk    0            out 0 to 0.45 ns, C
+out_valid              out  1      core_clk    0            out 0 to 0.45 ns, C
+pps_in                 in   1      core_clk    input        in 0 to 0.55 ns, C
+s_axi_awaddr[11:0]     in   12     cfg_clk     input        in 0 to 1.0 ns, G
+s_axi_awvalid          in   1      cfg_clk     input        in 0 to 1.0 ns, G
+s_axi_awready          out  1      cfg_clk     0            out 0 to 1.0 ns, G
+s_axi_wdata[31:0]      in   32     cfg_clk     input        in 0 to 1.0 ns, G
+s_axi_wstrb[3:0]       in   4      cfg_clk     input        in 0 to 1.0 ns, G
+s_axi_wvalid           in   1      cfg_clk     input        in 0 to 1.0 ns, G
+s_axi_wready           out  1      cfg_clk     0            out 0 to 1.0 ns, G
+s_axi_bresp[1:0]       out  2      cfg_clk     0            out 0 to 1.0 ns, G
+s_axi_bvalid           out  1      cfg_clk     0            out 0 to 1.0 ns, G
+s_axi_bready           in   1      cfg_clk     input        in 0 to 1.0 ns, G
+s_axi_araddr[11:0]     in   12     cfg_clk     input        in 0 to 1.0 ns, G
+s_axi_arvalid          in   1      cfg_clk     input        in 0 to 1.0 ns, G
+s_axi_arready          out  1      cfg_clk     0            out 0 to 1.0 ns, G
+s_axi_rdata[31:0]      out  32     cfg_clk     0            out 0 to 1.0 ns, G
+s_axi_rresp[1:0]       out  2      cfg_clk     0            out 0 to 1.0 ns, G
+s_axi_rvalid           out  1      cfg_clk     0            out 0 to 1.0 ns, G
+s_axi_rready           in   1      cfg_clk     input        in 0 to 1.0 ns, G
+scan_clk               in   1      clock       input        clock, 10 ns, shift only
+scan_en                in   1      scan_clk    input        static in func
+test_mode              in   1      static      input        static, 0 in func
+scan_in[23:0]          in   24     scan_clk    input        shift only, S
+scan_out[23:0]         out  24     scan_clk    none         shift only, S
+=====================  ===  =====  ==========  ===========  =========================
+
+``adc_dataK`` carries {Q[7:0], I[7:0]} of channel K, launched on the rising
+edge of ``adc_clkK``. ``scan_in[5K + j]`` and ``scan_out[5K + j]`` serve chain
+j of channel K, with j = 0 to 3 on the core tree and j = 4 on the ADC tree.
+Bits 20 to 23 serve the top's four chains. In func mode ``scan_out`` shows the
+last flop of each chain and has no defined value. ``pps_in`` is sampled on
+core_clk and must stay high for at least one core cycle and low for at least
+one core cycle around each rising edge.
+
+.. TBD: input and output delays of scan_in and scan_out in shift (shift SDC)
+
+2.2  bbc_channel
+----------------
+
+The ports of the partition ``bbc_channel`` are listed in this table. Every
+input is registered at the port and every output comes from a register. The
+core interface is timed by the partition budget, so inputs arrive by 550 ps
+and outputs leave within 250 ps of the core_clk edge at the partition's port
+registers.
+
+====================  ===  =====  ==========  ===========  ============================
+port                  dir  width  clock       reset value  timing
+====================  ===  =====  ==========  ===========  ============================
+adc_clk               in   1      clock       input        clock, 1.0 ns, south
+adc_rst_n             in   1      async       input        asynchronous, south
+adc_data[15:0]        in   16     adc_clk     input        partition window, south
+core_clk              in   1      clock       input        clock, 1.0 ns, north
+core_rst_n            in   1      core_clk    input        in by 550 ps, north
+ctl_gain[15:0]        in   16     core_clk    input        in by 550 ps, north
+ctl_phase[15:0]       in   16     core_clk    input        in by 550 ps, north
+ctl_nco_freq[31:0]    in   32     core_clk    input        in by 550 ps, north
+ctl_frame[1:0]        in   2      core_clk    input        in by 550 ps, north
+ctl_sync              in   1      core_clk    input        in by 550 ps, north
+smp_data[31:0]        out  32     core_clk    0            out within 250 ps, north
+smp_valid             out  1      core_clk    0            out within 250 ps, north
+sts_hold              out  1      core_clk    1            out within 250 ps, north
+sts_fill[4:0]         out  5      core_clk    0            out within 250 ps, north
+scan_en               in   1      scan_clk    input        static in func, north
+test_mode             in   1      static      input        static, north
+scan_in[4:0]          in   5      scan_clk    input        shift only, north
+scan_out[4:0]         out  5      scan_clk    none         shift only, north
+====================  ===  =====  ==========  ===========  ============================
+
+The meaning of each partition port is listed in this table.
+
+=================  ==========================================================
+port               meaning
+=================  ==========================================================
+adc_rst_n          asynchronous, active low, synchronized on adc_clk inside
+core_rst_n         synchronous active-low reset, sent from a register in the
+                   top and registered again at the port
+ctl_gain           g, signed Q1.15
+ctl_phase          p, signed Q1.15
+ctl_nco_freq       NCO phase increment per core cycle
+ctl_frame          the top's frame phase, 0 to 3
+ctl_sync           one-cycle pulse at frame alignment, which clears the NCO
+                   phase and restarts the channel hold
+smp_data           {LSB Q, LSB I, USB Q, USB I}, 8 bits each, changing once
+                   per frame
+smp_valid          high while ``smp_data`` carries a valid output sample,
+                   changing with ``smp_data``
+sts_hold           high while the channel restarts its FIFO or counts its
+                   hold, with ``smp_data`` at zero
+sts_fill           synchronized FIFO fill, write pointer less read pointer
+=================  ==========================================================
+
+.. TBD: partition ADC input window (die window less the top's clock-minus-data bound)
+.. TBD: frame phase at which smp_data and smp_valid change
+
+2.3  Port timing references
+---------------------------
+
+The input and output delays of every port timed on core_clk (``out_data``,
+``out_valid``, ``pps_in``) are referenced to the mean arrival of core_clk at
+the block's port registers, not to the ``core_clk`` port. Likewise the delays
+of every ``s_axi_*`` port are referenced to the mean arrival of cfg_clk at the
+block's AXI port registers. The chip must therefore deliver the clock of each
+neighbouring block (the formatter, the 1PPS source and the AXI master) with an
+insertion delay that matches the block's own, so that the neighbour's
+registers and the block's port registers see the same edge. Where the chip
+does not, the mismatch comes straight out of the 0.45 ns and 0.55 ns windows,
+and the formatter or the 1PPS register can fail although both blocks passed
+their own sign-off.
+
+The latency from each clock port to the block's port registers is listed
+per corner in this table. The chip must clock the neighbouring blocks'
+registers with its own latency to the block's clock port plus this value,
+within the stated tolerance.
+
+============  ===================  ============  ===================  ============
+corner        core_clk latency     tolerance     cfg_clk latency      tolerance
+============  ===================  ============  ===================  ============
+SS, 0.63 V    TBD ps               +- TBD ps     TBD ps               +- TBD ps
+FF            TBD ps               +- TBD ps     TBD ps               +- TBD ps
+============  ===================  ============  ===================  ============
+
+.. TBD: core_clk and cfg_clk latency from port to port registers, and tolerance, per corner (routed clock tree)
+
+The ADC buses are referenced to ``adc_clkK`` at its die pin (reference A in
+section 2.1), because the clock travels with the data. The data is valid from
+0.40 ns after a rising edge to 0.05 ns after the next one. The asynchronous
+resets are not timed against a clock and are bounded only to 1.0 ns inside
+the block. The scan ports are referenced to scan_clk at its port
+(reference S).
+
+The reference codes of section 2.1 are listed in this table.
+
+====  ===================================================================
+code  reference
+====  ===================================================================
+A     ``adc_clkK`` rising edge at its die pin
+C     mean arrival of core_clk at the block's port registers
+G     mean arrival of cfg_clk at the block's AXI port registers
+S     ``scan_clk`` at its port, shift mode only
+====  ===================================================================
+
+
+3  Output bus
+=============
+
+One beat carries one complex sample of each sideband of each channel.
+Channel K owns ``out_data[32K+31:32K]``, laid out as listed in this table.
+
+==================  ===========  =====================
+bits                lane         format
+==================  ===========  =====================
+[32K+7 : 32K]       USB I        signed 8-bit
+[32K+15 : 32K+8]    USB Q        signed 8-bit
+[32K+23 : 32K+16]   LSB I        signed 8-bit
+[32K+31 : 32K+24]   LSB Q        signed 8-bit
+==================  ===========  =====================
+
+``out_data`` and ``out_valid`` both come from registers. Once the frame is
+aligned, ``out_valid`` is high for exactly one cycle in every 4, and the beat
+on ``out_data`` in that cycle is the output. ``out_data`` changes once per
+frame and holds for 4 cycles, but it is defined only in the cycle of
+``out_valid``. Until the first PPS after core reset aligns the frame,
+``out_valid`` stays low.
+
+``out_valid`` does not depend on the channels. A channel that is restarting
+or in its hold still appears in every beat, with its four lanes at zero. The
+hold is visible to software in STATUS and CH_STATUS, not on the bus.
+
+The timing of the bus is listed in this table.
+
+=========================================================  =================
+relation                                                   value
+=========================================================  =================
+beat period                                                4 core cycles
+pipeline latency, FIFO read to ``out_data`` register        25 core cycles
+filter group delays (NTAPS = 31), added to the latency      TBD core cycles
+first ``out_valid`` after the registered PPS edge          TBD core cycles
+frame phase of ``out_valid``                               TBD
+=========================================================  =================
+
+.. TBD: total group delay, first out_valid after the PPS edge and the frame phase of out_valid (top RTL, model)
+
+The time from an ADC sample at the pin to its beat also includes the FIFO
+residency, which is fixed from one restart to the next and is shown by
+CH_STATUS.fill.
+
+
+4  Registers
+============
+
+4.1  AXI4-Lite slave
+--------------------
+
+The slave takes a 12-bit byte address and 32-bit data and has no protection
+signals. It holds at most one read and one write outstanding. The write
+address and the write data are accepted together, so ``s_axi_awready`` and
+``s_axi_wready`` rise in the same cycle and only when both valid signals are
+high. The read and
+the write channels are independent, so the order of a B response and an R
+response is free. The response codes are OKAY (00) and SLVERR (10).
+
+A write to an unmapped address or to a read-only register is ignored and
+answered OKAY. A read of an unmapped address returns 0 with OKAY. A read of a
+reserved field returns 0.
+
+.. TBD: handling of s_axi_wstrb and of address bits [1:0] (top RTL)
+.. TBD: read and write latency from acceptance to response, in cfg_clk cycles (top RTL)
+
+4.2  Register map
+-----------------
+
+The registers are listed in this table. c is the channel, 0 to 3, s the
+sideband (0 USB, 1 LSB) and b the bin, 0 to 31.
+
+==============================  ================  ==========  ===========
+offset                          name              access      reset
+==============================  ================  ==========  ===========
+0x000                           ID                RO          0x4242_4331
+0x004                           CONTROL           RW          0x0000_000F
+0x008                           STATUS            RO, W1C     0x0000_01F0
+0x00C                           INTEGRATION       RW          0x0000_0001
+0x010                           SEQUENCE          RO          0x0000_0000
+0x014                           LOOP              RW          0x0000_040A
+0x100 + 0x20 c                  NCO_FREQ          RW          0x0000_0000
+0x104 + 0x20 c                  GAIN              RW          0x0000_0000
+0x108 + 0x20 c                  PHASE             RW          0x0000_0000
+0x10C + 0x20 c                  CH_STATUS         RO          0x0000_0100
+0x110 + 0x20 c                  USB_POWER_LO      RO          0x0000_0000
+0x114 + 0x20 c                  USB_POWER_HI      RO          0x0000_0000
+0x118 + 0x20 c                  LSB_POWER_LO      RO          0x0000_0000
+0x11C + 0x20 c                  LSB_POWER_HI      RO          0x0000_0000
+0x800 + 0x200 c + 0x100 s + 8b  HIST_LO           RO          0x0000_0000
+0x804 + 0x200 c + 0x100 s + 8b  HIST_HI           RO          0x0000_0000
+==============================  ================  ==========  ===========
+
+STATUS and CH_STATUS show the hold of every channel while the core domain
+is in reset, and each hold bit falls when that channel's hold ends. GAIN, PHASE, SEQUENCE, CH_STATUS and the power and histogram
+values live in the core domain and take their reset values from core reset.
+The other registers and the LO/HI latch live in the cfg domain and take them
+from cfg reset.
+
+4.3  Fields
+-----------
+
+The fields of every register are listed in this table. Bits not listed are
+reserved.
+
+=============  =======  =================  ======  =========================================
+register       bits     field              access  meaning
+=============  =======  =================  ======  =========================================
+ID             [31:0]   id                 RO      0x4242_4331, "BBC1" in ASCII
+CONTROL        [3:0]    loop_freeze        RW      bit c freezes channel c's loop, which
+                                                   holds g and p
+STATUS         [0]      frame_aligned      RO      the first PPS after core reset has
+                                                   aligned the frame
+STATUS         [1]      pps_phase_error    W1C     sticky, set when a later PPS edge falls
+                                                   off frame phase 0, cleared by writing 1
+STATUS         [7:4]    channel_hold       RO      bit 4 + c is channel c's ``sts_hold``
+STATUS         [8]      core_reset         RO      the core domain is in reset
+INTEGRATION    [7:0]    intervals          RW      PPS intervals N per integration, where 0
+                                                   reads back 0 and acts as 1
+SEQUENCE       [15:0]   sequence           RO      integrations completed since the frame
+                                                   was aligned, wrapping at 2^16
+LOOP           [4:0]    block_log2         RW      K, with 2^K decimated samples per loop
+                                                   step, legal 4 to 20 and clamped
+LOOP           [11:8]   step_shift         RW      right shift of the correlation that
+                                                   forms a step
+NCO_FREQ       [31:0]   frequency          RW      phase increment per core cycle, giving
+                                                   value x 1 GHz / 2^32
+GAIN           [15:0]   gain               RW      g, signed Q1.15, loaded into the loop by
+                                                   a write and read back from the loop
+PHASE          [15:0]   phase              RW      p, signed Q1.15, with the rules of GAIN
+CH_STATUS      [4:0]    fill               RO      channel c's ``sts_fill``
+CH_STATUS      [8]      hold               RO      channel c's ``sts_hold``
+x_POWER_LO     [31:0]   sum_low            RO      sum[31:0] of the last completed
+                                                   integration, latching sum[63:32]
+x_POWER_HI     [31:0]   latched            RO      the word latched by the last LO read
+HIST_LO        [31:0]   count_low          RO      count[31:0] of bin b of sideband s in
+                                                   the finished bank, latching the HI word
+HIST_HI        [7:0]    count_high         RO      count[39:32], latched by the last LO read
+HIST_HI        [31:16]  sequence           RO      SEQUENCE at the acceptance of that LO
+                                                   read, latched with it
+=============  =======  =================  ======  =========================================
+
+.. TBD: whether LOOP.block_log2 stores the clamped value or the written one (top RTL)
+
+A bin b holds the 8 lane values whose bits [7:3] equal b. Bins 0 to 15 hold
+0 to 127 and bins 16 to 31 hold -128 to -1. Each bin counts both the I and
+the Q lane of its sideband, so the 32 bins of one sideband add up to twice
+the number of valid beats of the integration. A count saturates at
+2^40 - 1.
+
+Before the first integration has completed, the finished bank reads 0 in
+every bin, and the power registers read 0.
+
+
+5  Requests that meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is listed
+in this table, or the order is stated to be free. Cycles are core_clk cycles
+unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - AXI read and write of one register accepted in the same cfg_clk cycle
+     - The read returns the value before the write. This holds for the W1C
+       bit of STATUS, for GAIN and PHASE, and for every RW register.
+   * - AXI write of GAIN or PHASE in the cycle of a loop step of that channel
+     - The write wins. The written coefficient takes the written value and
+       loses the step. The other coefficient steps as usual.
+   * - AXI write of GAIN or PHASE while the loop is frozen
+     - The value is loaded and held.
+   * - AXI read of GAIN or PHASE in the cycle of a loop step
+     - The order is free. The read returns the value before or after the step.
+   * - HIST_LO read accepted before a bank swap, its SRAM read before the swap
+     - OKAY with the count from the bank that was finished at acceptance. The
+       latch takes the count's high word and the sequence at acceptance.
+   * - HIST_LO read accepted before a bank swap, its SRAM read at or after
+       the swap
+     - SLVERR with data 0. The latch is unchanged. Software repeats the read.
+   * - HIST_LO read accepted in the swap cycle or in the two cycles after it
+     - The read waits until the third cycle after the swap, then returns OKAY
+       from the newly finished bank with the new sequence number.
+   * - HIST_LO read accepted three or more cycles after a swap
+     - OKAY from the finished bank, which does not change until the next swap.
+   * - LO read of a 40-bit count or a 64-bit power sum
+     - The low word is returned and the high word of the same snapshot is
+       latched in the same core cycle. A HI read returns the latched word, so
+       a value is never read half from each of two integrations.
+   * - LO read of one value, then LO read of another, then a HI read
+     - The latch is one register for all values. The HI read returns the high
+       word of the second value.
+   * - HI read with no LO read since cfg reset
+     - Returns 0.
+   * - Power LO read in the cycle of an integration's capture
+     - The order is free. Both words come from one snapshot, the old or the
+       new one. SEQUENCE read before and after tells them apart.
+   * - First rising edge of ``pps_in`` after core reset
+     - It aligns the frame. The cycle after the registered edge becomes frame
+       phase 0, STATUS.frame_aligned is set and ``ctl_sync`` is pulsed.
+   * - Later rising edge of ``pps_in`` on frame phase 0
+     - It counts one PPS interval of the integration.
+   * - Later rising edge of ``pps_in`` off frame phase 0
+     - It sets STATUS.pps_phase_error and does not move the frame. It counts
+       as an interval of the integration.
+   * - ``pps_in`` high when core reset is released
+     - It is not an edge. The first rising edge after the release aligns the
+       frame.
+   * - W1C write of STATUS.pps_phase_error in the cycle in which a PPS edge
+       sets it
+     - The bit stays set.
+   * - Write of NCO_FREQ, CONTROL, LOOP or INTEGRATION
+     - Takes effect in the core domain a fixed number of cycles after the
+       write. The sample or loop block at which it takes effect is free.
+   * - Write of INTEGRATION during an integration
+     - The current integration ends at the first PPS at which it has lasted at
+       least the new N intervals.
+   * - Writes to registers of different channels
+     - Independent.
+
+.. TBD: cycles from AXI write acceptance to effect for NCO_FREQ, CONTROL, LOOP, INTEGRATION (top RTL)
+.. TBD: whether an off-phase PPS counts as an integration interval, and the INTEGRATION change rule (top RTL)
+
+The histogram rules rest on the swap timing of the specification, section
+3.2. The swap cycle S is the first cycle in which the new bank is active. The
+last updates of the finished bank are written in the cycles just after S, so
+it is readable from S + 3.
+
+
+6  Resets against traffic
+=========================
+
+6.1  Port behaviour
+-------------------
+
+No port accepts a transfer while the logic behind it is in reset. Every
+clock must run while the reset of its domain is asserted, because every flop
+resets synchronously. What each port shows during each reset and after its
+release is listed in this table.
+The minimum length of each reset is given in the specification, section 5.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - during the reset
+     - after the release
+   * - ``adc_rst_nK``
+     - Samples on ``adc_dataK`` are dropped. Channel K's reads stop, its
+       four lanes read zero in every beat, ``sts_hold`` is high and its
+       beats are not counted in ``hist``, ``power`` or ``irr_loop``. The
+       other channels, ``out_valid`` and AXI are unaffected.
+     - The write side restarts. The read side takes its pointer from the
+       synchronized write pointer, waits for the start fill and reads every
+       cycle. The channel then holds for HOLD_CYCLES, lanes at zero, before
+       its first valid sample.
+   * - ``core_rst_n``
+     - ``out_valid`` is low and ``out_data`` is zero. The ADC write sides
+       keep writing, and every sample is dropped. AXI accesses to cfg
+       registers complete normally. STATUS.core_reset reads 1. A write of
+       GAIN or PHASE or a read of HIST is answered SLVERR with no effect.
+       Reads of other core-domain registers return their reset values.
+     - Every channel restarts its FIFO and holds. ``out_valid`` stays low
+       until the first PPS edge aligns the frame. ``ctl_sync`` then restarts
+       every channel's hold, so the first beats after alignment carry zero
+       lanes. SEQUENCE counts from 0. g and p are 0 until loaded or stepped.
+   * - ``cfg_rst_n``
+     - All AXI ready and valid outputs are low, so no transfer is accepted
+       and none is answered. A transfer in flight is dropped and the master
+       must be reset with it. The core domain keeps running with the reset
+       values of the cfg registers.
+     - The cfg registers hold their reset values, so every loop is frozen,
+       every NCO_FREQ is 0 and INTEGRATION is 1. GAIN, PHASE, SEQUENCE and
+       the statistics keep their core-domain values. The LO/HI latch is 0.
+
+Resets may be asserted together and released in any order. Each port then
+shows the combined effect of the resets that are asserted, and each release
+has the effect listed above. A power-up with all resets asserted is one such
+case.
+
+.. TBD: cycles from the release of each reset to the first accepted transfer or valid output (RTL)
+
+6.2  First access after a reset
+-------------------------------
+
+An AXI access presented in the first cfg_clk cycle after ``cfg_rst_n`` rises
+waits with its valid high until the slave leaves reset behind its
+synchronizer, and then completes normally. A write of GAIN or PHASE or a
+read of HIST presented in the first cycle after ``core_rst_n`` rises is
+answered SLVERR until the core domain has left reset behind its synchronizer,
+and normally from then on. STATUS.core_reset shows which applies.
+
+6.3  Channel hold
+-----------------
+
+After a FIFO restart, whichever reset caused it, and after each ``ctl_sync``,
+a channel holds for HOLD_CYCLES core cycles counted from its first FIFO read
+after the restart, or from ``ctl_sync``. HOLD_CYCLES covers the pipeline
+latency plus the whole memory of the Hilbert, CIC and compensation filters,
+rounded up to whole frames, as derived in the specification, section 2.7.
+During the hold the channel's lanes read zero, ``smp_valid`` is low,
+``sts_hold`` and STATUS.channel_hold are high, and the top counts none of the
+channel's beats in ``hist``, ``power`` or ``irr_loop``. The first beat after
+the hold carries a sample of one continuous input stream.
+
+.. TBD: HOLD_CYCLES (channel RTL)
