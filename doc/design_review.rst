@@ -14,10 +14,8 @@ work. The review worked concrete cases through it and recomputed its budgets,
 and reported only faults it could show. Each fault is listed in this table
 with its failing case, its severity, the fix now in the Plankton-BBC
 specification (cited by section) and the test or run that covers it. Bench
-runs are named by their plusargs, and a run marked "not run yet" does not
-exist yet.
-
-.. TBD: bench run names against the testbench's plusargs
+runs are named by their ``+test`` plusarg. A run marked "not run yet" has not
+been run on the design.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +37,8 @@ exist yet.
        crosses by synchronizer, the channel holds with zero lanes until the
        synchronized fill reaches the start fill, and reading restarts from
        the current synchronized write pointer (sections 2.7, 6.1).
-     - Bench ``resets``, each reset alone in mid-traffic at every FIFO phase
-       against the model. Not run yet.
+     - Bench ``reset_adc`` and ``reset_core``, each reset alone in
+       mid-traffic at every FIFO phase against the model. Not run yet.
    * - R2
      - The synchronized fill lags the true fill by up to about 2 ns. A start
        at 4 of 8 entries gives a true fill of 7 to 9, and at 9 a word is
@@ -109,7 +107,8 @@ exist yet.
        cannot match, which costs image rejection up to 45 degrees of phase
        error at 250 MHz. Lengths of 4m + 1 add zero end taps.
      - medium
-     - NTAPS is one of 23, 27, ..., 47, checked at elaboration (section 2.4).
+     - NTAPS is one of 23, 27, ..., 47, and any other length fails to
+       elaborate (section 2.4).
      - Bench ``tones``, image rejection of model and RTL with a tone in each
        sideband. Not run yet.
    * - R9
@@ -154,9 +153,9 @@ exist yet.
      - The top's ADC test mux delays the clock and not the data, so all 64
        ADC bits miss hold by 15 to 20 ps at FF in top and flat timing.
      - low to medium
-     - The partition's ADC budget is the die-pin window less a stated bound
-       on the top's clock-minus-data delay, and each ADC mux sits beside its
-       pin group (section 4.4).
+     - The partition's ADC budget is the die-pin window less a bound of
+       40 ps each way on the top's clock-minus-data delay, and each ADC mux
+       sits beside its pin group (section 4.4).
      - Top and flat hold at FF on the ADC inputs. Not run yet.
    * - R14
      - Supply pins of the top on M8 break its M7 layer limit and take M8
@@ -227,8 +226,9 @@ shown. They are listed in this table in the same form.
        and the whole filter memory rounded up to whole frames. During the
        hold its lanes read zero and nothing is counted (section 2.7;
        interface specification, section 6.3).
-     - Bench ``resets`` and ``pps``, bit-exact from the first beat after the
-       hold and histogram totals equal to the valid beats. Not run yet.
+     - Bench ``reset_adc``, ``reset_core`` and ``pps``, bit-exact from the
+       first beat after the hold and histogram totals equal to the valid
+       beats. Not run yet.
    * - S4
      - Software reads the low word of a 40-bit count or a 64-bit power sum,
        an integration ends, and it reads the high word of the next

@@ -63,19 +63,19 @@ s_axi_rready           in   1      cfg_clk     input        in 0 to 1.0 ns, G
 scan_clk               in   1      clock       input        clock, 10 ns, shift only
 scan_en                in   1      scan_clk    input        static in func
 test_mode              in   1      static      input        static, 0 in func
-scan_in[23:0]          in   24     scan_clk    input        shift only, S
-scan_out[23:0]         out  24     scan_clk    none         shift only, S
+scan_in[23:0]          in   24     scan_clk    input        in 0 to 1.0 ns, S
+scan_out[23:0]         out  24     scan_clk    none         out 0 to 1.0 ns, S
 =====================  ===  =====  ==========  ===========  =========================
 
 ``adc_dataK`` carries {Q[7:0], I[7:0]} of channel K, launched on the rising
 edge of ``adc_clkK``. ``scan_in[5K + j]`` and ``scan_out[5K + j]`` serve chain
 j of channel K, with j = 0 to 3 on the core tree and j = 4 on the ADC tree.
-Bits 20 to 23 serve the top's four chains. In func mode ``scan_out`` shows the
+Bits 20 to 22 serve the top's chains on the core tree and bit 23 its chain on
+the cfg tree. In func mode the scan ports are also timed, at 0 to 0.45 ns
+against their chain's own clock and at 0 to 1.0 ns for chain 23. In func mode ``scan_out`` shows the
 last flop of each chain and has no defined value. ``pps_in`` is sampled on
 core_clk and must stay high for at least one core cycle and low for at least
 one core cycle around each rising edge.
-
-.. TBD: input and output delays of scan_in and scan_out in shift (shift SDC)
 
 2.2  bbc_channel
 ----------------
@@ -91,7 +91,7 @@ port                  dir  width  clock       reset value  timing
 ====================  ===  =====  ==========  ===========  ============================
 adc_clk               in   1      clock       input        clock, 1.0 ns, south
 adc_rst_n             in   1      async       input        asynchronous, south
-adc_data[15:0]        in   16     adc_clk     input        partition window, south
+adc_data[15:0]        in   16     adc_clk     input        in 0.01 to 0.44 ns, south
 core_clk              in   1      clock       input        clock, 1.0 ns, north
 core_rst_n            in   1      core_clk    input        in by 550 ps, north
 ctl_gain[15:0]        in   16     core_clk    input        in by 550 ps, north
@@ -132,8 +132,26 @@ sts_hold           high while the channel restarts its FIFO or counts its
 sts_fill           synchronized FIFO fill, write pointer less read pointer
 =================  ==========================================================
 
-.. TBD: partition ADC input window (die window less the top's clock-minus-data bound)
-.. TBD: frame phase at which smp_data and smp_valid change
+The ADC window at the partition pin is the die-pin window of section 2.1
+widened by 40 ps each way, the bound on the top's clock-minus-data delay from
+the die pin to the partition pin.
+
+The cycle relations at the partition's ports are listed in this table. Cycle 0
+is the cycle in which ``ctl_sync`` is high at the port.
+
+==========================================  ====================================
+relation                                    value
+==========================================  ====================================
+``ctl_frame`` in the ``ctl_sync`` cycle     0, required
+NCO phase of the sample read in cycle n     n x ``ctl_nco_freq``, so phase 0
+                                            in the ``ctl_sync`` cycle
+g and p applied to the sample of cycle n    ``ctl_gain``, ``ctl_phase`` at the
+                                            port in cycle n - 1
+newest sample of a beat                     read in a cycle n = 0 modulo 4
+load of that beat into ``smp_data``         end of cycle n + 20
+change of ``smp_data`` and ``smp_valid``    the edge that ends a cycle with
+                                            ``ctl_frame`` = 0 at the port
+==========================================  ====================================
 
 2.3  Port timing references
 ---------------------------
@@ -209,19 +227,32 @@ frame and holds for 4 cycles, but it is defined only in the cycle of
 or in its hold still appears in every beat, with its four lanes at zero. The
 hold is visible to software in STATUS and CH_STATUS, not on the bus.
 
-The timing of the bus is listed in this table.
+The cycle relations of the bus, the frame and the integrations are listed in
+this table. Edge T is the core_clk edge at which ``pps_in`` is first sampled
+high by its port register, and cycle c is the period after edge c. m counts
+frames.
 
-=========================================================  =================
-relation                                                   value
-=========================================================  =================
-beat period                                                4 core cycles
-pipeline latency, FIFO read to ``out_data`` register        25 core cycles
-filter group delays (NTAPS = 31), added to the latency      TBD core cycles
-first ``out_valid`` after the registered PPS edge          TBD core cycles
-frame phase of ``out_valid``                               TBD
-=========================================================  =================
-
-.. TBD: total group delay, first out_valid after the PPS edge and the frame phase of out_valid (top RTL, model)
+=================================================  ==========================================
+relation                                           value
+=================================================  ==========================================
+beat period                                        4 core cycles
+pipeline latency, FIFO read to ``out_data``        24 core cycles
+filter group delays at NTAPS = 31                  43 core cycles more
+alignment by the first PPS after core reset        frame phase 0 and ``ctl_sync`` in cycle
+                                                   T + 1
+channels load ``smp_data``                         at the edge into frame phase 1
+top takes the beat from the channels               edges T + 3 + 4m, into frame phase 2
+``out_valid``                                      cycles T + 4 + 4m, frame phase 3
+later PPS on time                                  frame phase 3 in cycle T
+end of an integration                              at the PPS at which the count of PPS
+                                                   intervals reaches N
+swap edge S                                        first edge T + 3 + 4m at or after T + 2,
+                                                   so T + 3 for an on-time PPS
+integration of a beat                              the number of swaps before its
+                                                   ``out_valid`` cycle
+first beat of an integration                       ``out_valid`` at S + 1, so T + 4 for an
+                                                   on-time PPS
+=================================================  ==========================================
 
 The time from an ADC sample at the pin to its beat also includes the FIFO
 residency, which is fixed from one restart to the next and is shown by
@@ -244,10 +275,29 @@ response is free. The response codes are OKAY (00) and SLVERR (10).
 
 A write to an unmapped address or to a read-only register is ignored and
 answered OKAY. A read of an unmapped address returns 0 with OKAY. A read of a
-reserved field returns 0.
+reserved field returns 0. Address bits [1:0] are ignored. ``s_axi_wstrb`` is
+honoured per byte for CONTROL, INTEGRATION, LOOP (byte 0 for K, byte 1 for
+the step shift) and NCO_FREQ. GAIN and PHASE load only when
+``s_axi_wstrb[1:0]`` is 11, and any other write to them is ignored with OKAY.
+The W1C write of STATUS needs ``s_axi_wstrb[0]``.
 
-.. TBD: handling of s_axi_wstrb and of address bits [1:0] (top RTL)
-.. TBD: read and write latency from acceptance to response, in cfg_clk cycles (top RTL)
+The response timing, in cfg_clk cycles from the handshake edge, is listed in
+this table.
+
+=============================================  ===========================================
+access                                         response
+=============================================  ===========================================
+AW and W acceptance                            both readies rise together, one cycle
+                                               after both valid signals are seen
+write of a cfg register                        ``s_axi_bvalid`` at the handshake edge
+write of GAIN, PHASE or the W1C bit of STATUS  ``s_axi_bvalid`` after 1 cycle, at the
+                                               edge at which the write lands
+read of any register but HIST_LO               ``s_axi_rvalid`` at the handshake edge,
+                                               with the data sampled at that edge
+read of HIST_LO                                2 cycles, or as listed in section 5
+                                               around a swap
+throughput                                     a write every 3 cycles, a read every 2
+=============================================  ===========================================
 
 4.2  Register map
 -----------------
@@ -304,8 +354,8 @@ INTEGRATION    [7:0]    intervals          RW      PPS intervals N per integrati
                                                    reads back 0 and acts as 1
 SEQUENCE       [15:0]   sequence           RO      integrations completed since the frame
                                                    was aligned, wrapping at 2^16
-LOOP           [4:0]    block_log2         RW      K, with 2^K decimated samples per loop
-                                                   step, legal 4 to 20 and clamped
+LOOP           [4:0]    block_log2         RW      K, with 2^K counted beats per loop
+                                                   step, clamped to 4..20 when written
 LOOP           [11:8]   step_shift         RW      right shift of the correlation that
                                                    forms a step
 NCO_FREQ       [31:0]   frequency          RW      phase increment per core cycle, giving
@@ -313,6 +363,7 @@ NCO_FREQ       [31:0]   frequency          RW      phase increment per core cycl
 GAIN           [15:0]   gain               RW      g, signed Q1.15, loaded into the loop by
                                                    a write and read back from the loop
 PHASE          [15:0]   phase              RW      p, signed Q1.15, with the rules of GAIN
+GAIN, PHASE    [31:16]  reserved           RO      read as 0
 CH_STATUS      [4:0]    fill               RO      channel c's ``sts_fill``
 CH_STATUS      [8]      hold               RO      channel c's ``sts_hold``
 x_POWER_LO     [31:0]   sum_low            RO      sum[31:0] of the last completed
@@ -324,8 +375,6 @@ HIST_HI        [7:0]    count_high         RO      count[39:32], latched by the 
 HIST_HI        [31:16]  sequence           RO      SEQUENCE at the acceptance of that LO
                                                    read, latched with it
 =============  =======  =================  ======  =========================================
-
-.. TBD: whether LOOP.block_log2 stores the clamped value or the written one (top RTL)
 
 A bin b holds the 8 lane values whose bits [7:3] equal b. Bins 0 to 15 hold
 0 to 127 and bins 16 to 31 hold -128 to -1. Each bin counts both the I and
@@ -342,7 +391,7 @@ every bin, and the power registers read 0.
 
 Where two requests can meet on one address or resource, the outcome is listed
 in this table, or the order is stated to be free. Cycles are core_clk cycles
-unless stated otherwise.
+unless stated otherwise, and S is the swap edge of section 3.
 
 .. list-table::
    :header-rows: 1
@@ -350,69 +399,77 @@ unless stated otherwise.
 
    * - requests
      - outcome
-   * - AXI read and write of one register accepted in the same cfg_clk cycle
+   * - AXI read and write of one register with handshakes at the same cfg_clk
+       edge
      - The read returns the value before the write. This holds for the W1C
        bit of STATUS, for GAIN and PHASE, and for every RW register.
-   * - AXI write of GAIN or PHASE in the cycle of a loop step of that channel
+   * - AXI write of GAIN or PHASE and a loop step of that channel at the same
+       edge
      - The write wins. The written coefficient takes the written value and
-       loses the step. The other coefficient steps as usual.
+       loses the step. The other coefficient steps as usual. A write lands 2
+       core edges after its handshake.
+   * - CONTROL freezes a loop while a step is on its way
+     - The step is cancelled. A step changes g and p at edge
+       v + 8 + max(sh, 1), where v is the ``out_valid`` cycle of the block's
+       last beat, and K and the step shift are sampled at v + 6.
    * - AXI write of GAIN or PHASE while the loop is frozen
      - The value is loaded and held.
    * - AXI read of GAIN or PHASE in the cycle of a loop step
      - The order is free. The read returns the value before or after the step.
-   * - HIST_LO read accepted before a bank swap, its SRAM read before the swap
-     - OKAY with the count from the bank that was finished at acceptance. The
-       latch takes the count's high word and the sequence at acceptance.
-   * - HIST_LO read accepted before a bank swap, its SRAM read at or after
-       the swap
-     - SLVERR with data 0. The latch is unchanged. Software repeats the read.
-   * - HIST_LO read accepted in the swap cycle or in the two cycles after it
-     - The read waits until the third cycle after the swap, then returns OKAY
-       from the newly finished bank with the new sequence number.
-   * - HIST_LO read accepted three or more cycles after a swap
-     - OKAY from the finished bank, which does not change until the next swap.
+   * - HIST_LO read with its handshake at or before S - 2
+     - OKAY after 2 cfg_clk cycles with the count from the bank that was
+       finished at the handshake. The latch takes the count's high word and
+       the sequence at the handshake.
+   * - HIST_LO read with its handshake at S - 1 or at S
+     - SLVERR with data 0 after 1 cfg_clk cycle. The latch is unchanged.
+       Software repeats the read.
+   * - HIST_LO read with its handshake at S + 1
+     - The SRAM read waits until cycle S + 3. OKAY after 3 cfg_clk cycles from
+       the newly finished bank, with the new sequence number.
+   * - HIST_LO read with its handshake at S + 2 or later
+     - OKAY after 2 cfg_clk cycles from the finished bank, which does not
+       change until the next swap.
    * - LO read of a 40-bit count or a 64-bit power sum
      - The low word is returned and the high word of the same snapshot is
-       latched in the same core cycle. A HI read returns the latched word, so
-       a value is never read half from each of two integrations.
+       latched with it. A HI read returns the latched word, so a value is
+       never read half from each of two integrations.
    * - LO read of one value, then LO read of another, then a HI read
      - The latch is one register for all values. The HI read returns the high
        word of the second value.
    * - HI read with no LO read since cfg reset
      - Returns 0.
-   * - Power LO read in the cycle of an integration's capture
+   * - Power LO read at the swap edge
      - The order is free. Both words come from one snapshot, the old or the
        new one. SEQUENCE read before and after tells them apart.
    * - First rising edge of ``pps_in`` after core reset
-     - It aligns the frame. The cycle after the registered edge becomes frame
-       phase 0, STATUS.frame_aligned is set and ``ctl_sync`` is pulsed.
-   * - Later rising edge of ``pps_in`` on frame phase 0
+     - It aligns the frame as listed in section 3 and sets
+       STATUS.frame_aligned.
+   * - Later rising edge of ``pps_in`` on time
      - It counts one PPS interval of the integration.
-   * - Later rising edge of ``pps_in`` off frame phase 0
-     - It sets STATUS.pps_phase_error and does not move the frame. It counts
-       as an interval of the integration.
+   * - Later rising edge of ``pps_in`` off time
+     - It sets STATUS.pps_phase_error and does not move the frame. It still
+       counts as an interval of the integration.
    * - ``pps_in`` high when core reset is released
      - It is not an edge. The first rising edge after the release aligns the
        frame.
-   * - W1C write of STATUS.pps_phase_error in the cycle in which a PPS edge
-       sets it
+   * - W1C write of STATUS.pps_phase_error at the edge at which a PPS sets it
      - The bit stays set.
+   * - W1C write of STATUS while the core domain is in reset
+     - OKAY with no effect.
    * - Write of NCO_FREQ, CONTROL, LOOP or INTEGRATION
-     - Takes effect in the core domain a fixed number of cycles after the
-       write. The sample or loop block at which it takes effect is free.
+     - The cfg register changes at the handshake edge and reaches the core
+       domain as a level. The sample or loop block at which it takes effect
+       is free.
    * - Write of INTEGRATION during an integration
-     - The current integration ends at the first PPS at which it has lasted at
-       least the new N intervals.
+     - The current integration ends at the first PPS at which its count of
+       intervals reaches the new N, or at once at the next PPS if it is
+       already past it.
    * - Writes to registers of different channels
      - Independent.
 
-.. TBD: cycles from AXI write acceptance to effect for NCO_FREQ, CONTROL, LOOP, INTEGRATION (top RTL)
-.. TBD: whether an off-phase PPS counts as an integration interval, and the INTEGRATION change rule (top RTL)
-
-The histogram rules rest on the swap timing of the specification, section
-3.2. The swap cycle S is the first cycle in which the new bank is active. The
-last updates of the finished bank are written in the cycles just after S, so
-it is readable from S + 3.
+The histogram rules follow from the swap timing of the specification,
+section 3.2. The last updates of the finished bank are written in the cycles
+just after S, so it is read from cycle S + 3.
 
 
 6  Resets against traffic
@@ -456,8 +513,9 @@ The minimum length of each reset is given in the specification, section 5.2.
    * - ``cfg_rst_n``
      - All AXI ready and valid outputs are low, so no transfer is accepted
        and none is answered. A transfer in flight is dropped and the master
-       must be reset with it. The core domain keeps running with the reset
-       values of the cfg registers.
+       must be reset with it. A GAIN or PHASE write whose handshake came
+       before the reset may still load, and its response is lost. The core
+       domain keeps running with the reset values of the cfg registers.
      - The cfg registers hold their reset values, so every loop is frozen,
        every NCO_FREQ is 0 and INTEGRATION is 1. GAIN, PHASE, SEQUENCE and
        the statistics keep their core-domain values. The LO/HI latch is 0.
@@ -467,14 +525,14 @@ shows the combined effect of the resets that are asserted, and each release
 has the effect listed above. A power-up with all resets asserted is one such
 case.
 
-.. TBD: cycles from the release of each reset to the first accepted transfer or valid output (RTL)
-
 6.2  First access after a reset
 -------------------------------
 
 An AXI access presented in the first cfg_clk cycle after ``cfg_rst_n`` rises
 waits with its valid high until the slave leaves reset behind its
-synchronizer, and then completes normally. A write of GAIN or PHASE or a
+synchronizer, and then completes normally. ``s_axi_arready`` rises at the
+first edge after that, within 4 cfg_clk edges of the release, and the write
+readies follow the rule of section 4.1. A write of GAIN or PHASE or a
 read of HIST presented in the first cycle after ``core_rst_n`` rises is
 answered SLVERR until the core domain has left reset behind its synchronizer,
 and normally from then on. STATUS.core_reset shows which applies.
@@ -487,9 +545,10 @@ a channel holds for HOLD_CYCLES core cycles counted from its first FIFO read
 after the restart, or from ``ctl_sync``. HOLD_CYCLES covers the pipeline
 latency plus the whole memory of the Hilbert, CIC and compensation filters,
 rounded up to whole frames, as derived in the specification, section 2.7.
+HOLD_CYCLES is 108 at the planned NTAPS of 31, and 100 and 124 at 23 and 47
+taps. A beat is valid exactly when its load cycle is at least HOLD_CYCLES
+after the start of the count.
 During the hold the channel's lanes read zero, ``smp_valid`` is low,
 ``sts_hold`` and STATUS.channel_hold are high, and the top counts none of the
 channel's beats in ``hist``, ``power`` or ``irr_loop``. The first beat after
 the hold carries a sample of one continuous input stream.
-
-.. TBD: HOLD_CYCLES (channel RTL)

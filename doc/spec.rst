@@ -74,110 +74,128 @@ Throughput does not depend on the Hilbert tap count.
 -------------------------
 
 The units of one channel are listed in data-flow order in this table, with
-their depth in core cycles from the FIFO read to the partition's output
-register. Group delays of the filters are listed separately because the
+their depth in core cycles from the FIFO read register to the partition's
+output register. Group delays of the filters are listed separately because the
 specification's limit of 28 cycles excludes them.
 
-===============  ==================================================  ======  ====================
-unit             function                                            cycles  group delay
-===============  ==================================================  ======  ====================
-adc_capture      capture {Q, I} on adc_clk at the pins, then the     1       none
-                 sample FIFO into core_clk (section 6)
-iq_correct       Q' = Q + g*Q + p*I                                  3       none
-hilbert          type III FIR on Q', I delayed to match              4       (NTAPS - 1)/2 = 15
-sideband         USB = I + H(Q'), LSB = I - H(Q')                    1       none
-nco, mixer       complex mix to baseband per sideband                3       none
-cic              order 4, decimation by 2                            5       2
-comp_fir         compensation FIR, decimation by 2                   4       TBD
-requant          round, saturate, register at the north edge         2       none
-partition                                                            23
-top              packer input register and output register           2
-total            FIFO read to ``out_data`` register                  25
-===============  ==================================================  ======  ====================
+===================  ==================================================  ======  =======================
+unit                 function                                            cycles  group delay
+===================  ==================================================  ======  =======================
+sample_fifo          read register on core_clk (section 6)               1       none
+iq_correct           Q' = Q + g*Q + p*I                                  2       none
+hilbert              type III FIR on Q', I delayed to match              3       (NTAPS - 1)/2 = 15
+sideband, mixer      sidebands and complex mix to baseband               2       none
+cic                  order 4, decimation by 2                            6       2
+comp_fir             compensation FIR, decimation by 2                   3       26 (13 at 500 MS/s)
+requant              round and saturate                                  1       none
+lane serialization   the four lanes of the time-multiplexed filter       3       none
+smp register         ``smp_data`` at the north edge                      1       none
+partition                                                                22      43
+top                  packer capture and ``out_data`` registers           2       none
+total                FIFO read to ``out_data`` register                  24      43
+===================  ==================================================  ======  =======================
 
-.. TBD: comp_fir group delay in core cycles (tap count from the model)
-.. TBD: confirm the top's two stages and the total of 25 cycles against the RTL
+The total of 24 cycles leaves 4 cycles of margin against the specification's
+limit of 28.
 
-The total of 25 cycles leaves 3 cycles of margin against the specification's
-limit of 28. The latency is fixed. It does not change with the ADC phase,
-with a FIFO restart or with the frame alignment. The Hilbert group delay is
-given for the planned 31 taps and is 11 to 23 cycles over the legal range.
+The sidebands take no cycle of their own, because USB and LSB are formed as
+4I c +- H c on the mixer's partial products. ``adc_capture`` registers
+{Q, I} on adc_clk at the pins ahead of the FIFO and is not counted. The
+latency is fixed. It does not change with the ADC phase, with a FIFO restart
+or with the frame alignment. The Hilbert group delay is given for the planned
+31 taps and is 11 to 23 cycles over the legal range.
+
+The cycle relations at the partition's ports, from the coefficients to the
+load of ``smp_data``, are given in the interface specification, section 2.2.
 
 2.2  Number formats and widths
 ------------------------------
 
 Every stage uses two's complement arithmetic. The model defines each width and
-rounding step, and the RTL matches the model bit for bit. The widths are
-listed in this table.
+rounding step, checks that every stage stays within its width at full scale
+and at extreme g and p, and the RTL matches it bit for bit. Rounding is half
+up. Each CSD term is floored, and the mean flooring error is folded into the
+filter's constant. The widths are listed in this table.
 
-===================  ==========================  ===========================
+===================  ==========================  ===============================================
 signal               width and format            rounding or growth
-===================  ==========================  ===========================
-I, Q                 8 bits, signed              none
-g, p                 16 bits, signed Q1.15       none
-Q'                   TBD                         TBD
-H(Q')                TBD                         TBD
-USB, LSB             TBD                         full precision
+===================  ==========================  ===============================================
+I, Q                 8 bits                      none
+g, p                 16 bits, Q1.15              none
+iq_correct sum       25 bits                     (1 + g) Q + p I, radix-4 Booth products
+Q'                   12 bits, 2 fraction bits    floor((sum + 2^12) / 2^13)
+Hilbert differences  13 bits                     pre-subtraction of the antisymmetric pairs
+Hilbert sum          17 bits                     4 guard bits on every term
+H(Q')                13 bits                     guard bits removed
+USB, LSB             13 bits                     4 I +- H
 NCO phase            32 bits, unsigned           wraps
-NCO table            TBD                         quarter wave
-mixer output         TBD                         TBD
-CIC registers        input width + 4             N log2(R) = 4 bits growth
-comp_fir output      TBD                         TBD
-output lanes         8 bits, signed              round, then saturate
-===================  ==========================  ===========================
+NCO table            256 x 10 bits               quarter wave, sign from the quadrant
+mixer sum            23 bits                     sideband x table value
+mixer output         13 bits                     (sum + 2^9) / 2^10, floored
+CIC integrators      17 bits                     wrap; 2 LSBs dropped by flooring to 15 bits
+comp_fir pairs       16 bits                     pre-addition of the symmetric pairs
+comp_fir sum         18 bits                     6 bits below the output LSB
+output lanes         8 bits                      floor(sum / 64), saturated to -128..127
+===================  ==========================  ===============================================
 
-.. TBD: widths and rounding of Q', H(Q'), mixer, NCO table and comp_fir from the model
-
-The CIC registers grow by N log2(R M) = 4 log2(2) = 4 bits over their input,
-with M = 1. The integrators wrap in modular arithmetic, which the comb stages
-cancel, so no integrator needs saturation.
+The CIC grows by N log2(R M) = 4 log2(2) = 4 bits, from the mixer's 13 bits
+to 17. Its integrators wrap in modular arithmetic, which the comb stages
+cancel, so none of them needs saturation. The rounding half of ``requant`` is
+already in the compensation filter's constant.
 
 2.3  Gain-phase correction
 --------------------------
 
-``iq_correct`` computes Q' = Q + g*Q + p*I with g and p taken from
+``iq_correct`` computes Q' = (1 + g) Q + p I with g and p taken from
 ``ctl_gain`` and ``ctl_phase``. The gain term corrects the amplitude mismatch
-of the two ADC paths and the phase term removes the part of I that leaks into
-Q. Both coefficients are held in the top's ``irr_loop`` on core_clk and reach
-the partition as registered levels (section 3.4).
+of the two ADC paths, and the phase term removes the part of I that leaks into
+Q. The factor 1 + g is formed by inverting the sign bit of g. Both
+coefficients are held in the top's ``irr_loop`` on core_clk and reach the
+partition as registered levels (section 3.4).
 
 2.4  Hilbert filter and sidebands
 ---------------------------------
 
 ``hilbert`` is an antisymmetric type III FIR on Q' with NTAPS = 4m + 3 taps,
-one of 23, 27, ..., 47, checked at elaboration. This length gives a whole
-number of samples of group delay, (NTAPS - 1)/2, so the I path is delayed by a
-register chain and not by an interpolator, and no end tap is zero. The planned
-length is 31. It is chosen after the first synthesis so that one partition
-comes nearest 26,000 cells. The filter uses pre-subtraction of the symmetric
-pairs, CSD constants and a pipelined adder tree.
+one of 23, 27, ..., 47. Any other length fails to elaborate. This length
+gives a whole number of samples of group delay, (NTAPS - 1)/2, so the I path
+is delayed by a register chain and not by an interpolator, and no end tap is
+zero. The planned length is 31. It is chosen after the first synthesis so
+that one partition comes nearest 26,000 cells. The filter uses pre-subtraction
+of the antisymmetric pairs, 15-bit fractional coefficients in CSD form (36
+digits at 31 taps) and a carry-save adder tree. Its coefficients are a
+minimax fit over 50 to 450 MHz.
 
 Type III filters have zeros at 0 and at 500 MHz, so the image rejection falls
-off towards both ends of the IF band. The model states it by frequency in this
-table.
+off towards both ends of the IF band. The image rejection of the Hilbert
+filter alone is listed by length in this table.
 
-=====================================  =======================
-quantity                               value (NTAPS = 31)
-=====================================  =======================
-band with image rejection above TBD    TBD to TBD MHz
-image rejection at band centre         TBD dB
-coefficient format                     TBD
-=====================================  =======================
+=====  =======  =======  =======  =======  =======  =======  =======
+NTAPS  23       27       31       35       39       43       47
+=====  =======  =======  =======  =======  =======  =======  =======
+dB     45.1     51.2     57.3     62.8     68.0     72.5     78.3
+=====  =======  =======  =======  =======  =======  =======  =======
 
-.. TBD: Hilbert image rejection band and figures, coefficient format (model)
+With NTAPS = 31 and g = p = 0, a tone anywhere from 50 to 450 MHz is
+rejected in the opposite sideband by 57.5 to 64.9 dB, alike for USB and LSB.
 
 2.5  NCO and mixer
 ------------------
 
 The NCO accumulates ``ctl_nco_freq`` every core cycle in a 32-bit phase
 register, so the frequency is ``ctl_nco_freq`` x 1 GHz / 2^32, with a
-resolution of 0.233 Hz. The phase is cleared by ``ctl_sync`` at frame
-alignment, which gives every channel a known NCO phase against 1PPS. A
-quarter-wave table gives cos and sin, and each real sideband is multiplied by
-cos and by -sin. The LSB mixing convention is chosen so that the image of a USB
-tone appears in the LSB output at the same complex frequency as in the USB
-output. USB x conj(LSB) is then a slowly varying estimate of the leakage, which
-the image-rejection loop uses.
+resolution of 0.233 Hz. The phase is cleared by ``ctl_sync``, timed so that
+the sample read in the ``ctl_sync`` cycle meets phase 0, which gives every
+channel a known NCO phase against 1PPS. ``ctl_sync`` must therefore be high
+in a cycle in which ``ctl_frame`` reads 0 at the port.
+
+The top 10 bits of the phase address a quarter-wave table of 256 entries of
+10 bits, with entry k = round(1023 sin(2 pi (k + 1/2) / 1024)). The half-step
+offset adds a constant pi/1024 rad of phase. Both sidebands are multiplied by
+e^(-j theta), that is by cos and by -sin, so the image of a USB tone appears
+in the LSB output at the same complex frequency as in the USB output, and the
+LSB spectrum comes out flipped. USB x conj(LSB) is then a slowly varying
+estimate of the leakage, which the image-rejection loop uses.
 
 2.6  Decimation filters
 -----------------------
@@ -201,46 +219,56 @@ frequency at the CIC input           response      role
 ===================================  ============  ===================
 
 The CIC alone keeps every alias that folds into the +-100 MHz passband at its
-500 MS/s output at least 40.8 - 1.74 = 39.1 dB below the passband edge.
-``comp_fir`` then corrects the 1.74 dB droop and rejects 150 to 250 MHz, which
-would fold into the passband at 250 MS/s. The figures that the model measures
-are listed in this table.
+500 MS/s output at least 40.8 - 1.74 = 39.1 dB below the passband edge, and
+this sets the chain's worst alias rejection. ``comp_fir`` corrects the
+1.74 dB droop and rejects 150 to 250 MHz, which would fold into the passband
+at 250 MS/s. It has 27 symmetric taps with 16-bit fractional coefficients in
+CSD form (43 digits), with the CIC's gain of 1/16 folded in, and it is
+time-multiplexed over the four real streams. The figures that the model measures with a
+tone sweep through the whole chain are listed in this table.
 
-==========================================  ===========
-quantity                                    value
-==========================================  ===========
-passband edge at the 250 MS/s output        100 MHz
-passband ripple after droop correction      TBD dB
-alias rejection, 150 to 250 MHz             TBD dB
-alias rejection, total at any passband bin  TBD dB
-comp_fir taps                               TBD
-==========================================  ===========
-
-.. TBD: comp_fir tap count, passband ripple and alias rejection (model tone sweep)
+===============================================  ===========================
+quantity                                         value
+===============================================  ===========================
+passband edge at the 250 MS/s output             100 MHz
+passband ripple to +-100 MHz, NTAPS = 31         0.099 dB p-p
+passband ripple, NTAPS = 23 and 47               0.156 and 0.089 dB p-p
+alias rejection at the band edge (worst)         39.1 dB
+alias rejection at 95, 90 and 80 MHz             40.9, 42.9 and 47.2 dB
+alias rejection within +-60 MHz                  at least 56 dB
+comp_fir stopband alone                          55.5 dB
+===============================================  ===========================
 
 2.7  Output register and channel hold
 -------------------------------------
 
-``requant`` rounds and saturates each lane to 8 bits and registers it at the
-north edge as ``smp_data`` with ``smp_valid``. Both change once per frame, at
-a fixed frame phase.
-
-.. TBD: frame phase at which smp_data and smp_valid change (channel RTL)
+``requant`` rounds and saturates each lane to 8 bits, and the four lanes are
+registered at the north edge as ``smp_data`` with ``smp_valid``. Both change
+on the edge that ends a cycle in which ``ctl_frame`` is 0 at the port, and
+hold through the cycles in which it reads 1, 2, 3 and 0. Core reset clears
+them at any phase.
 
 After a FIFO restart (section 6) or a ``ctl_sync`` pulse, the pipeline and
 the filters hold samples that do not belong to one continuous stream. The
-channel therefore holds ``smp_valid`` low, ``smp_data`` at zero and ``sts_hold``
-high for HOLD_CYCLES core cycles, counted from the first FIFO read after the
-restart or from ``ctl_sync``. HOLD_CYCLES covers the pipeline latency and the
-whole memory of the filters, rounded up to whole frames.
+channel therefore holds ``smp_valid`` low, ``smp_data`` at zero and
+``sts_hold`` high. While the FIFO is not reading, the read register loads
+zeros and the CIC integrators are held at zero. Once reading has started, or
+from the ``ctl_sync`` cycle, the hold lasts HOLD_CYCLES core cycles, which
+cover the pipeline and the whole memory of the filters, rounded up to whole
+frames.
 
-  HOLD_CYCLES = 4 ceil((23 + (NTAPS - 1) + N R + 2 (T_comp - 1)) / 4)
+  HOLD_CYCLES = 4 ceil(((NTAPS - 1) + 4 + 52 + 20) / 4)
 
-Here NTAPS - 1 = 30 cycles is the Hilbert memory, N R = 8 cycles flushes the
-CIC's four integrators through its four combs, and 2 (T_comp - 1) is the
-memory of a T_comp-tap FIR at 500 MS/s.
+Here NTAPS - 1 = 30 cycles is the Hilbert memory, 4 cycles the span of the
+CIC from cleared integrators, 52 cycles the span of the 27-tap compensation
+filter at 500 MS/s and 20 cycles the pipeline from the read register to the
+load of ``smp_data``. HOLD_CYCLES is 100, 108 and 124 for NTAPS 23, 31 and 47.
+A beat is valid exactly when its load cycle is at least HOLD_CYCLES after the
+start of the count.
 
-.. TBD: HOLD_CYCLES value and T_comp (channel RTL and model)
+After a core reset the lanes stay held until the next ``ctl_sync`` plus the
+hold count, because until then the NCO phase has no fixed relation to the
+frame.
 
 
 3  Top units
@@ -251,23 +279,28 @@ memory of a T_comp-tap FIR at 500 MS/s.
 
 All four channels emit in the same cycle of a 4-cycle frame. ``pps_frame``
 registers ``pps_in`` at the port, detects its rising edge and runs the 2-bit
-frame counter, which reaches every partition as ``ctl_frame``. The frame runs
-freely from core reset. The first rising edge of 1PPS after core reset aligns
-it. The cycle after the registered edge becomes frame phase 0, the frame is
-marked aligned and ``ctl_sync`` is pulsed to all partitions. Until then ``out_valid``
-stays low and ``hist``, ``power`` and ``irr_loop`` do nothing.
+frame counter, whose register drives ``ctl_frame`` to every partition. The
+frame runs freely from core reset. The first rising edge of 1PPS after core
+reset aligns it, so that the cycle after the edge is seen becomes frame phase
+0, the frame is marked aligned and ``ctl_sync`` is pulsed to all partitions
+in that cycle. Until then ``out_valid`` stays low and ``hist``, ``power`` and
+``irr_loop`` do nothing. A strobe that is already high when core reset ends
+is not taken as an edge.
 
 One PPS interval is 10^9 core cycles, which is a whole number of frames, so
-every later PPS of a frequency-locked station falls on frame phase 0. A later
-edge that does not sets a sticky status bit and does not move the frame.
-Moving it would cut a frame, break the CIC and FIR decimation schedule and
-let a histogram read meet a write of the same word.
+every later PPS of a frequency-locked station falls on the same frame phase.
+A later edge that does not sets a sticky status bit and does not move the
+frame. Moving it would cut a frame, break the CIC and FIR decimation schedule
+and let a histogram read meet a write of the same word.
 
-An integration is N PPS intervals, with N from the INTEGRATION register. At
-the frame boundary after the integration's last PPS the histogram banks swap,
-the power sums are captured and the sequence number is incremented.
-
-.. TBD: exact cycle of the swap relative to the registered PPS edge, and the beats of integration n (top RTL)
+An integration is N PPS intervals, with N from the INTEGRATION register.
+Every PPS after the alignment counts as an interval, on time or not, and the
+integration ends at the PPS at which its count reaches N. At the next edge at
+which the top takes a beat from the channels, the swap edge S, the histogram
+banks swap, the valid bits of the newly active banks are cleared, the power
+sums are captured and cleared, the loop accumulators are cleared and the
+sequence number is incremented, all at the one edge. The exact cycles are
+given in the interface specification, section 3.
 
 3.2  Histograms (hist)
 ----------------------
@@ -275,12 +308,13 @@ the power sums are captured and the sequence number is incremented.
 Each channel has one ``hist`` unit and two ``hist_ram`` banks, used in turn
 for alternate integrations. A bank is one 64 x 64 two-port SRAM. Word
 {sideband, bin} holds the 40-bit count of one bin, with bits 63:40 written
-zero. The bin is ``byte[7:3]`` read as unsigned, so bins 0 to 15 hold the
-values 0 to 127 and bins 16 to 31 hold -128 to -1, eight values a bin.
+zero. The bin is ``byte[7:3]`` read as unsigned, eight values a bin, as
+listed in the interface specification, section 4.3.
 
-``hist`` takes the channel's four bytes of a valid beat in the order USB I,
-USB Q, LSB I, LSB Q, one a cycle, and updates each by a read-modify-write
-over three cycles, as listed in this table.
+``hist`` takes the channel's four bytes of each counted beat in the order USB
+I, USB Q, LSB I, LSB Q, one a cycle, and updates each by a read-modify-write
+over three cycles, as listed in this table. A beat is counted when the
+channel's ``smp_valid`` was high at capture and the frame is aligned.
 
 =====  ==============================================================
 cycle  action
@@ -289,6 +323,9 @@ cycle  action
 1      read data, same-bin forward mux, 40-bit saturating increment
 2      write of the word, its valid bit set
 =====  ==============================================================
+
+For a beat taken at edge e, byte j (0 to 3) presents its read address in
+cycle e + 1 + j and is written at edge e + 4 + j.
 
 The sideband bit changes every two bytes, so a bin can repeat only at
 distance 1 or 3. One forward path from the write register covers distance 1.
@@ -302,9 +339,9 @@ invalid word reads as zero, so no cycle is spent clearing the SRAM. Each
 byte carries the bank tag of its read. The tag steers the read-data mux, the
 write port, the valid bit and the forward compare, so the updates of the last
 beat before a swap land in the finished bank even when they are written after
-the swap. Software reads the finished bank through its read port from three
-cycles after the swap until the next swap. Core reset clears the valid bits
-of both banks.
+the swap. Software reads the finished bank through its read port, with reads
+presented from cycle S + 3 until the next swap. Core reset clears the valid
+bits of both banks.
 
 The update cycle is the critical loop of the design. Its planned budget at
 SS, 0.63 V, 100 C is listed in this table.
@@ -324,46 +361,66 @@ The early SRAM clock of section 4.6 adds to the margin of about 390 ps.
 3.3  Total power (power)
 ------------------------
 
-``power`` adds I^2 + Q^2 of each valid output sample of each sideband into a
-64-bit sum. At the end of each integration the sums are captured into
-snapshot registers and cleared. One sample adds at most 2 x 128^2 = 2^15, so
-255 s at 2.5 x 10^8 samples per second reach at most 2^50.9, which leaves
-13 bits unused in 64.
+``power`` adds I^2 + Q^2 of each counted output sample of each sideband into
+a 64-bit sum. At the swap edge the sums are captured into snapshot registers
+and cleared. One sample adds at most 2 x 128^2 = 2^15, so 255 s at
+2.5 x 10^8 samples per second reach at most 2^50.9, which leaves 13 bits
+unused in 64. The snapshots read as zero until the first swap after core
+reset.
 
 3.4  Image-rejection loop (irr_loop)
 ------------------------------------
 
 ``irr_loop`` correlates each channel's USB output with the conjugate of its
-LSB output over 2^K decimated samples, with K from the LOOP register (4 to
-20). At the end of each block it steps g and p by the correlation shifted
-right by the programmed step shift. g and p are held here on core_clk and
-drive ``ctl_gain`` and ``ctl_phase``. The loop can be frozen per channel from
-the CONTROL register, which holds g and p and stops the steps. An AXI write of
-GAIN or PHASE reaches the loop as a one-cycle load that wins over a step in
-the same cycle.
+LSB output over 2^K counted beats, with K from the LOOP register (4 to 20).
+Frozen beats are not counted. One 9 x 8 multiplier per channel forms one
+product per cycle of the beat, and the correlation C is accumulated as
 
-A product of two complex 8-bit samples needs 17 bits per component, so a
-block of 2^20 samples needs at least 37 bits per accumulator.
+  Re C = sum(ui li + uq lq),   -Im C = sum(ui lq - uq li)
 
-=============================================  ==========================
-quantity                                       value
-=============================================  ==========================
-accumulator width                              TBD (at least 37 bits)
-component of the correlation driving g         TBD
-component of the correlation driving p         TBD
-convergence from the model's test imbalance    TBD blocks at K = 10
-image rejection after convergence              TBD dB
-=============================================  ==========================
+At the end of each block the loop steps
 
-.. TBD: loop algorithm (signs, components, widths, saturation) and convergence figures (model)
+  g = g + round(Re C / 2^sh),   p = p + round(-Im C / 2^sh),   sh = K + shift - 4
+
+with the step shift from the LOOP register. The quotient is rounded half up
+and clamped to 19 bits, and g and p saturate at signed 16 bits. p steps
+against the imaginary part, because Q = +sin is USB in the channel's Hilbert
+convention. A product of two complex 8-bit samples needs 17 bits per
+component, so a block of 2^20 beats needs 37 bits per accumulator.
+
+g and p are held here on core_clk and drive ``ctl_gain`` and ``ctl_phase``.
+The loop can be frozen per channel from the CONTROL register, which holds g
+and p and stops the steps. An AXI write of GAIN or PHASE reaches the loop as
+a one-cycle load that wins over a step at the same edge. The step's timing is
+given in the interface specification, section 5.
+
+The model measures convergence from a gain imbalance of 5% and a phase
+imbalance of 3 degrees, with a USB tone of amplitude 40 at +50 MHz, an LSB
+tone of amplitude 25 at -70 MHz, noise of 8 rms on I and Q ahead of the
+imbalance, K = 10 and the NCO at 250 MHz. The image rejection against the
+number of steps is listed in this table.
+
+=====================  ===========  ===========  ===========  ===========  ===========  ===========
+steps                  0            8            16           24           32           47
+=====================  ===========  ===========  ===========  ===========  ===========  ===========
+USB / LSB, shift 2     29.0 / 29.1  42.1 / 42.7  51.4 / 52.5  57.4 / 58.8  61.3 / 60.1  66.4 / 58.2
+USB / LSB, shift 4     29.0 / 29.1                                                      44.5 / 45.3
+=====================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The figures are in dB. With shift 2, g and p end at -1520 and -1734 against
+the ideal -1518 and -1717, which give 67.9 and 58.0 dB, limited by the
+Hilbert filter at 180 MHz. The reset shift of 4 converges more slowly.
 
 3.5  Output packer (packer)
 ---------------------------
 
-``packer`` registers the four channels' ``smp_data`` and loads the 128-bit
-``out_data`` register once per frame. ``out_valid`` is high for one cycle per
-frame once the frame is aligned. A held channel's lanes read zero in the beat.
-The beat format is given in the interface specification, section 3.
+``packer`` takes the four channels' ``smp_data`` and ``smp_valid`` at the
+edge into frame phase 2, one edge after the channels load them, and loads the
+128-bit ``out_data`` register one edge later. ``out_valid`` is high in frame
+phase 3 of every frame once the frame is aligned. A held channel's lanes read
+zero in the beat. The top adds these 2 cycles to the partition's 22, which
+gives the 24 cycles of section 2.1. The beat format is given in the interface
+specification, section 3.
 
 3.6  Registers (axi_regs)
 -------------------------
@@ -372,9 +429,29 @@ The beat format is given in the interface specification, section 3.
 cfg_clk. A register that hardware updates lives in the core domain and is read
 from there. Between cfg_clk and core_clk only levels and handshakes pass,
 never single-cycle strobes, because a one-cycle core pulse is missed by every
-other cfg edge. A write of GAIN or PHASE therefore crosses as a toggle, and the
-core side turns it into the one-cycle load. The register map is given in the
-interface specification, section 4.
+other cfg edge. A write of GAIN or PHASE, a W1C write of STATUS and a
+histogram read therefore cross as toggles, which the core side acknowledges.
+The register map is given in the interface specification, section 4.
+
+The sizes of the top's units at a trial synthesis are listed in this table.
+Each channel has its own power squarers, 64-bit sums and loop correlator,
+which puts the top over its planned 16,000 cells but within its ceiling of
+32,000.
+
+===========================  ==============
+unit                         cells
+===========================  ==============
+hist, each of 4              1,644
+power, each of 4             2,112
+irr_loop, each of 4          2,622
+axi_regs                     2,591
+packer                       846
+core_access                  536
+pps_frame                    209
+top's own logic              about 28,500
+===========================  ==============
+
+.. TBD: top cell count from the flow's synthesis (the unit figures add to 29,694 against the total of about 28,500)
 
 
 4  Clocking
@@ -434,8 +511,8 @@ master and would fail ``check_setup``. The port alignment is covered by
 inter-clock uncertainty, and the pair is listed as related clocks for the
 crossing check. The small cfg tree is balanced to the top's core leaves, so
 that the core and cfg registers of the top differ only by the common trunk.
-
-.. TBD: inter-clock uncertainty between core_clk and cfg_clk (integration bound)
+The divider aligns the two clocks' edges at the ports within 20 ps, so the
+uncertainty between them is 80 ps for setup and 30 ps for hold.
 
 4.4  ADC clocks and crossings
 -----------------------------
@@ -449,10 +526,10 @@ words cross. They are bounded by ``set_max_delay -ignore_clock_latency`` of
 
 The ADC buses are timed against the clock at the die pin, because the clock
 travels with the data. The partition's ADC input budget is the die-pin window
-less a stated bound on the top's clock-minus-data delay. Each ADC test mux
-sits beside its pin group to keep that bound small.
-
-.. TBD: bound on the top's clock-minus-data delay at the ADC inputs, and the resulting partition window
+less a stated bound on the top's clock-minus-data delay. The bound is 40 ps
+each way, so the die-pin window of 0.05 to 0.40 ns becomes 0.01 to 0.44 ns at
+the partition pin. Each ADC test mux sits beside its pin group to keep the
+top within that bound.
 
 4.5  Test clocks, clock muxes and clock gates
 ---------------------------------------------
@@ -463,9 +540,9 @@ see scan_clk on both of their clock ports. Each mux is a ``clock_mux``
 wrapper built from kit cells, with the select high choosing scan_clk, and the
 SDC names its output pin. Clock gates are ``clock_gate`` wrappers around the
 kit's integrated gating cell with the test enable tied to ``test_mode``, so
-every gated register shifts in test.
-
-.. TBD: list of clock gates and the register groups they serve (RTL)
+every gated register shifts in test. No clock gate is used at either level,
+because every datapath register loads every cycle or on an enable so rare
+that a gate would save little.
 
 4.6  Scheduled offsets
 ----------------------
@@ -509,41 +586,36 @@ and ADC samples are dropped.
 5.2  Minimum reset length
 -------------------------
 
-A reset must be long enough to do three things. The synchronizer must sample
-it, which costs up to one cycle of its own clock because the first stage may
-resolve either way. Every register that it clears must see at least one active
-edge. Every other domain that must learn of it, through a synchronizer or a
-handshake, must sample it reliably, which takes two cycles of that domain's
-clock plus one for the unknown phase. The minimum is therefore
+A reset must stay asserted until every step that depends on it has completed.
+The synchronizer must sample it, which costs up to one cycle of its own clock
+because the first stage may resolve either way. Every register that it clears
+must see an active edge, in the order in which the domain clears them. Every
+register chain that carries no reset term must be flushed with zeros, so that
+no output is unknown in a four-state simulation after the reset. Every other
+domain that must learn of it, through a synchronizer or a handshake, must
+sample it reliably, which takes two cycles of that domain's clock plus one for
+the unknown phase. The minimum is the longest chain of such steps, counted in
+the reset's own clock with each step converted from the clock in which it
+happens, plus the one cycle of sampling. The derivation for each reset is
+listed in this table.
 
-  L_min = 1 + max(D_clear, D_cross, D_handshake)
-
-counted in the reset's own clock, with each term converted from the slowest
-clock that it involves. Datapath registers that carry no reset term are not
-part of D_clear, because the channel hold of section 2.7 covers their refill.
-The derivation for each reset is listed in this table.
-
-==========  ===============================  =====================================  ================
-reset       D_clear                          D_cross and D_handshake                minimum
-==========  ===============================  =====================================  ================
-adc_rst_nK  1 adc_clk cycle (capture, FIFO   write side's reset state and pointer   4 adc_clk cycles
-            write side)                      at 0 sampled by core_clk, 2 + 1 core
-                                             cycles = 3 adc_clk cycles
-core_rst_n  1 core_clk cycle per register    core-in-reset level sampled at one     4 core_clk cycles
-            stage                            cfg_clk edge (2 core cycles), and the
-                                             toggle handshakes realigned (1 cfg
-                                             cycle = 2 core cycles)
-cfg_rst_n   1 cfg_clk cycle                  cfg-in-reset level seen by the core    2 cfg_clk cycles
-                                             side of the toggle handshakes
-                                             (1 core cycle)
-==========  ===============================  =====================================  ================
-
-.. TBD: confirm the three minimum lengths against the RTL's synchronizer and handshake depths
+==========  ==============================================================  ==================
+reset       longest chain of steps                                          minimum
+==========  ==============================================================  ==================
+adc_rst_nK  sampling 1, write side marked inactive 1, pointers cleared 1,   8 adc_clk cycles
+            reset flag and cleared pointer sampled by core_clk 2 + 1,
+            total 6 adc_clk cycles
+core_rst_n  sampling 1, flush of the partition's delay lines without a       64 core_clk cycles
+            reset term; the top alone needs 4, for the core-in-reset
+            level seen at a cfg_clk edge and the toggle handshakes
+cfg_rst_n   sampling 1, AXI slave and registers cleared 1, cfg-in-reset     2 cfg_clk cycles
+            level seen by the core side of the handshakes within the
+            same cfg_clk cycle
+==========  ==============================================================  ==================
 
 The ADC and core clocks run at the same frequency, so the minimum of
-``adc_rst_nK`` is 4 ns. The rule gives 3 core_clk cycles for ``core_rst_n``,
-which is rounded up to 4 so that the reset spans two cfg_clk edges at any
-phase. The minimum of ``cfg_rst_n`` is 2 cfg_clk cycles, also 4 ns. The
+``adc_rst_nK`` is 8 ns, which leaves two cycles over the chain of 6. The
+minimum of ``core_rst_n`` is 64 ns and that of ``cfg_rst_n`` 4 ns. The
 testbench applies each reset at exactly its minimum length.
 
 5.3  What other domains see
@@ -567,9 +639,11 @@ core_rst_n  ``out_valid`` is low and ``out_data`` is zero. The ADC write sides
             FIFO and the frame waits for the next PPS.
 cfg_rst_n   The core domain keeps running and sees the reset values of the
             software registers. All loops freeze at their current g and p,
-            every NCO stops at frequency 0 and holds its phase, and the next
-            integration lasts one PPS interval. No load of g or p and no
-            histogram read starts in the core domain because of the reset.
+            every NCO stops at frequency 0 and holds its phase, and the
+            integration length returns to one PPS interval. The reset zeroes
+            both sides of the handshakes and starts no load and no histogram
+            read. A GAIN or PHASE write whose handshake came before the reset
+            may still load, and its response is lost.
 ==========  ==================================================================
 
 
@@ -579,69 +653,78 @@ cfg_rst_n   The core domain keeps running and sees the reset values of the
 6.1  Operation
 --------------
 
-Each channel's ``sample_fifo`` is written every adc_clk cycle and read every
-core_clk cycle. The two clocks are frequency-locked through the station
-reference, so once reading has started the fill stays constant and only the
-unknown phase between the clocks sets it. The write pointer crosses to the
-core side in Gray code through a two-flop synchronizer. On a restart the read
-side takes its pointer from the current synchronized write pointer, never from
-0, waits until the synchronized fill reaches the start fill F, and then reads
-every cycle.
+Each channel's ``sample_fifo`` has 8 entries. It is written every adc_clk
+cycle and read every core_clk cycle. The two clocks are frequency-locked
+through the station reference, so once reading has started the fill stays
+constant and only the unknown phase between the clocks sets it. The write
+pointer crosses to the core side in Gray code through a two-flop
+synchronizer, and so does the write side's active flag.
 
-A reset of either side restarts the FIFO. The write side's reset state crosses
-to core_clk through a synchronizer. While it is seen, and until the
-synchronized fill reaches F again, the channel's reads stop and the channel
-holds (section 2.7).
+A reset of either side restarts the FIFO. On the write side the active flag
+falls one adc_clk edge after the reset synchronizer, and the pointers clear
+one edge after that, so the core side always sees the flag no later than the
+pointer's jump to zero. The read side then passes three states, as listed in
+this table.
+
+========  ==========================================================  ================
+state     action                                                      leaves when
+========  ==========================================================  ================
+RESTART   the read pointer follows the synchronized write pointer     flag active and
+                                                                      core out of reset
+WAIT      reads stop, the read pointer stays                          synchronized
+                                                                      fill reaches 2
+RUN       one read every cycle                                        next restart
+========  ==========================================================  ================
+
+The read pointer is never reset to 0. Outside RUN the read register loads
+zeros, the CIC integrators are held at zero and the channel holds
+(section 2.7).
 
 6.2  Derivation
 ---------------
 
-The synchronized write pointer lags the true one by lambda entries. At a core
-edge the second stage holds the pointer that the first stage sampled one cycle
-earlier. For most ADC phases one write falls between that sample and the edge,
-so lambda is 1. Where an ADC edge falls within the first stage's sampling
-window, lambda is 1 or 2, since the Gray code resolves to the old or the new
-value. With d cycles from the synchronized fill reaching F to the first read,
-the true fill f at every read is
+Let f be the true fill, the entries written and not yet read, at a read. A
+FIFO of D entries leaves f_min - 1 entries of margin against reading an
+unwritten word and D - f_max against overwriting an unread one. With the
+start fill F,
 
-  f = F + lambda + d + r,   with lambda in {1, 2} and r in {0, 1}
+  f = F + L
 
-where r counts a write that coincides with the read edge. The spread
-f_max - f_min is therefore at most 2 entries at the worst phase. A FIFO of D
-entries leaves a margin of f_min - 1 entries against reading an unwritten
-word and D - f_max against overwriting an unread one. Their sum is
-D - 1 - (f_max - f_min). The FIFO has 8 entries if both margins are at least
-2, else 16. F is chosen to centre f.
-
-The margins also absorb slow phase wander between adc_clk and core_clk after
-the start. A margin of two entries is 2 ns each way.
+where L is the lag from the synchronized fill on which the start is decided
+to the true fill at the first read. L is made of the synchronizer's lag of
+one or two entries, the cycles from the decision to the first read, and a
+write that may fall on the read edge. It varies with the ADC phase by one
+entry, and by one more where a Gray-coded pointer resolves a cycle early or
+late. The FIFO has 8 entries if both margins are at least 2 at the worst
+phase, else 16. F is chosen to centre f.
 
 The derivation with the RTL's figures is listed in this table.
 
-==========================================  ============  ============
-quantity                                    plan, D = 8   from the RTL
-==========================================  ============  ============
-synchronizer lag lambda                     1..2          TBD
-decision latency d                          1             TBD
-coincident write r                          0..1          TBD
-start fill F                                1             TBD
-true fill f at the worst phases             3..5          TBD
-margin against underrun, f_min - 1          2             TBD
-margin against overrun, D - f_max           3             TBD
-FIFO depth chosen                           8             TBD
-==========================================  ============  ============
+============================================  ================================
+quantity                                      value
+============================================  ================================
+depth D                                       8 entries
+start fill F                                  2
+decision to first read                        RUN on the next edge, first
+                                              read one edge later
+true fill f at the first read                 4 to 5 entries at every phase
+lag L                                         2 to 3 entries
+margin against underrun, f_min - 1            3 entries
+margin against overrun, D - f_max             3 entries
+``sts_fill`` in steady state                  3 (2 or 4 where a pointer
+                                              resolves a cycle early or late)
+============================================  ================================
 
-.. TBD: decision latency d, start fill F, true fill range and chosen depth (channel RTL)
-
-The plan column assumes the two-flop synchronizer and a registered start
-decision (d = 1). F = 1 then gives f in 3..5 and margins of 2 and 3 in 8
-entries. A start at half full, F = 4, would give f up to 8 and no margin against
-overrun. ``sts_fill`` reports the synchronized fill, so the bench and software
-can see the fill at which each channel settled.
+The true fill is the value measured in simulation of the channel with the
+ADC phase swept across the core period. A start at half full, F = 4, would
+give 6 to 7 entries and only one entry of margin against overrun. The margins
+also absorb slow phase wander between adc_clk and core_clk after the start,
+3 ns each way.
 
 The FIFO residency adds f cycles to the time from the ADC pin to the output
-beat. It is fixed from one restart to the next but may differ by up to 2
-cycles between restarts at different ADC phases.
+beat. It is fixed from one restart to the next but may differ by one cycle
+between restarts at different ADC phases. ``sts_fill`` shows the fill at which
+each channel settled.
 
 
 7  Design for test
@@ -655,21 +738,22 @@ chains are listed in this table.
 ==============  ======  ==========  ===================  ==============
 level           chains  tree        scan_in, scan_out    length
 ==============  ======  ==========  ===================  ==============
-each partition  4       core_clk    [5K + 0..3]          TBD
-each partition  1       adc_clk     [5K + 4]             TBD
-top             4       core_clk    [20..23]             TBD
+each partition  4       core_clk    [5K + 0..3]          929 to 930
+each partition  1       adc_clkK    [5K + 4]             154
+top             3       core_clk    [20..22]             TBD
+top             1       cfg_clk     [23]                 TBD
 total           24
 ==============  ======  ==========  ===================  ==============
 
-.. TBD: flop counts and chain lengths per chain after the scan swap
+.. TBD: top chain lengths after the scan swap
+
+The partition's lengths are those of its first placement, 3,873 flops in all.
+A load of the longest partition chain takes 930 x 10 ns = 9.3 us of shift.
 
 In shift mode ``test_mode`` is high and scan_clk at 100 MHz replaces every
-functional clock through the six clock muxes. Clock gates pass the clock,
-and the reset synchronizers hold their domains out of reset. No chain ends on
-a synchronizer's first stage. The top's four chains cover its core and cfg
-registers, and each of them stays within one of the two trees.
-
-.. TBD: split of the four top chains between the core and cfg trees (scan script)
+functional clock through the six clock muxes, and the reset synchronizers
+hold their domains out of reset. No chain ends on
+a synchronizer's first stage.
 
 In shift both trees of a partition carry scan_clk, so the FIFO's paths from
 the ADC tree to the core tree become hold paths. The flow's SDC leaves
@@ -683,23 +767,28 @@ and the ADC trees' insertion in shift is kept near the core tree's.
 8.1  Partition
 --------------
 
-The partition outline follows from its cell count and the starting
+The partition outline follows from its cell area and the starting
 utilization of 58%, measured as placed cell area after the scan swap, taps
-excluded, over the core area. At 0.13 um^2 per cell, as estimated before
-synthesis, the derivation is listed in this table.
+excluded, over the core area. The plan estimated 0.13 um^2 per cell. The
+flow's first synthesis at NTAPS 31 gave 27,385 cells, of which 3,873 are
+flops, in 3,817 um^2, which is 0.139 um^2 per cell. The derivation is listed
+in this table.
 
-================================  ================  ===============
-quantity                          estimate          after synthesis
-================================  ================  ===============
-cells                             26,000            TBD
-cell area                         3,380 um^2        TBD
-core area at 58%                  5,828 um^2        TBD
-outline, 1:2, short edge south    54 x 108 um       TBD
+================================  ================  ====================
+quantity                          plan              first synthesis
+================================  ================  ====================
+cells                             26,000            27,385
+cell area                         3,380 um^2        3,817 um^2
+core area at 58%                  5,828 um^2        6,581 um^2
+outline, 1:2, short edge south    54 x 108 um       57.4 x 114.7 um
 south pins (ADC)                  18 on 54 um       18
 north pins (core interface)       120 on 54 um      120
-================================  ================  ===============
+================================  ================  ====================
 
-.. TBD: partition cell count, area and outline after the trial synthesis (frozen at RTL freeze)
+The synthesis figures come before the scan swap, which enlarges every flop,
+so the outline grows further. The outline is fixed at RTL freeze.
+
+.. TBD: partition cell area after the scan swap and the frozen outline (floorplan)
 
 Capture and the FIFO sit at the south edge above their pins. The pipeline runs
 north, and the ``smp_*`` registers sit at the north edge beside their pins.
@@ -731,21 +820,25 @@ north up and roughly to scale.
 
 The sizes that follow are listed in this table.
 
-===================================  ===================================  ===============
-quantity                             estimate                             after synthesis
-===================================  ===================================  ===============
-partition row width                  4 x 54 + 3 x 12 = 252 um             TBD
+===================================  ===================================  ======================
+quantity                             plan                                 first synthesis
+===================================  ===================================  ======================
+partition row width                  4 x 54 + 3 x 12 = 252 um             4 x 57.4 + 36 = 266 um
 east column of top logic             24 um                                TBD
 die width                            276 um                               TBD
 die height, with 2 um edge margin    6 + 108 + 36 + 2 = 152 um            TBD
 north region                         276 x 36 = 9,936 um^2                TBD
 SRAMs                                8 x 8.36 x 28.0 um = 1,873 um^2      1,873 um^2
-top cell area                        16,000 x 0.13 = 2,080 um^2           TBD
+top cell area                        16,000 x 0.13 = 2,080 um^2           about 3,960 um^2
 south pins                           201 on 276 um                        201
 north pins                           162 on 276 um                        162
-===================================  ===================================  ===============
+===================================  ===================================  ======================
 
-.. TBD: top outline after the trial synthesis (frozen at RTL freeze)
+The top's cell area at first synthesis is its trial count of about 28,500
+cells at the partition's 0.139 um^2 per cell. The north region grows with
+it, so the die grows in both directions.
+
+.. TBD: top outline from the floorplan after the flow's synthesis (frozen at RTL freeze)
 
 The 12 um channels carry routing only. The top routes to M7. Channel K's
 output slice leaves the packer above partition K and drops over it on M7 to
@@ -866,9 +959,8 @@ and the testbench finds the alignment from the first unflagged beats.
 
 The self-checking testbench of ``bbc_top`` is written from this specification
 and the interface specification. It tests the partitions where they stand.
-Its runs are listed in this table.
-
-.. TBD: run names as set by the testbench's plusargs
+Each run is selected by the plusarg ``+test=NAME``, and the runs are listed in
+this table. The runs shorten the PPS interval to a few thousand cycles.
 
 ===========  ================================================================
 run          what it checks
@@ -876,11 +968,18 @@ run          what it checks
 workload     sustained traffic on all channels, bit-exact against the model,
              printing the throughput figure ``sideband_msps`` (250 expected)
              and giving the activity for power
-resets       each reset alone in mid-traffic, at its minimum length, from a
-             random state, in each cycle of a transfer between clocks, all
-             together, and an access in the first cycle after each reset ends
-adc_phase    ADC clock phase swept across the core period in steps of at most
-             100 ps, with restarts at each phase
+reset_adc    each channel's ADC reset alone in mid-traffic at its minimum
+             length, at every FIFO phase
+reset_core   core resets at the minimum length in each cycle of a GAIN write
+             or HIST read crossing between the clocks, released at every
+             FIFO phase, accesses in the first cycle after the release, and
+             reads during a long reset
+reset_cfg    cfg resets in mid-traffic in each cycle of a GAIN write crossing
+             between the clocks, with the channels running on through them
+reset_all    all resets together at their minimum lengths
+adc_phase    restarts with the ADC clock phase moved 100 ps a round across the
+             core period, the channels 25 ps apart, then around the
+             coincident edges
 hist_swap    same-bin runs at a swap, totals equal to the sample count over
              several swaps, AXI reads in each cycle around a swap
 loop         convergence from both cfg phases, AXI write of GAIN or PHASE in
