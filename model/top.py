@@ -15,8 +15,6 @@ COUNT_MAX = (1 << COUNT_BITS) - 1
 POWER_BITS = 64
 POWER_MASK = (1 << POWER_BITS) - 1
 COEFF_BITS = 16                # g and p, signed Q1.15
-COEFF_MIN = -(1 << (COEFF_BITS - 1))
-COEFF_MAX = (1 << (COEFF_BITS - 1)) - 1
 ACCUMULATOR_BITS = 37          # 17-bit products over at most 2^20 samples
 STEP_CLAMP_BITS = 19           # shifted sum is clamped to this width before rounding
 BLOCK_LOG2_MIN = 4
@@ -32,11 +30,13 @@ SHIFT_OFFSET = 4               # step = round(sum / 2^(K + shift - 4))
 # loaded at edge c.
 
 ALIGN_TO_PHASE0 = 1            # aligning edge T: frame phase 0 in cycle T + 1
-ALIGN_TO_FIRST_VALID = 6       # first out_valid in cycle T + 6
+CAPTURE_PHASE = 1              # capture strobe in phase 1, beat taken at the edge into phase 2
+ALIGN_TO_FIRST_CAPTURE = 3     # capture edges at T + 3 + 4 m, m >= 0
+ALIGN_TO_FIRST_VALID = 4       # first out_valid in cycle T + 4, then every 4 cycles (phase 3)
 ON_PHASE = 3                   # a later edge is on time when the phase in cycle T is 3
 SWAP_AFTER_EDGE = 2            # swap at the first capture edge at or after T + 2
 BEAT_AFTER_CAPTURE = 1         # out_valid in the cycle after the capture edge
-STEP_AFTER_BEAT = 7            # g, p change at out_valid cycle + 7 + max(sh, 1)
+STEP_AFTER_BEAT = 8            # g, p change at out_valid cycle + 8 + max(sh, 1)
 HIST_READABLE_AFTER_SWAP = 3   # host reads of the finished bank from cycle S + 3
 
 
@@ -97,7 +97,7 @@ class FrameModel:
         align_now = (not self.aligned) and pps_edge
         phase_next = 0 if align_now else (self.phase + 1) % FRAME
         aligned_next = self.aligned or pps_edge
-        capture_next = aligned_next and phase_next == 3
+        capture_next = aligned_next and phase_next == CAPTURE_PHASE
         aligned_edge = self.aligned and pps_edge
         target = integration_length if integration_length else 1
         end_request = aligned_edge and self.pps_count + 1 >= target
@@ -138,11 +138,11 @@ def swap_edge(pps_edge, align_edge):
     """Capture edge at which the integration ended by the PPS sampled at
     edge pps_edge swaps, for a frame aligned by the PPS sampled at align_edge.
 
-    Capture edges enter frame phase 0: align_edge + 1 + 4 m for m >= 1.
+    Capture edges enter frame phase 2: align_edge + 3 + 4 m for m >= 0.
     """
-    first = align_edge + 1
+    first = align_edge + ALIGN_TO_FIRST_CAPTURE
     distance = pps_edge + SWAP_AFTER_EDGE - first
-    return first + FRAME * max(1, -(-distance // FRAME))
+    return first + FRAME * max(0, -(-distance // FRAME))
 
 
 def integration_of_beat(valid_cycle, swap_edges):
