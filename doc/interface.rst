@@ -421,8 +421,9 @@ unless stated otherwise, and S is the swap edge of section 3.
        finished at the handshake. The latch takes the count's high word and
        the sequence at the handshake.
    * - HIST_LO read with its handshake at S - 1 or at S
-     - SLVERR with data 0 after 1 cfg_clk cycle. The latch is unchanged.
-       Software repeats the read.
+     - SLVERR with data 0, after 2 cfg_clk cycles at S - 1 and after 1
+       cfg_clk cycle at S. The latch is unchanged. Software repeats the
+       read.
    * - HIST_LO read with its handshake at S + 1
      - The SRAM read waits until cycle S + 3. OKAY after 3 cfg_clk cycles from
        the newly finished bank, with the new sequence number.

@@ -608,14 +608,17 @@ adc_rst_nK  sampling 1, write side marked inactive 1, pointers cleared 1,   8 ad
 core_rst_n  sampling 1, flush of the partition's delay lines without a       64 core_clk cycles
             reset term; the top alone needs 4, for the core-in-reset
             level seen at a cfg_clk edge and the toggle handshakes
-cfg_rst_n   sampling 1, AXI slave and registers cleared 1, cfg-in-reset     2 cfg_clk cycles
-            level seen by the core side of the handshakes within the
-            same cfg_clk cycle
+cfg_rst_n   sampling 1, two-flop synchronizer 2, AXI slave and registers    4 cfg_clk cycles
+            cleared 1; the cfg-in-reset level is seen by the core side
+            of the handshakes within the same cfg_clk cycle
 ==========  ==============================================================  ==================
 
 The ADC and core clocks run at the same frequency, so the minimum of
 ``adc_rst_nK`` is 8 ns, which leaves two cycles over the chain of 6. The
-minimum of ``core_rst_n`` is 64 ns and that of ``cfg_rst_n`` 4 ns. The
+minimum of ``core_rst_n`` is 64 ns and that of ``cfg_rst_n`` 8 ns. A
+shorter ``cfg_rst_n`` ends before the synchronized reset has cleared the
+slave, so a request presented in the first cycle after the release would be
+accepted and then lost. The
 testbench applies each reset at exactly its minimum length.
 
 5.3  What other domains see

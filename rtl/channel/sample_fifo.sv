@@ -132,7 +132,11 @@ module sample_fifo
   assign restarting = (state != RUN);
 
   always_ff @(posedge core_clk) begin
-    fill <= FILL_WIDTH'(synced_fill);
+    if (core_reset) begin
+      fill <= '0;
+    end else begin
+      fill <= FILL_WIDTH'(synced_fill);
+    end
   end
 
 endmodule
