@@ -219,6 +219,17 @@ module bbc_tb;
   // Clocks
   // ==========================================================================
 
+  // scan_clk runs at its shift rate in every run while test_mode is low, so a
+  // clock mux that lets it through corrupts the functional clocks.
+  initial begin
+    scan_clk = 1'b0;
+    #(2.5 * period);
+    forever begin
+      #(5.0 * period) scan_clk = 1'b1;
+      #(5.0 * period) scan_clk = 1'b0;
+    end
+  end
+
   // Core edges fall at whole multiples of the period, counted from 1. cfg_clk
   // rises on every other core edge, the odd ones with +cfg_phase=1.
 
@@ -374,7 +385,6 @@ module bbc_tb;
     axi_abort       = 1'b1;
     axi_settling    = 1'b0;
     axi_expect_idle = 1'b0;
-    scan_clk        = 1'b0;
     scan_en         = 1'b0;
     test_mode       = 1'b0;
     scan_in         = '0;
