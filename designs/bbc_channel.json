@@ -49,6 +49,7 @@
   "bench": {
     "top": "bbc_tb",
     "files": [
+      "rtl/common/clock_mux.sv",
       "rtl/top/axi_regs.sv",
       "rtl/top/core_access.sv",
       "rtl/top/hist.sv",
