@@ -92,8 +92,7 @@
   "flow": {
     "config": "flow/bbc_channel/config.mk",
     "sdc": [
-      "constraints/bbc_channel.func.sdc",
-      "constraints/bbc_channel.shift.sdc"
+      "constraints/bbc_channel.flow.sdc"
     ]
   },
   "goal": {

@@ -139,8 +139,7 @@
   "flow": {
     "config": "flow/bbc_top/config.mk",
     "sdc": [
-      "constraints/bbc_top.func.sdc",
-      "constraints/bbc_top.shift.sdc"
+      "constraints/bbc_top.flow.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,111 @@
+# ==============================================================================
+# Makefile : synthesis, floorplan, grid and placement of one level
+# ==============================================================================
+
+LEVEL    ?= bbc_channel
+THREADS  ?= 4
+PROJECT  := $(abspath $(CURDIR)/..)
+BUILD    := $(PROJECT)/build/$(LEVEL)
+LOGS     := $(BUILD)/logs
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+RTL := $(wildcard $(PROJECT)/rtl/common/*.sv $(PROJECT)/rtl/channel/*.sv)
+ifeq ($(LEVEL),bbc_top)
+RTL += $(wildcard $(PROJECT)/rtl/top/*.sv)
+endif
+
+FLOW_SDC  := $(PROJECT)/constraints/$(LEVEL).flow.sdc
+VIEWS     := scripts/read_views.tcl
+PARTITION := $(PROJECT)/build/bbc_channel/views
+
+ifeq ($(LEVEL),bbc_top)
+VIEWS += $(PARTITION)/bbc_channel.lef \
+         $(PARTITION)/bbc_channel_slow.lib \
+         $(PARTITION)/bbc_channel_typical.lib \
+         $(PARTITION)/bbc_channel_fast.lib
+endif
+
+VIEW_FILES := $(BUILD)/views/$(LEVEL).lef \
+              $(BUILD)/views/$(LEVEL)_slow.lib \
+              $(BUILD)/views/$(LEVEL)_typical.lib \
+              $(BUILD)/views/$(LEVEL)_fast.lib
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin, so synthesis maps to DFFHQN. The platform sets
+# DONT_USE_CELLS itself, so the list goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/$(LEVEL)/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+          DESIGN_CONFIG=$(CURDIR)/$(LEVEL)/config.mk \
+          WORK_HOME=$(BUILD)/orfs \
+          PROJECT=$(PROJECT) \
+          NUM_CORES=$(THREADS) \
+          DONT_USE_CELLS="$(DONT_USE)"
+
+STAGE_ENV := LEVEL=$(LEVEL) PROJECT=$(PROJECT) BUILD=$(BUILD)
+OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan grid place views clean FORCE
+
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+grid:      $(BUILD)/grid.odb
+place:     $(BUILD)/placed.odb $(LOGS)/report_func.log $(LOGS)/report_shift.log
+views:     $(VIEW_FILES)
+
+$(BUILD)/synth.v: $(RTL) $(LEVEL)/config.mk
+	rm -rf $(BUILD)/orfs
+	mkdir -p $(LOGS)
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	tclsh scripts/synth_count.tcl $(BUILD)/orfs/reports/asap7/$(LEVEL)/base/synth_stat.txt \
+	  | tee $(LOGS)/synth_count.log
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(LEVEL)/floorplan.tcl scripts/scan_swap.tcl $(VIEWS) $(FLOW_SDC)
+	cd $(PROJECT) && $(STAGE_ENV) $(OPENROAD) $(CURDIR)/$(LEVEL)/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+$(BUILD)/grid.odb: $(BUILD)/floorplan.odb $(LEVEL)/grid.tcl
+	cd $(PROJECT) && $(STAGE_ENV) $(OPENROAD) $(CURDIR)/$(LEVEL)/grid.tcl 2>&1 | tee $(LOGS)/grid.log
+
+$(BUILD)/placed.odb: $(BUILD)/grid.odb scripts/place.tcl scripts/scan_stitch.tcl \
+                     scripts/vt_recover.tcl $(LEVEL)/scan.tcl $(VIEWS) $(FLOW_SDC)
+	cd $(PROJECT) && $(STAGE_ENV) $(OPENROAD) $(CURDIR)/scripts/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+$(LOGS)/report_%.log: $(BUILD)/placed.odb scripts/report.tcl $(PROJECT)/constraints/$(LEVEL).%.sdc
+	cd $(PROJECT) && $(STAGE_ENV) MODE=$* $(OPENROAD) $(CURDIR)/scripts/report.tcl 2>&1 | tee $@.partial
+	mv $@.partial $@
+
+$(VIEW_FILES) &: $(BUILD)/placed.odb scripts/abstract.tcl scripts/views.tcl \
+                 $(PROJECT)/constraints/$(LEVEL).views.sdc
+	mkdir -p $(BUILD)/views
+	cd $(PROJECT) && $(STAGE_ENV) $(OPENROAD) $(CURDIR)/scripts/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+	for corner in slow typical fast; do \
+	  cd $(PROJECT) && $(STAGE_ENV) CORNER=$$corner $(OPENROAD) $(CURDIR)/scripts/views.tcl 2>&1 \
+	    | tee $(LOGS)/views_$$corner.log; \
+	done
+
+# The top reads the placed partition's views, rebuilt whenever it changes.
+ifeq ($(LEVEL),bbc_top)
+$(filter $(PARTITION)/%,$(VIEWS)) &: FORCE
+	$(MAKE) LEVEL=bbc_channel views
+endif
+
+FORCE:
+
+clean:
+	rm -rf $(BUILD)

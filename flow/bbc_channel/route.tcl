@@ -1,0 +1,21 @@
+# ==============================================================================
+# route.tcl : channel partition routing layers and bars
+# ==============================================================================
+
+# Layers
+set signal_layers     M2-M6
+set clock_layers      M4-M6
+
+# Global route capacity held back on each layer for pin access and vias
+set layer_adjustments {
+  M2  0.40
+  M3  0.25
+  M4  0.15
+  M5  0.15
+  M6  0.15
+}
+
+# Repair and the bars for detailed route (ps)
+set hold_margin       8
+set setup_bar         -20
+set hold_bar          0

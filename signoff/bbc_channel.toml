@@ -1,0 +1,63 @@
+# ============================================================================
+# bbc_channel.toml : sign-off configuration of the channel partition
+# ============================================================================
+
+include = "signoff/bbc_channel.limits.toml"
+design  = "designs/bbc_channel.json"
+patience = 4
+
+[files]
+synth = "build/bbc_channel/synth.v"
+odb   = "build/bbc_channel/final.odb"
+gds   = "build/bbc_channel/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bbc_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bbc_channel.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories of the level above, for the bench that tests the partition in place
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+
+# ADC bus against adc_clk at the partition pin: the die-pin window of 50 to
+# 400 ps, less the top's bound of 40 ps on clock-minus-data delay each way
+[[timing.port]]
+name     = "adc_data*"
+modes    = ["func"]
+input_ns = [0.01, 0.44]
+against  = "pin"
+
+# every other port is registered: inputs arrive by 550 ps, outputs leave
+# within 250 ps of the core period
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.75]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5

@@ -1,0 +1,74 @@
+# ============================================================================
+# bbc_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/bbc_top.limits.toml"
+design   = "designs/bbc_top.json"
+patience = 4
+
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/bbc_top/synth.v"
+odb   = "build/bbc_top/final.odb"
+gds   = "build/bbc_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bbc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bbc_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "bbc_channel"
+lef  = "build/bbc_channel/views/bbc_channel.lef"
+gds  = "build/bbc_channel/final.gds"
+lib  = { slow = "build/bbc_channel/views/bbc_channel_slow.lib", typical = "build/bbc_channel/views/bbc_channel_typical.lib", fast = "build/bbc_channel/views/bbc_channel_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# scan ports in functional mode carry the core budget of the chains' trees
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# shift mode: every port within 1 ns of scan_clk
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# drivers and loads of the neighbouring blocks
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
