@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks run on every landing
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# function at both levels
+for level in bbc_channel bbc_top; do
+  step "function/$level" signoff run signoff/$level.toml -j "$THREADS" \
+    --only lock,design,bench,mutants --out build/signoff/$level.function
+done
+
+# flow through global placement of the partition, and the top's synthesis
+step "flow/bbc_channel" make -C flow LEVEL=bbc_channel THREADS="$THREADS" synth floorplan grid place
+step "flow/bbc_top" make -C flow LEVEL=bbc_top THREADS="$THREADS" synth
+
+# constraints before routing
+step "early/bbc_channel" signoff run signoff/bbc_channel.toml -j "$THREADS" \
+  --early build/bbc_channel/placed.odb --out build/signoff/bbc_channel.early
+step "early/bbc_top" signoff run signoff/bbc_top.toml -j "$THREADS" \
+  --early build/bbc_top/synth.v --out build/signoff/bbc_top.early
+
+# floorplan and scan targets, and the check itself on a bad floorplan
+step "floorplan/bbc_channel" make check-floorplan
+step "floorplan/fault" make check-floorplan-fault
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
