@@ -553,3 +553,24 @@ During the hold the channel's lanes read zero, ``smp_valid`` is low,
 ``sts_hold`` and STATUS.channel_hold are high, and the top counts none of the
 channel's beats in ``hist``, ``power`` or ``irr_loop``. The first beat after
 the hold carries a sample of one continuous input stream.
+
+At the partition's ports the count start is seen as listed in this table,
+with cycles counted at the partition's port registers.
+
+==========================================  ==========================================
+event                                       cycle
+==========================================  ==========================================
+first read after a restart, s               v + 1, where v is the first cycle after
+                                            the release in which ``sts_fill`` reads
+                                            2 or more
+count start after ``ctl_sync`` in cycle 0   s = 0; the first valid beat loads at the
+                                            end of cycle 108
+first valid beat                            the first load at or after s + 108
+``sts_hold``                                high through cycle s + 108, low from
+                                            s + 109
+``sts_hold`` after ``adc_rst_n`` falls      high within 8 core cycles
+core reset at the partition outputs         reset values from the second cycle after
+                                            ``core_rst_n`` is first low at the port,
+                                            through the second cycle after its last
+                                            low cycle
+==========================================  ==========================================
