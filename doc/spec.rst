@@ -448,10 +448,14 @@ axi_regs                     2,591
 packer                       846
 core_access                  536
 pps_frame                    209
-top's own logic              about 28,500
+top's own logic, flat trial  about 28,500
 ===========================  ==============
 
-.. TBD: top cell count from the flow's synthesis (the unit figures add to 29,694 against the total of about 28,500)
+The unit figures come from a flat trial synthesis of each unit, and their sum
+(29,694) exceeds the flat total because synthesis shares logic across unit
+boundaries there. The flow's own synthesis of the top, with the partitions
+as black boxes, gave 31,230 cells, of which 28,982 are logic cells, 4,029
+flops and 2,230 buffers, in 3,806 um^2.
 
 
 4  Clocking
@@ -743,12 +747,10 @@ level           chains  tree        scan_in, scan_out    length
 ==============  ======  ==========  ===================  ==============
 each partition  4       core_clk    [5K + 0..3]          929 to 930
 each partition  1       adc_clkK    [5K + 4]             154
-top             3       core_clk    [20..22]             TBD
-top             1       cfg_clk     [23]                 TBD
+top             3       core_clk    [20..22]             1,253
+top             1       cfg_clk     [23]                 270
 total           24
 ==============  ======  ==========  ===================  ==============
-
-.. TBD: top chain lengths after the scan swap
 
 The partition's lengths are those of its first placement, 3,873 flops in all.
 A load of the longest partition chain takes 930 x 10 ns = 9.3 us of shift.
@@ -789,9 +791,10 @@ north pins (core interface)       120 on 54 um      120
 ================================  ================  ====================
 
 The synthesis figures come before the scan swap, which enlarges every flop,
-so the outline grows further. The outline is fixed at RTL freeze.
-
-.. TBD: partition cell area after the scan swap and the frozen outline (floorplan)
+so the outline grows further. After the swap the cell area is 4,099 um^2,
+taps excluded. At 58% the core is 7,027 um^2, and with a 1.08 um core inset
+the outline is 60.912 x 121.824 um. The floorplan gives 58.3% starting
+utilization. The outline is fixed at RTL freeze.
 
 Capture and the FIFO sit at the south edge above their pins. The pipeline runs
 north, and the ``smp_*`` registers sit at the north edge beside their pins.
@@ -802,22 +805,22 @@ The partition routes M1 to M6 and is placed in R0 orientation.
 
 The top's outline follows from four partitions in a row with 12 um routing
 channels between them, a north region for the SRAMs and the common logic and
-a port-buffer strip at the south. The first floorplan is sketched below,
-north up and roughly to scale.
+a port-buffer strip at the south. The floorplan is sketched below, north up
+and roughly to scale.
 
 ::
 
    north: s_axi_*, pps_in, core_clk, cfg_clk, resets, scan
-   +---------------------------------------------------------------+
-   | RAM hist0 RAM   RAM hist1 RAM  axi_regs  RAM hist2 RAM  ...    |  36 um
-   | power0 irr0     power1 irr1    pps_frame power2 irr2    packer |
-   +--------+--+--------+--+--------+--+--------+-------------------+
-   |        |  |        |  |        |  |        |                   |
-   |  ch0   |12|  ch1   |12|  ch2   |12|  ch3   |    top logic      |  108 um
-   | 54x108 |um|        |um|        |um|        |                   |
-   +--------+--+--------+--+--------+--+--------+-------------------+
-   | port buffers                                                  |  6 um
-   +---------------------------------------------------------------+
+   +-------------------------------------------------------------------+
+   | RAM hist0 RAM | RAM hist1 RAM | RAM hist2 RAM | RAM hist3 RAM     |  31 um
+   | power, irr, packer, axi_regs and pps_frame between the pairs      |
+   +-------------+---+-------------+---+-------------+---+-------------+
+   |             |   |             |   |             |   |             |
+   |    ch0      |12 |    ch1      |12 |    ch2      |12 |    ch3      |  122 um
+   | 60.9 x 121.8|um |             |um |             |um |             |
+   +-------------+---+-------------+---+-------------+---+-------------+
+   | port buffers                                                      |  7 um
+   +-------------------------------------------------------------------+
    south: per channel K, west to east: adc_clkK, adc_dataK[15:0],
           adc_rst_nK, out_data[32K+31:32K]; out_valid between ch1 and ch2
 
@@ -826,22 +829,23 @@ The sizes that follow are listed in this table.
 ===================================  ===================================  ======================
 quantity                             plan                                 first synthesis
 ===================================  ===================================  ======================
-partition row width                  4 x 54 + 3 x 12 = 252 um             4 x 57.4 + 36 = 266 um
-east column of top logic             24 um                                TBD
-die width                            276 um                               TBD
-die height, with 2 um edge margin    6 + 108 + 36 + 2 = 152 um            TBD
-north region                         276 x 36 = 9,936 um^2                TBD
+partition row width                  4 x 54 + 3 x 12 = 252 um             4 x 60.912 + 3 x 11.664 = 278.7 um
+east column of top logic             24 um                                none
+die width                            276 um                               281.232 um
+die height                           6 + 108 + 36 + 2 = 152 um            162.054 um
+north region height                  36 um                                31.05 um
 SRAMs                                8 x 8.36 x 28.0 um = 1,873 um^2      1,873 um^2
-top cell area                        16,000 x 0.13 = 2,080 um^2           about 3,960 um^2
+top cell area                        16,000 x 0.13 = 2,080 um^2           3,806 um^2 (synthesis)
 south pins                           201 on 276 um                        201
 north pins                           162 on 276 um                        162
 ===================================  ===================================  ======================
 
-The top's cell area at first synthesis is its trial count of about 28,500
-cells at the partition's 0.139 um^2 per cell. The north region grows with
-it, so the die grows in both directions.
-
-.. TBD: top outline from the floorplan after the flow's synthesis (frozen at RTL freeze)
+The partitions stand in one row at x = 1.296 + 72.576 K um, 7.02 um above
+the die's south edge, with 11.664 um routing channels between them that have
+no rows. The top's logic fits in the north region between the SRAM pairs
+and in the south port strip, so no east column is needed. The north region's
+height follows from the top's synthesized area at 55% and is fixed at RTL
+freeze.
 
 The 12 um channels carry routing only. The top routes to M7. Channel K's
 output slice leaves the packer above partition K and drops over it on M7 to
@@ -861,7 +865,10 @@ south pins. The AXI4-Lite bus, ``pps_in``, the clocks, ``core_rst_n``,
 ``cfg_rst_n`` and the scan pins sit on the north edge, with ``core_clk`` at its
 centre.
 
-.. TBD: bit order within each pin group and the pin layers (pin placement script)
+Every signal pin of both levels is on M5. The south pins stand 1.008 um
+apart, and each bus runs from its most significant bit in the west to bit 0
+in the east. A partition's ADC pins use the same pitch and order, so each
+stands directly above its die pin.
 
 8.4  SRAM placement
 -------------------

@@ -29,7 +29,7 @@ step() {
 # function at both levels
 for level in bbc_channel bbc_top; do
   step "function/$level" signoff run signoff/$level.toml -j "$THREADS" \
-    --only lock,design,bench,mutants --out build/signoff/$level.function
+    --only lock,design,bench,mutants,coverage --out build/signoff/$level.function
 done
 
 # flow through global placement of the partition, and the top's synthesis
