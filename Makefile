@@ -57,10 +57,10 @@ function: | build
 # ----------------------------------------------------------------------------
 
 flow-channel: | build
-	$(MAKE) -C flow LEVEL=bbc_channel THREADS=$(THREADS) synth floorplan grid place views
+	$(MAKE) -C flow LEVEL=bbc_channel synth floorplan grid place views
 
 flow-top: flow-channel
-	$(MAKE) -C flow LEVEL=bbc_top THREADS=$(THREADS) synth floorplan grid place
+	$(MAKE) -C flow LEVEL=bbc_top synth floorplan grid place
 
 # ----------------------------------------------------------------------------
 # Early constraint checks and floorplan targets

@@ -14,8 +14,9 @@ work. The review worked concrete cases through it and recomputed its budgets,
 and reported only faults it could show. Each fault is listed in this table
 with its failing case, its severity, the fix now in the Plankton-BBC
 specification (cited by section) and the test or run that covers it. Bench
-runs are named by their ``+test`` plusarg. A run marked "not run yet" has not
-been run on the design.
+runs are named by their ``+test`` plusarg, and "passes" means that the run
+passes in the sign-off command's bench check at both levels. A run marked
+"not run yet" has not been run on the design.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +39,7 @@ been run on the design.
        synchronized fill reaches the start fill, and reading restarts from
        the current synchronized write pointer (sections 2.7, 6.1).
      - Bench ``reset_adc`` and ``reset_core``, each reset alone in
-       mid-traffic at every FIFO phase against the model. Not run yet.
+       mid-traffic at every FIFO phase against the model. Passes.
    * - R2
      - The synchronized fill lags the true fill by up to about 2 ns. A start
        at 4 of 8 entries gives a true fill of 7 to 9, and at 9 a word is
@@ -48,7 +49,7 @@ been run on the design.
        entries of margin each way at the worst ADC phase, else the FIFO has
        16 entries (section 6.2).
      - Bench ``adc_phase``, phase swept across the core period in steps of at
-       most 100 ps. Not run yet.
+       most 100 ps. Passes.
    * - R3
      - At a bank swap at frame boundary B, the last beat's LSB bytes are
        written at B + 1 and B + 2 into the new bank, whose valid bit was just
@@ -59,7 +60,7 @@ been run on the design.
        mux, the write port, the valid bit and the forward compare
        (section 3.2).
      - Bench ``hist_swap``, totals equal to the sample count over several
-       swaps with same-bin runs at each swap. Not run yet.
+       swaps with same-bin runs at each swap. Passes.
    * - R4
      - An AXI read of the finished bank accepted just before that bank
        becomes active again returns a word of the new integration. A read in
@@ -70,7 +71,7 @@ been run on the design.
        bank is readable from three cycles after the swap (interface
        specification, section 5).
      - Bench ``hist_swap``, AXI reads placed in each cycle around a swap.
-       Not run yet.
+       Passes.
    * - R5
      - A one-cycle step strobe from the loop reaches a cfg register only when
        it falls on a cfg edge. In about half of all start-ups g and p never
@@ -80,7 +81,7 @@ been run on the design.
        a one-cycle load that wins over a step, and only levels and handshakes
        cross between cfg_clk and core_clk (sections 3.4, 3.6).
      - Bench ``loop``, convergence from both cfg phases and a write in the
-       cycle of a step. Not run yet.
+       cycle of a step. Passes.
    * - R6
      - After core reset the frame runs at an arbitrary phase. In three
        start-ups of four the first PPS makes two beats 1 to 3 cycles apart,
@@ -91,7 +92,7 @@ been run on the design.
        and integrations wait for it, and a later PPS off phase 0 only sets a
        sticky status bit (section 3.1).
      - Bench ``pps``, a PPS at each frame phase after reset and in
-       mid-integration. Not run yet.
+       mid-integration. Passes.
    * - R7
      - An order-4 CIC decimating by 4 leaves the alias of -150 MHz only
        13.4 dB below the +100 MHz passband edge, and no filter after the
@@ -101,7 +102,7 @@ been run on the design.
        states the passband and the alias rejection that the model measures
        (section 2.6).
      - Model tone sweep, then bench ``tones`` with the RTL matching the model
-       bit for bit. Not run yet.
+       bit for bit. Passes.
    * - R8
      - An even Hilbert length has a half-sample group delay that the I path
        cannot match, which costs image rejection up to 45 degrees of phase
@@ -110,7 +111,7 @@ been run on the design.
      - NTAPS is one of 23, 27, ..., 47, and any other length fails to
        elaborate (section 2.4).
      - Bench ``tones``, image rejection of model and RTL with a tone in each
-       sideband. Not run yet.
+       sideband. Passes.
    * - R9
      - cfg_clk created as a generated clock on its port has no path from
        core_clk. The timer warns (1062) and ``check_setup
@@ -119,7 +120,8 @@ been run on the design.
      - cfg_clk is a 2.0 ns clock on its port with the same time origin, no
        clock group and inter-clock uncertainty for the port alignment. The
        pair is listed as related clocks (section 4.3).
-     - Sign-off constraint check in func. Not run yet.
+     - Sign-off constraint check in func. Passes in the early sign-off run
+       of each level.
    * - R10
      - The top's core and cfg registers share no clock pin. The derates cost
        about 23 ps at FF against 13 ps of natural margin, so about 1,000
@@ -228,7 +230,7 @@ shown. They are listed in this table in the same form.
        interface specification, section 6.3).
      - Bench ``reset_adc``, ``reset_core`` and ``pps``, bit-exact from the
        first beat after the hold and histogram totals equal to the valid
-       beats. Not run yet.
+       beats. Passes.
    * - S4
      - Software reads the low word of a 40-bit count or a 64-bit power sum,
        an integration ends, and it reads the high word of the next
@@ -237,4 +239,4 @@ shown. They are listed in this table in the same form.
      - A LO read latches the high word of the same snapshot, and a HI read
        returns the latched word (interface specification, section 5).
      - Bench ``axi`` and ``hist_swap``, LO and HI pairs split across a
-       swap. Not run yet.
+       swap. Passes.

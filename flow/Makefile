@@ -3,7 +3,9 @@
 # ==============================================================================
 
 LEVEL    ?= bbc_channel
-THREADS  ?= 4
+# Placement and repair give a different result for each thread count, so the
+# count is fixed here and not taken from the environment.
+THREADS  := 6
 PROJECT  := $(abspath $(CURDIR)/..)
 BUILD    := $(PROJECT)/build/$(LEVEL)
 LOGS     := $(BUILD)/logs

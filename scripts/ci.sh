@@ -33,8 +33,8 @@ for level in bbc_channel bbc_top; do
 done
 
 # flow through global placement of the partition, and the top's synthesis
-step "flow/bbc_channel" make -C flow LEVEL=bbc_channel THREADS="$THREADS" synth floorplan grid place
-step "flow/bbc_top" make -C flow LEVEL=bbc_top THREADS="$THREADS" synth
+step "flow/bbc_channel" make -C flow LEVEL=bbc_channel synth floorplan grid place
+step "flow/bbc_top" make -C flow LEVEL=bbc_top synth
 
 # constraints before routing
 step "early/bbc_channel" signoff run signoff/bbc_channel.toml -j "$THREADS" \
