@@ -36,6 +36,12 @@ done
 step "flow/bbc_channel" make -C flow LEVEL=bbc_channel synth floorplan grid place
 step "flow/bbc_top" make -C flow LEVEL=bbc_top synth
 
+# synthesized size against the specification's cell count
+for level in bbc_channel bbc_top; do
+  step "size/$level" signoff run signoff/$level.toml -j "$THREADS" \
+    --only size --out build/signoff/$level.size
+done
+
 # constraints before routing
 step "early/bbc_channel" signoff run signoff/bbc_channel.toml -j "$THREADS" \
   --early build/bbc_channel/placed.odb --out build/signoff/bbc_channel.early
