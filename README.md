@@ -76,8 +76,10 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs bench, coverage and mutants at both levels, the partition's flow
-through global placement, the top's synthesis, `signoff run --early` at both
-levels and the floorplan and scan target check with its bad-input case.
+through global placement, the top's synthesis, the size check and
+`signoff run --early` at both levels, and the floorplan and scan target check
+with its bad-input case. A clean checkout passed it in about 20 minutes on
+15 cores.
 
 Other targets:
 
