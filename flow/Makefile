@@ -111,3 +111,5 @@ FORCE:
 
 clean:
 	rm -rf $(BUILD)
+
+include backend.mk

@@ -7,9 +7,11 @@ Run table
 =========
 
 Each run that reached a stage is listed in this table, with the record that
-describes it. Setup is the func-mode WNS at SS, hold the func-mode WNS at FF,
-both with ideal clocks before the clock tree. Overflow is the placer's
-routing overflow; DRC counts need a routed database and are blank until then.
+describes it. Setup is the func-mode WNS at SS and hold the func-mode WNS at
+FF, with ideal clocks in runs 02 and with extracted parasitics and the built
+tree, as sign-off reads them, in run 04. Overflow is the placer's or the
+global router's. DRC is the router's own count on a routed database; the
+kit's deck has not run.
 
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================
 run   level        stage reached            WNS (ps)    TNS    hold (ps)  overflow  DRC  area (um^2)   record
@@ -20,4 +22,6 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
 02    bbc_top      global placement         +155.0      0      -14.1      0               4,061         02_placement.rst
 03    both         bench, coverage,                                                                     03_function.rst
                    mutants (RTL)
+04    bbc_channel  GDS, sign-off timing     +40.8       0      +8.0       0         0    4,209         04_channel_route.rst
+                   and layout groups
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

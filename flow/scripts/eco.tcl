@@ -1,0 +1,116 @@
+# ==============================================================================
+# eco.tcl : repair of the routed database on extracted parasitics
+# ==============================================================================
+
+source $::env(PROJECT)/flow/scripts/read_views.tcl
+
+read_db $::env(BUILD)/route.odb
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*}
+
+set ::clock_tree_built 1
+read_sdc $project/constraints/$level.flow.sdc
+source $platform/setRC.tcl
+
+source $project/flow/$level/route.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD)/route.spef
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Each net's pins, with their cells and places, show after the repair which
+# nets need their wires again.
+proc net_pins {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      lappend pins [list [$inst getName] [[$pin getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set before [net_pins]
+
+# Only new and resized cells may move, so the rest of the routing stands.
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+  }
+}
+
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+foreach inst $placed {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+
+set changed 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+
+global_route -end_incremental -verbose
+
+# In a new session the router can find no access point on some untouched
+# pins while their own wires stand (DRT-1231). Those nets lose their wires,
+# and the router runs again.
+set routed [expr {!$changed}]
+for {set round 1} {!$routed && $round <= 5} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(BUILD)/logs/eco_drc.rpt -verbose 1}]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    set routed 1
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $messages]
+  if {![llength $pins]} {
+    error "eco: detailed route failed"
+  }
+  foreach {line inst_name pin_name} $pins {
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "eco: [$net getName] loses its wires for the access to $inst_name/$pin_name"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {!$routed} {
+  error "eco: detailed route did not finish"
+}
+
+write_db $::env(BUILD)/eco.odb
