@@ -33,7 +33,7 @@ for level in bbc_channel bbc_top; do
 done
 
 # flow through global placement of the partition, and the top's synthesis
-step "flow/bbc_channel" make -C flow LEVEL=bbc_channel synth floorplan grid place
+step "flow/bbc_channel" make -C flow LEVEL=bbc_channel synth floorplan grid place views
 step "flow/bbc_top" make -C flow LEVEL=bbc_top synth
 
 # synthesized size against the specification's cell count

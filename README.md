@@ -83,8 +83,8 @@ The test command, which CI runs through `.ci/run`:
 It runs bench, coverage and mutants at both levels, the partition's flow
 through global placement, the top's synthesis, the size check and
 `signoff run --early` at both levels, and the floorplan and scan target check
-with its bad-input case. A clean checkout passed it in about 20 minutes on
-15 cores.
+with its bad-input case. A clean checkout of commit b36b289 passed it in
+about 20 minutes on 15 cores.
 
 Other targets:
 
