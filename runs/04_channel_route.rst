@@ -8,8 +8,10 @@ Run 04: partition through clock tree, route and GDS
 
 The partition was taken from its placed database of run 02 through the
 clock tree, global and detailed routing, the ECO stage, fill and GDS
-(``make -C flow LEVEL=bbc_channel cts route eco finish``, eight threads),
-with the scripts of flow/backend.mk as committed with this record. The
+(``make -C flow LEVEL=bbc_channel cts route eco finish``, eight threads).
+The back-end scripts were committed with this record as they stood after
+the run; a rebuild from the committed files has not been made yet, so the
+figures below rest on that one run. The
 sign-off command then judged the routed database in its timing and layout
 groups (``signoff run signoff/bbc_channel.toml --only timing,layout``).
 DRC and LVS (the decks group) and the logic group did not run, so the

@@ -26,8 +26,8 @@ run has been made at either level.
 The flow figures come from run 02 (runs/02_placement.rst) at commit 2f72dfe,
 the function figures from run 03 (runs/03_function.rst) at commits d78b55c
 (top) and e195cfd (partition with its own bench), and the partition's routed
-figures from run 04 (runs/04_channel_route.rst) with the back-end scripts of
-the commit that adds that record. runs/index.rst lists every run.
+figures from run 04 (runs/04_channel_route.rst), made just before the
+back-end scripts were committed and not yet repeated from a clean checkout. runs/index.rst lists every run.
 
 | target (the specification's) | limit | measured | state |
 |---|---|---|---|
