@@ -77,3 +77,30 @@ crossings did not run. No scheduled offset was applied. The top has not
 been through its clock tree or routing.
 
 .. image:: channel_routed.png
+
+Rebuild with the committed scripts
+==================================
+
+The back-end stages were then rebuilt by make with the scripts of the commit
+that adds this section (hold repair at global route with 15 ps of margin,
+extraction in a session of its own, fillers of all three threshold voltages,
+an ECO that reroutes nets the router cannot reach). The sign-off command's
+timing and layout groups and its decks group (DRC and LVS) all passed on that
+database. The figures that changed are listed in this table.
+
+=================================  ================  ================
+figure                             first build       rebuild
+=================================  ================  ================
+setup slack, func, SS              +40.8 ps          +28.9 ps
+hold slack, func, FF               +8.0 ps           +11.1 ps
+clock skew (sign-off, all modes)   34.9 ps           59.9 ps
+hold buffers                       0.9% of area      3.8% of area
+SLVT share                         not measured      19.5%
+placed cells                       28,337            29,987
+power, static IR drop              19.8 mW, 0.41%    20.3 mW, 0.41%
+DRC, LVS                           not run           pass
+=================================  ================  ================
+
+The flow figure of +10.8 ps in the first table was the estimate at the tree
+stage; the extracted figure after the ECO was +41.8 ps. The 59.9 ps skew is
+that of scan_clk over both trees in shift; core_clk alone has 14.4 ps at SS.

@@ -15,7 +15,10 @@ set layer_adjustments {
   M6  0.15
 }
 
-# Repair and the bars for detailed route (ps)
-set hold_margin       8
+# Hold at global route reads 4 to 6 ps better than after extraction, so
+# repair there keeps a wider margin than the ECO, which then seldom has to
+# route again. The bars gate detailed route (ps).
+set route_hold_margin 15
+set eco_hold_margin   8
 set setup_bar         -20
 set hold_bar          0

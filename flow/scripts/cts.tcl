@@ -52,10 +52,10 @@ estimate_parasitics -placement
 # Root delay
 # ------------------------------------------------------------------------------
 
-# In shift one clock drives every tree, and the port budgets count from the
-# mean over all of them. A short tree gets buffers ahead of its root until
-# its mean arrival at the slow corner reaches its floor, so that its port
-# registers stay near that mean.
+# In shift one clock drives every tree, and paths from a short tree into a
+# long one need hold buffers for the difference. A short tree gets buffers
+# ahead of its root until its mean arrival at the slow corner reaches its
+# floor.
 dict for {clock floor} $tree_floors {
   while {[mean_clock_arrival $clock slow] < $floor} {
     insert_buffer -net [get_nets $clock] \

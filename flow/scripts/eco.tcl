@@ -58,7 +58,7 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 foreach inst $placed {
   $inst setPlacementStatus LOCKED
@@ -86,31 +86,48 @@ puts "eco: $changed nets to route again"
 global_route -end_incremental -verbose
 
 # In a new session the router can find no access point on some untouched
-# pins while their own wires stand (DRT-1231). Those nets lose their wires,
-# and the router runs again.
+# pins while their own wires stand (DRT-1231), and it can leave markers on
+# nets beside the changes that it does not clear. Those nets lose their
+# wires, and the router runs again.
+set report $::env(BUILD)/logs/eco_drc.rpt
 set routed [expr {!$changed}]
-for {set round 1} {!$routed && $round <= 5} {incr round} {
+for {set round 1} {!$routed && $round <= 4} {incr round} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(BUILD)/logs/eco_drc.rpt -verbose 1}]
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter 16 -verbose 1}]
   set messages [utl::teeStringEnd]
-  if {!$failed} {
+
+  set nets {}
+  if {$failed} {
+    foreach {line inst_name pin_name} \
+        [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $messages] {
+      lappend nets [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    }
+    if {![llength $nets]} {
+      error "eco: detailed route failed"
+    }
+  } elseif {[drt::detailed_route_num_drvs] == 0} {
     set routed 1
     break
+  } else {
+    set channel [open $report]
+    foreach {text name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    close $channel
   }
-  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $messages]
-  if {![llength $pins]} {
-    error "eco: detailed route failed"
-  }
-  foreach {line inst_name pin_name} $pins {
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "eco: [$net getName] loses its wires for the access to $inst_name/$pin_name"
+
+  foreach net [lsort -unique $nets] {
+    puts "eco: [$net getName] loses its wires"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
 }
 if {!$routed} {
-  error "eco: detailed route did not finish"
+  error "eco: detailed route left [drt::detailed_route_num_drvs] violations"
 }
 
 write_db $::env(BUILD)/eco.odb

@@ -37,7 +37,7 @@ source $project/flow/scripts/stage_report.tcl
 
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $route_hold_margin -verbose
 
 # Cells that repair moved or added are legalized and their nets routed again
 global_route -start_incremental
@@ -72,6 +72,7 @@ if {$setup_slack < $setup_bar || $hold_slack < $hold_bar} {
 # ------------------------------------------------------------------------------
 
 detailed_route -output_drc $::env(BUILD)/logs/route_drc.rpt -verbose 1
+puts "route: [drt::detailed_route_num_drvs] violations after detailed route"
 
 check_antennas
 write_db $::env(BUILD)/route.odb
