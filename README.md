@@ -19,15 +19,15 @@ The design is **not signed off**. The specification, model, RTL, testbench,
 constraints and the flow through global placement are in place at full size,
 and both levels meet the placed timing target. The partition has also been
 taken through its clock tree, routing, ECO and GDS, and passes the timing and
-layout groups of the sign-off command (run 04); its DRC, LVS and logic checks
-have not run. The top has no clock tree or routing yet, and no whole sign-off
+layout groups and DRC and LVS of the sign-off command (run 04, rebuild); its
+logic checks have not run. The top has no clock tree or routing yet, and no whole sign-off
 run has been made at either level.
 
 The flow figures come from run 02 (runs/02_placement.rst) at commit 2f72dfe,
 the function figures from run 03 (runs/03_function.rst) at commits d78b55c
 (top) and e195cfd (partition with its own bench), and the partition's routed
-figures from run 04 (runs/04_channel_route.rst), made just before the
-back-end scripts were committed and not yet repeated from a clean checkout. runs/index.rst lists every run.
+figures from the rebuild of run 04 (runs/04_channel_route.rst) with the
+back-end scripts of commit 9964399, not yet repeated from a clean checkout. runs/index.rst lists every run.
 
 | target (the specification's) | limit | measured | state |
 |---|---|---|---|
@@ -43,14 +43,14 @@ back-end scripts were committed and not yet repeated from a clean checkout. runs
 | partition outline and starting utilization | 1:2, 58% | 60.91 x 121.82 um, 58.3% | met |
 | top channels between partitions | <= 12 um | 11.66 um | met |
 | SLVT share of cells, each level | <= 28% | 22.0% / 22.0% after placement | met so far |
-| setup and hold at SS and FF, both modes, extracted | >= 0 | partition: setup +40.8 ps (SS), hold +8.0 ps (FF); top not routed | partition met, top open |
-| core_clk skew, partition / hierarchy | 80 / 100 ps | partition 34.9 ps; hierarchy not built | partition met, top open |
+| setup and hold at SS and FF, both modes, extracted | >= 0 | partition: setup +28.9 ps (SS), hold +11.1 ps (FF); top not routed | partition met, top open |
+| core_clk skew, partition / hierarchy | 80 / 100 ps | partition 14.4 ps (SS); hierarchy not built | partition met, top open |
 | insertion delay, partition / from the top root | 350 / 600 ps | partition 151 ps (SS); top not built | partition met, top open |
 | scheduled offsets | <= 120 ps | none applied | open |
-| hold buffers per level | <= 8% of cell area | partition 0.9%; top not repaired | partition met, top open |
-| static IR drop, partition / top | 1% / 2% | partition 0.41% at 19.8 mW; top not run | partition met, top open |
+| hold buffers per level | <= 8% of cell area | partition 3.8%; top not repaired | partition met, top open |
+| static IR drop, partition / top | 1% / 2% | partition 0.41% at 20.3 mW; top not run | partition met, top open |
 | routing, opens, shorts, layers | clean | partition clean (sign-off routing check) | partition met, top open |
-| DRC, LVS | clean | not run | open |
+| DRC, LVS | clean | partition pass (sign-off decks); top not routed | partition met, top open |
 
 ## Closed and open
 
