@@ -57,7 +57,7 @@ function: | build
 # ----------------------------------------------------------------------------
 
 flow-channel: | build
-	$(MAKE) -C flow LEVEL=bbc_channel synth floorplan grid place views
+	$(MAKE) -C flow LEVEL=bbc_channel synth floorplan grid place early-views
 
 flow-top: flow-channel
 	$(MAKE) -C flow LEVEL=bbc_top synth floorplan grid place
@@ -68,7 +68,7 @@ flow-top: flow-channel
 
 early: | build
 	$(SIGNOFF) run signoff/bbc_channel.toml -j $(THREADS) --early build/bbc_channel/placed.odb --out $(OUT)/bbc_channel.early
-	$(SIGNOFF) run signoff/bbc_top.toml -j $(THREADS) --early build/bbc_top/synth.v --out $(OUT)/bbc_top.early
+	$(SIGNOFF) run signoff/bbc_top.toml -j $(THREADS) -D partition_views=build/bbc_channel/views_placed --early build/bbc_top/synth.v --out $(OUT)/bbc_top.early
 
 check-floorplan:
 	LEVEL=bbc_channel FLOORPLAN=build/bbc_channel/floorplan.odb PLACED=build/bbc_channel/placed.odb \

@@ -8,9 +8,8 @@
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name adc_clk  -period 1000 [get_ports adc_clk]
 
-# A placed partition has no clock tree yet, and its unbuffered clock nets
-# would give the views nanoseconds of latency, so clocks stay ideal until
-# the tree is built.
+# The early views of the placed partition keep ideal clocks, since its
+# unbuffered clock nets would give them nanoseconds of latency.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

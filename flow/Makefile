@@ -34,10 +34,11 @@ VIEWS += $(PARTITION)/bbc_channel.lef \
          $(PARTITION)/bbc_channel_fast.lib
 endif
 
-VIEW_FILES := $(BUILD)/views/$(LEVEL).lef \
-              $(BUILD)/views/$(LEVEL)_slow.lib \
-              $(BUILD)/views/$(LEVEL)_typical.lib \
-              $(BUILD)/views/$(LEVEL)_fast.lib
+# Views of a partition: from the routed database for the top's flow and
+# sign-off, and from the placed one for the top's early checks
+VIEW_NAMES       := $(LEVEL).lef $(LEVEL)_slow.lib $(LEVEL)_typical.lib $(LEVEL)_fast.lib
+VIEW_FILES       := $(addprefix $(BUILD)/views/,$(VIEW_NAMES))
+EARLY_VIEW_FILES := $(addprefix $(BUILD)/views_placed/,$(VIEW_NAMES))
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -62,13 +63,13 @@ OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan grid place views clean FORCE
+.PHONY: synth floorplan grid place early-views clean FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 grid:      $(BUILD)/grid.odb
 place:     $(BUILD)/placed.odb $(LOGS)/report_func.log $(LOGS)/report_shift.log
-views:     $(VIEW_FILES)
+early-views: $(EARLY_VIEW_FILES)
 
 $(BUILD)/synth.v: $(RTL) $(LEVEL)/config.mk
 	rm -rf $(BUILD)/orfs
@@ -92,16 +93,23 @@ $(LOGS)/report_%.log: $(BUILD)/placed.odb scripts/report.tcl $(PROJECT)/constrai
 	cd $(PROJECT) && $(STAGE_ENV) MODE=$* $(OPENROAD) $(CURDIR)/scripts/report.tcl 2>&1 | tee $@.partial
 	mv $@.partial $@
 
-$(VIEW_FILES) &: $(BUILD)/placed.odb scripts/abstract.tcl scripts/views.tcl \
-                 $(PROJECT)/constraints/$(LEVEL).views.sdc
-	mkdir -p $(BUILD)/views
-	cd $(PROJECT) && $(STAGE_ENV) $(OPENROAD) $(CURDIR)/scripts/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+# One session writes the abstract and one each corner's timing view
+define write_views
+	mkdir -p $(dir $@)
+	cd $(PROJECT) && $(STAGE_ENV) STAGE=$(1) $(OPENROAD) $(CURDIR)/scripts/abstract.tcl 2>&1 \
+	  | tee $(LOGS)/abstract_$(1).log
 	for corner in slow typical fast; do \
-	  cd $(PROJECT) && $(STAGE_ENV) CORNER=$$corner $(OPENROAD) $(CURDIR)/scripts/views.tcl 2>&1 \
-	    | tee $(LOGS)/views_$$corner.log; \
+	  cd $(PROJECT) && $(STAGE_ENV) STAGE=$(1) CORNER=$$corner $(OPENROAD) $(CURDIR)/scripts/views.tcl 2>&1 \
+	    | tee $(LOGS)/views_$(1)_$$corner.log; \
 	done
+endef
 
-# The top reads the placed partition's views, rebuilt whenever it changes.
+VIEW_INPUTS := scripts/abstract.tcl scripts/views.tcl $(PROJECT)/constraints/$(LEVEL).views.sdc
+
+$(EARLY_VIEW_FILES) &: $(BUILD)/placed.odb $(VIEW_INPUTS)
+	$(call write_views,placed)
+
+# The top reads the routed partition's views, rebuilt whenever it changes.
 ifeq ($(LEVEL),bbc_top)
 $(filter $(PARTITION)/%,$(VIEWS)) &: FORCE
 	$(MAKE) LEVEL=bbc_channel views

@@ -20,12 +20,14 @@ STAGE_INPUTS := scripts/stage_report.tcl $(FLOW_SDC) $(VIEWS)
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route eco finish
+.PHONY: cts route eco finish views netlist
 
 cts:    $(BUILD)/cts.odb
 route:  $(BUILD)/route.odb $(BUILD)/route.spef
 eco:    $(BUILD)/eco.odb $(BUILD)/eco.spef
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
+views:  $(VIEW_FILES)
+netlist: $(BUILD)/final.v
 
 $(BUILD)/cts.odb: $(BUILD)/placed.odb scripts/cts.tcl $(LEVEL)/cts.tcl $(STAGE_INPUTS)
 	cd $(PROJECT) && $(STAGE_ENV) $(STAGE_TIME) $(BACKEND_OPENROAD) $(CURDIR)/scripts/cts.tcl 2>&1 \
@@ -43,6 +45,13 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.spef scripts/eco.tcl $(LEVEL
 $(BUILD)/final.odb $(BUILD)/final.gds &: $(BUILD)/eco.odb scripts/finish.tcl
 	cd $(PROJECT) && $(STAGE_ENV) $(STAGE_TIME) $(BACKEND_OPENROAD) $(CURDIR)/scripts/finish.tcl 2>&1 \
 	  | tee $(LOGS)/finish.log
+
+$(BUILD)/final.v: $(BUILD)/final.odb scripts/netlist.tcl
+	cd $(PROJECT) && $(STAGE_ENV) $(OPENROAD) $(CURDIR)/scripts/netlist.tcl 2>&1 | tee $(LOGS)/netlist.log
+
+# The views of the routed partition, from its final parasitics
+$(VIEW_FILES) &: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEW_INPUTS)
+	$(call write_views,final)
 
 # ------------------------------------------------------------------------------
 # Parasitics and slack of the routed stages

@@ -72,3 +72,35 @@ input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.75]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# The Gray pointer's top bit equals the binary pointer's, and synthesis keeps
+# one register for both.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_fifo.write_gray", "u_sample_fifo.write_pointer[3]", "u_sample_fifo.write_active"]
+reason = "Gray-coded FIFO write pointer and the write side's active flag, each bit through a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["adc_rst_n"]
+to     = ["u_adc_capture.u_reset_sync.stage1"]
+reason = "asynchronous ADC reset port into its two-flop synchronizer on adc_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_fifo.memory"]
+to     = ["u_sample_fifo.sample_i", "u_sample_fifo.sample_q"]
+reason = "FIFO words, read only in RUN, which the synchronized write pointer enters"
+
+# ----------------------------------------------------------------------------
+# Outputs held constant
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["sts_fill[4]"]
+reason = "the fill status is five bits wide, room for a 16-entry FIFO; the 8-entry FIFO's fill never reaches 16, so its top bit stays low"

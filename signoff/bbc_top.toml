@@ -8,6 +8,11 @@ patience = 4
 
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The partition's views: from its routed layout, or from its placement for
+# the early checks (-D partition_views=build/bbc_channel/views_placed)
+[vars]
+partition_views = "build/bbc_channel/views"
+
 [files]
 synth = "build/bbc_top/synth.v"
 odb   = "build/bbc_top/final.odb"
@@ -35,9 +40,9 @@ model = ["tb/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "bbc_channel"
-lef  = "build/bbc_channel/views/bbc_channel.lef"
+lef  = "$partition_views/bbc_channel.lef"
 gds  = "build/bbc_channel/final.gds"
-lib  = { slow = "build/bbc_channel/views/bbc_channel_slow.lib", typical = "build/bbc_channel/views/bbc_channel_typical.lib", fast = "build/bbc_channel/views/bbc_channel_fast.lib" }
+lib  = { slow = "$partition_views/bbc_channel_slow.lib", typical = "$partition_views/bbc_channel_typical.lib", fast = "$partition_views/bbc_channel_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -37,13 +37,19 @@ source $project/flow/$level/cts.tcl
 # tree builder (CTS-0114). It is left out until the constraints are read again.
 delete_clock [get_clocks scan_clk]
 
-clock_tree_synthesis \
-  -root_buf                     $tree_root_buffer \
-  -buf_list                     $tree_buffers \
-  -sink_clustering_enable \
-  -sink_clustering_size         $cluster_size \
-  -sink_clustering_max_diameter $cluster_diameter \
-  -repair_clock_nets
+# A level may build its trees itself (build_clock_trees in its settings);
+# the others take the builder's trees from each clock root.
+if {[info procs build_clock_trees] eq ""} {
+  clock_tree_synthesis \
+    -root_buf                     $tree_root_buffer \
+    -buf_list                     $tree_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size         $cluster_size \
+    -sink_clustering_max_diameter $cluster_diameter \
+    -repair_clock_nets
+} else {
+  build_clock_trees
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
