@@ -86,6 +86,68 @@ check-floorplan-fault:
 	@echo "check-floorplan-fault: the check refused the misplaced pin"
 
 # ----------------------------------------------------------------------------
+# Gate-level simulation: scan shift and four-state reset
+# ----------------------------------------------------------------------------
+
+# Either level, on its routed netlist unless NETLIST names another. The top
+# reads the routed partition's netlist and both chain files.
+LEVEL             ?= bbc_channel
+NETLIST           ?= build/$(LEVEL)/final.v
+CHAINS            ?= build/$(LEVEL)/scan_chains.txt
+PARTITION_NETLIST ?= build/bbc_channel/final.v
+PARTITION_CHAINS  ?= build/bbc_channel/scan_chains.txt
+SIM_TIMEOUT       ?= 1200
+
+GATE     := build/$(LEVEL)/gate
+GATE_ENV  = LEVEL=$(LEVEL) CHAINS=$(CHAINS) PARTITION_NETLIST=$(PARTITION_NETLIST) \
+            PARTITION_CHAINS=$(PARTITION_CHAINS) TIMEOUT=$(SIM_TIMEOUT)
+
+# The faults go into the level's own chains and its own valid output
+SWAPPED_CHAINS := $(if $(filter bbc_top,$(LEVEL)),20 21,0 1)
+CHAIN_A        := $(word 1,$(SWAPPED_CHAINS))
+CHAIN_B        := $(word 2,$(SWAPPED_CHAINS))
+OPEN_PORT      := $(if $(filter bbc_top,$(LEVEL)),out_valid,smp_valid)
+
+.PHONY: scan-shift scan-shift-fault four-state four-state-fault
+
+scan-shift:
+	mkdir -p $(GATE)
+	$(GATE_ENV) NETLIST=$(NETLIST) OUT=$(GATE)/scan_shift tclsh scripts/scan_shift.tcl \
+	  | tee $(GATE)/scan_shift.log
+
+four-state:
+	mkdir -p $(GATE)
+	$(GATE_ENV) NETLIST=$(NETLIST) OUT=$(GATE)/four_state tclsh scripts/four_state.tcl \
+	  | tee $(GATE)/four_state.log
+
+# With the scan inputs of two flops in two chains swapped, exactly those two
+# chains must fail, the first carrying the second's pattern.
+scan-shift-fault:
+	mkdir -p $(GATE)/scan_shift_fault
+	NETLIST=$(NETLIST) CHAINS=$(CHAINS) CHAIN_A=$(CHAIN_A) CHAIN_B=$(CHAIN_B) \
+	  OUT=$(GATE)/scan_shift_fault/netlist.v tclsh tests/cases/swap_scan_links.tcl
+	$(GATE_ENV) NETLIST=$(GATE)/scan_shift_fault/netlist.v OUT=$(GATE)/scan_shift_fault \
+	  tclsh scripts/scan_shift.tcl > $(GATE)/scan_shift_fault.log || true
+	grep -Eq '^ +$(CHAIN_A) +[0-9]+ +[a-z]+ +FAIL .*the pattern of chain $(CHAIN_B) arrives' $(GATE)/scan_shift_fault.log
+	grep -Eq '^ +$(CHAIN_B) +[0-9]+ +[a-z]+ +FAIL ' $(GATE)/scan_shift_fault.log
+	grep -Eq '^scan shift: [0-9]+ chains, [0-9]+ pass, 2 fail' $(GATE)/scan_shift_fault.log
+	grep -q '^SCAN SHIFT FAIL' $(GATE)/scan_shift_fault.log
+	@echo "scan-shift-fault: the check refused chains $(CHAIN_A) and $(CHAIN_B)"
+
+# With the D input of the register behind one valid output left open, that
+# output alone must be unknown.
+four-state-fault:
+	mkdir -p $(GATE)/four_state_fault
+	NETLIST=$(NETLIST) MODULE=$(LEVEL) PORT=$(OPEN_PORT) \
+	  OUT=$(GATE)/four_state_fault/netlist.v tclsh tests/cases/open_control_register.tcl
+	$(GATE_ENV) NETLIST=$(GATE)/four_state_fault/netlist.v OUT=$(GATE)/four_state_fault \
+	  tclsh scripts/four_state.tcl > $(GATE)/four_state_fault.log || true
+	grep -Eq '^$(OPEN_PORT) +1 +never .* FAIL$$' $(GATE)/four_state_fault.log
+	grep -q 'control outputs, 1 unknown in the window' $(GATE)/four_state_fault.log
+	grep -q '^FOUR STATE FAIL' $(GATE)/four_state_fault.log
+	@echo "four-state-fault: the check refused $(OPEN_PORT)"
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -73,16 +73,17 @@ foreach channel {0 1 2 3} {
 # Output bus (south edge)
 # ------------------------------------------------------------------------------
 
-set outside [at_mean_arrival core_clk]
-set_output_delay {*}$outside -max 450 [get_ports out_*]
-set_output_delay {*}$outside -min 0   [get_ports out_*]
+# Each mean arrival is measured once: every measure walks all registers.
+set core_outside [at_mean_arrival core_clk]
+set_output_delay {*}$core_outside -max 450 [get_ports out_*]
+set_output_delay {*}$core_outside -min 0   [get_ports out_*]
 
 # ------------------------------------------------------------------------------
 # 1PPS strobe (north edge)
 # ------------------------------------------------------------------------------
 
-set_input_delay {*}$outside -max 550 [get_ports pps_in]
-set_input_delay {*}$outside -min 0   [get_ports pps_in]
+set_input_delay {*}$core_outside -max 550 [get_ports pps_in]
+set_input_delay {*}$core_outside -min 0   [get_ports pps_in]
 
 # ------------------------------------------------------------------------------
 # AXI4-Lite (north edge)
@@ -94,11 +95,11 @@ set axi_inputs  [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid
                             s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
 
-set outside [at_mean_arrival cfg_clk]
-set_input_delay  {*}$outside -max 1000 $axi_inputs
-set_input_delay  {*}$outside -min 0    $axi_inputs
-set_output_delay {*}$outside -max 1000 $axi_outputs
-set_output_delay {*}$outside -min 0    $axi_outputs
+set cfg_outside [at_mean_arrival cfg_clk]
+set_input_delay  {*}$cfg_outside -max 1000 $axi_inputs
+set_input_delay  {*}$cfg_outside -min 0    $axi_inputs
+set_output_delay {*}$cfg_outside -max 1000 $axi_outputs
+set_output_delay {*}$cfg_outside -min 0    $axi_outputs
 
 # ------------------------------------------------------------------------------
 # Test interface (north edge)
@@ -126,7 +127,7 @@ foreach channel {0 1 2 3} {
 lappend core_chains 20 21 22
 
 foreach bit $core_chains {
-  set outside [at_mean_arrival core_clk]
+  set outside $core_outside
   set_input_delay  {*}$outside -max 450 -add_delay [get_ports scan_in\[$bit\]]
   set_input_delay  {*}$outside -min 0   -add_delay [get_ports scan_in\[$bit\]]
   set_output_delay {*}$outside -max 450 -add_delay [get_ports scan_out\[$bit\]]
@@ -141,7 +142,7 @@ foreach bit $adc_chains channel {0 1 2 3} {
   set_output_delay {*}$outside -min 0   -add_delay [get_ports scan_out\[$bit\]]
 }
 
-set outside [at_mean_arrival cfg_clk]
+set outside $cfg_outside
 set_input_delay  {*}$outside -max 1000 -add_delay [get_ports {scan_in[23]}]
 set_input_delay  {*}$outside -min 0    -add_delay [get_ports {scan_in[23]}]
 set_output_delay {*}$outside -max 1000 -add_delay [get_ports {scan_out[23]}]
@@ -161,3 +162,15 @@ foreach channel {0 1 2 3} {
 }
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n adc_rst_n*}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n adc_rst_n*}]
+
+# ------------------------------------------------------------------------------
+# Scan inputs
+# ------------------------------------------------------------------------------
+
+# A scan flop's SI is selected only with scan_en high, which the functional
+# modes hold low by case analysis; in shift the chains run on scan_clk, whose
+# 10 ns setup stays timed. The functional clocks' setup to SI is dropped here,
+# and their hold kept, so that repair does not rebuffer chain hops between
+# the north region and the port strip for 1 ns.
+set_false_path -setup -from [get_clocks {core_clk cfg_clk adc_clk*}] \
+  -to [get_pins -hierarchical */SI]

@@ -78,16 +78,17 @@ foreach channel {0 1 2 3} {
 # Output bus (south edge)
 # ------------------------------------------------------------------------------
 
-set outside [at_mean_arrival core_clk]
-set_output_delay {*}$outside -max 450 [get_ports out_*]
-set_output_delay {*}$outside -min 0   [get_ports out_*]
+# Each mean arrival is measured once: every measure walks all registers.
+set core_outside [at_mean_arrival core_clk]
+set_output_delay {*}$core_outside -max 450 [get_ports out_*]
+set_output_delay {*}$core_outside -min 0   [get_ports out_*]
 
 # ------------------------------------------------------------------------------
 # 1PPS strobe (north edge)
 # ------------------------------------------------------------------------------
 
-set_input_delay {*}$outside -max 550 [get_ports pps_in]
-set_input_delay {*}$outside -min 0   [get_ports pps_in]
+set_input_delay {*}$core_outside -max 550 [get_ports pps_in]
+set_input_delay {*}$core_outside -min 0   [get_ports pps_in]
 
 # ------------------------------------------------------------------------------
 # AXI4-Lite (north edge)
@@ -99,11 +100,11 @@ set axi_inputs  [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid
                             s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
 
-set outside [at_mean_arrival cfg_clk]
-set_input_delay  {*}$outside -max 1000 $axi_inputs
-set_input_delay  {*}$outside -min 0    $axi_inputs
-set_output_delay {*}$outside -max 1000 $axi_outputs
-set_output_delay {*}$outside -min 0    $axi_outputs
+set cfg_outside [at_mean_arrival cfg_clk]
+set_input_delay  {*}$cfg_outside -max 1000 $axi_inputs
+set_input_delay  {*}$cfg_outside -min 0    $axi_inputs
+set_output_delay {*}$cfg_outside -max 1000 $axi_outputs
+set_output_delay {*}$cfg_outside -min 0    $axi_outputs
 
 # ------------------------------------------------------------------------------
 # Scan chains (north edge)
@@ -122,7 +123,7 @@ foreach channel {0 1 2 3} {
 lappend core_chains 20 21 22
 
 foreach bit $core_chains {
-  set outside [at_mean_arrival core_clk]
+  set outside $core_outside
   set_input_delay  {*}$outside -max 450 [get_ports scan_in\[$bit\]]
   set_input_delay  {*}$outside -min 0   [get_ports scan_in\[$bit\]]
   set_output_delay {*}$outside -max 450 [get_ports scan_out\[$bit\]]
@@ -137,7 +138,7 @@ foreach bit $adc_chains channel {0 1 2 3} {
   set_output_delay {*}$outside -min 0   [get_ports scan_out\[$bit\]]
 }
 
-set outside [at_mean_arrival cfg_clk]
+set outside $cfg_outside
 set_input_delay  {*}$outside -max 1000 [get_ports {scan_in[23]}]
 set_input_delay  {*}$outside -min 0    [get_ports {scan_in[23]}]
 set_output_delay {*}$outside -max 1000 [get_ports {scan_out[23]}]

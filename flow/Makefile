@@ -27,7 +27,9 @@ FLOW_SDC  := $(PROJECT)/constraints/$(LEVEL).flow.sdc
 VIEWS     := scripts/read_views.tcl
 PARTITION := $(PROJECT)/build/bbc_channel/views
 
+PARTITION_GDS :=
 ifeq ($(LEVEL),bbc_top)
+PARTITION_GDS := $(PROJECT)/build/bbc_channel/final.gds
 VIEWS += $(PARTITION)/bbc_channel.lef \
          $(PARTITION)/bbc_channel_slow.lib \
          $(PARTITION)/bbc_channel_typical.lib \
@@ -60,6 +62,21 @@ STAGE_ENV := LEVEL=$(LEVEL) PROJECT=$(PROJECT) BUILD=$(BUILD)
 OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage depends on the checksums of its inputs, and a checksum file is
+# rewritten only when its file's content changes, so an input rewritten with
+# the same content redoes nothing. A new checksum file takes its file's date.
+SUMS := $(PROJECT)/build/sums
+sums  = $(patsubst $(PROJECT)/%,$(SUMS)/%.md5,$(abspath $(1)))
+
+$(SUMS)/%.md5: $(PROJECT)/% FORCE
+	@mkdir -p $(@D)
+	@if [ ! -e $@ ]; then md5sum < $< > $@; touch -r $< $@; \
+	 elif ! md5sum < $< | cmp -s - $@; then md5sum < $< > $@; fi
+
+# ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 
@@ -71,7 +88,7 @@ grid:      $(BUILD)/grid.odb
 place:     $(BUILD)/placed.odb $(LOGS)/report_func.log $(LOGS)/report_shift.log
 early-views: $(EARLY_VIEW_FILES)
 
-$(BUILD)/synth.v: $(RTL) $(LEVEL)/config.mk
+$(BUILD)/synth.v: $(call sums,$(RTL) $(LEVEL)/config.mk)
 	rm -rf $(BUILD)/orfs
 	mkdir -p $(LOGS)
 	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
@@ -79,17 +96,19 @@ $(BUILD)/synth.v: $(RTL) $(LEVEL)/config.mk
 	tclsh scripts/synth_count.tcl $(BUILD)/orfs/reports/asap7/$(LEVEL)/base/synth_stat.txt \
 	  | tee $(LOGS)/synth_count.log
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(LEVEL)/floorplan.tcl scripts/scan_swap.tcl $(VIEWS) $(FLOW_SDC)
+$(BUILD)/floorplan.odb: $(call sums,$(BUILD)/synth.v $(LEVEL)/floorplan.tcl scripts/scan_swap.tcl \
+                                   $(VIEWS) $(FLOW_SDC))
 	cd $(PROJECT) && $(STAGE_ENV) $(OPENROAD) $(CURDIR)/$(LEVEL)/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 
-$(BUILD)/grid.odb: $(BUILD)/floorplan.odb $(LEVEL)/grid.tcl
+$(BUILD)/grid.odb: $(call sums,$(BUILD)/floorplan.odb $(LEVEL)/grid.tcl)
 	cd $(PROJECT) && $(STAGE_ENV) $(OPENROAD) $(CURDIR)/$(LEVEL)/grid.tcl 2>&1 | tee $(LOGS)/grid.log
 
-$(BUILD)/placed.odb: $(BUILD)/grid.odb scripts/place.tcl scripts/scan_stitch.tcl \
-                     scripts/vt_recover.tcl $(LEVEL)/scan.tcl $(VIEWS) $(FLOW_SDC)
+$(BUILD)/placed.odb: $(call sums,$(BUILD)/grid.odb scripts/place.tcl scripts/scan_stitch.tcl \
+                       scripts/vt_recover.tcl $(LEVEL)/scan.tcl $(VIEWS) $(FLOW_SDC))
 	cd $(PROJECT) && $(STAGE_ENV) $(OPENROAD) $(CURDIR)/scripts/place.tcl 2>&1 | tee $(LOGS)/place.log
 
-$(LOGS)/report_%.log: $(BUILD)/placed.odb scripts/report.tcl $(PROJECT)/constraints/$(LEVEL).%.sdc
+$(LOGS)/report_%.log: $(call sums,$(BUILD)/placed.odb scripts/report.tcl) \
+                      $(SUMS)/constraints/$(LEVEL).%.sdc.md5
 	cd $(PROJECT) && $(STAGE_ENV) MODE=$* $(OPENROAD) $(CURDIR)/scripts/report.tcl 2>&1 | tee $@.partial
 	mv $@.partial $@
 
@@ -106,13 +125,13 @@ endef
 
 VIEW_INPUTS := scripts/abstract.tcl scripts/views.tcl $(PROJECT)/constraints/$(LEVEL).views.sdc
 
-$(EARLY_VIEW_FILES) &: $(BUILD)/placed.odb $(VIEW_INPUTS)
+$(EARLY_VIEW_FILES) &: $(call sums,$(BUILD)/placed.odb $(VIEW_INPUTS))
 	$(call write_views,placed)
 
 # The top reads the routed partition's views, rebuilt whenever it changes.
 ifeq ($(LEVEL),bbc_top)
-$(filter $(PARTITION)/%,$(VIEWS)) &: FORCE
-	$(MAKE) LEVEL=bbc_channel views
+$(filter $(PARTITION)/%,$(VIEWS)) $(PARTITION_GDS) &: FORCE
+	$(MAKE) LEVEL=bbc_channel views finish
 endif
 
 FORCE:

@@ -20,7 +20,7 @@ STAGE_INPUTS := scripts/stage_report.tcl $(FLOW_SDC) $(VIEWS)
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route eco finish views netlist
+.PHONY: cts route eco finish views netlist handoff
 
 cts:    $(BUILD)/cts.odb
 route:  $(BUILD)/route.odb $(BUILD)/route.spef
@@ -28,35 +28,55 @@ eco:    $(BUILD)/eco.odb $(BUILD)/eco.spef
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 views:  $(VIEW_FILES)
 netlist: $(BUILD)/final.v
+handoff: $(BUILD)/handoff/$(LEVEL).func.sdc
 
-$(BUILD)/cts.odb: $(BUILD)/placed.odb scripts/cts.tcl $(LEVEL)/cts.tcl $(STAGE_INPUTS)
+$(BUILD)/cts.odb: $(call sums,$(BUILD)/placed.odb scripts/cts.tcl $(LEVEL)/cts.tcl $(STAGE_INPUTS))
 	cd $(PROJECT) && $(STAGE_ENV) $(STAGE_TIME) $(BACKEND_OPENROAD) $(CURDIR)/scripts/cts.tcl 2>&1 \
 	  | tee $(LOGS)/cts.log
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb scripts/route.tcl $(LEVEL)/route.tcl $(STAGE_INPUTS)
+$(BUILD)/route.odb: $(call sums,$(BUILD)/cts.odb scripts/route.tcl $(LEVEL)/route.tcl $(STAGE_INPUTS))
 	cd $(PROJECT) && $(STAGE_ENV) $(STAGE_TIME) $(BACKEND_OPENROAD) $(CURDIR)/scripts/route.tcl 2>&1 \
 	  | tee $(LOGS)/route.log
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.spef scripts/eco.tcl $(LEVEL)/route.tcl \
-                  $(STAGE_INPUTS)
+$(BUILD)/eco.odb: $(call sums,$(BUILD)/route.odb $(BUILD)/route.spef scripts/eco.tcl \
+                                $(LEVEL)/route.tcl $(STAGE_INPUTS))
 	cd $(PROJECT) && $(STAGE_ENV) $(STAGE_TIME) $(BACKEND_OPENROAD) $(CURDIR)/scripts/eco.tcl 2>&1 \
 	  | tee $(LOGS)/eco.log
 
-$(BUILD)/final.odb $(BUILD)/final.gds &: $(BUILD)/eco.odb scripts/finish.tcl
+$(BUILD)/final.odb $(BUILD)/final.gds &: $(call sums,$(BUILD)/eco.odb scripts/finish.tcl $(VIEWS) \
+                                              $(PARTITION_GDS))
 	cd $(PROJECT) && $(STAGE_ENV) $(STAGE_TIME) $(BACKEND_OPENROAD) $(CURDIR)/scripts/finish.tcl 2>&1 \
 	  | tee $(LOGS)/finish.log
 
-$(BUILD)/final.v: $(BUILD)/final.odb scripts/netlist.tcl
+$(BUILD)/final.v: $(call sums,$(BUILD)/final.odb scripts/netlist.tcl)
 	cd $(PROJECT) && $(STAGE_ENV) $(OPENROAD) $(CURDIR)/scripts/netlist.tcl 2>&1 | tee $(LOGS)/netlist.log
 
 # The views of the routed partition, from its final parasitics
-$(VIEW_FILES) &: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEW_INPUTS)
+$(VIEW_FILES) &: $(call sums,$(BUILD)/final.odb $(BUILD)/final.spef $(VIEW_INPUTS))
 	$(call write_views,final)
+
+# Hand-off set for the level above: layout, abstract, timing views, netlist,
+# parasitics and the constraints of both modes
+$(BUILD)/handoff/$(LEVEL).func.sdc: $(call sums,$(BUILD)/final.odb $(BUILD)/final.gds \
+                                    $(BUILD)/final.v $(BUILD)/final.spef $(VIEW_FILES) \
+                                    scripts/handoff_sdc.tcl \
+                                    $(PROJECT)/constraints/$(LEVEL).func.sdc \
+                                    $(PROJECT)/constraints/$(LEVEL).shift.sdc)
+	rm -rf $(BUILD)/handoff
+	mkdir -p $(BUILD)/handoff
+	cp $(BUILD)/final.gds $(BUILD)/handoff/$(LEVEL).gds
+	cp $(BUILD)/final.v $(BUILD)/handoff/$(LEVEL).v
+	cp $(BUILD)/final.spef $(BUILD)/handoff/$(LEVEL).spef
+	cp $(VIEW_FILES) $(BUILD)/handoff/
+	for mode in shift func; do \
+	  cd $(PROJECT) && $(STAGE_ENV) MODE=$$mode $(OPENROAD) $(CURDIR)/scripts/handoff_sdc.tcl 2>&1 \
+	    | tee $(LOGS)/handoff_$$mode.log; \
+	done
 
 # ------------------------------------------------------------------------------
 # Parasitics and slack of the routed stages
 # ------------------------------------------------------------------------------
 
-$(BUILD)/%.spef: $(BUILD)/%.odb scripts/extract.tcl $(STAGE_INPUTS)
+$(BUILD)/%.spef: $(SUMS)/build/$(LEVEL)/%.odb.md5 $(call sums,scripts/extract.tcl $(STAGE_INPUTS))
 	cd $(PROJECT) && $(STAGE_ENV) STAGE=$* $(STAGE_TIME) $(BACKEND_OPENROAD) $(CURDIR)/scripts/extract.tcl 2>&1 \
 	  | tee $(LOGS)/extract_$*.log

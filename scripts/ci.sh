@@ -7,24 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
-  fi
-}
+source scripts/steps.sh
 
 # function at both levels
 for level in bbc_channel bbc_top; do
@@ -55,9 +38,4 @@ step "early/bbc_top" signoff run signoff/bbc_top.toml -j "$THREADS" "${early_vie
 step "floorplan/bbc_channel" make check-floorplan
 step "floorplan/fault" make check-floorplan-fault
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

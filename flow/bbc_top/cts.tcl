@@ -15,8 +15,9 @@ set pad_buffer          BUFx4_ASAP7_75t_L
 set pad_tolerance       6
 
 # The SRAM clock pins run this far ahead of their channel's leaves at SS
-# (ps), for the read path's setup and the 50 ps hold of their inputs.
-set sram_offset         60
+# (ps), for the read path's setup and the 50 ps hold of their inputs. The
+# offset shrinks to about a third at FF, where that hold binds.
+set sram_offset         80
 
 # The partitions' trees are built, so no level floor here
 set root_delay_buffer   BUFx4_ASAP7_75t_L
@@ -55,6 +56,7 @@ proc ::top_tree::add_net {name} {
 
 # Mean of each pin's early and late arrival of core_clk, per corner (ps)
 proc ::top_tree::arrival {pin_name} {
+  sta::worst_slack_cmd max
   set pin [get_pins $pin_name]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   set result {}
@@ -68,17 +70,47 @@ proc ::top_tree::mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Mean register arrival of one clock per corner, over the instances listed
-proc ::top_tree::register_mean {clock instances} {
-  set wanted [dict create]
-  foreach name $instances {
-    dict set wanted $name 1
+# Register clock pins below a net, through the tree's buffers, kept once
+# found: pads go in only above the nets walked.
+proc ::top_tree::tree_registers {net_name} {
+  variable registers
+  if {[info exists registers($net_name)]} {
+    return $registers($net_name)
   }
+  set found {}
+  set nets [get_nets $net_name]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} continue
+        set inst [$pin instance]
+        set master [[sta::sta_to_db_inst $inst] getMaster]
+        if {[$master isSequential]} {
+          lappend found $pin
+        } elseif {![$master isBlock]} {
+          foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+            lappend next [get_nets -of_objects $out]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set registers($net_name) $found
+  return $found
+}
+
+# Mean register arrival of one clock per corner below the nets named (ps)
+proc ::top_tree::register_mean {clock net_names} {
+  sta::worst_slack_cmd max
   set times [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    if {![dict exists $wanted [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
-    dict for {corner seconds} $corners {
-      dict lappend times $corner [expr {1e12 * $seconds}]
+  foreach net_name $net_names {
+    foreach pin [tree_registers $net_name] {
+      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      dict for {corner seconds} [dict get $found $clock] {
+        dict lappend times $corner [expr {1e12 * $seconds}]
+      }
     }
   }
   dict map {corner values} $times {mean $values}
@@ -96,6 +128,14 @@ proc ::top_tree::pin_mean {net_name} {
   dict map {corner values} $times {mean $values}
 }
 
+# Mean arrival at a partition's registers: its pin's arrival plus its own
+# latency from the pin, per corner (ps)
+proc ::top_tree::partition_mean {index} {
+  dict map {corner time} [arrival u_channel$index/core_clk] {
+    expr {$time + [partition_latency $corner]}
+  }
+}
+
 # The partition's own mean register latency from its core_clk pin (ps)
 proc ::top_tree::partition_latency {corner} {
   set channel [open $::project/build/bbc_channel/views/bbc_channel_$corner.latency]
@@ -108,13 +148,24 @@ proc ::top_tree::partition_latency {corner} {
 }
 
 # Buffers go in ahead of a feed net's loads until the loads' mean arrival
-# at SS reaches the target.
+# at SS reaches the target. After the first, each round adds 70% of what the
+# last round's delay a buffer says is still missing: the first buffer also
+# unloads the driver above it, so that round reads short.
 proc ::top_tree::pad {feed target measure label} {
   set count 0
-  while {[dict get [{*}$measure] slow] < $target - $::pad_tolerance} {
-    insert_buffer -net [get_nets $feed] -buffer_cell $::pad_buffer -buffer_name ${label}_pad
+  set now [dict get [{*}$measure] slow]
+  set step 0.0
+  while {$now < $target - $::pad_tolerance} {
+    set missing [expr {$target - $now}]
+    set round [expr {$step > 0 ? max(1, int(0.7 * $missing / $step)) : 1}]
+    for {set index 0} {$index < $round} {incr index} {
+      insert_buffer -net [get_nets $feed] -buffer_cell $::pad_buffer -buffer_name ${label}_pad
+    }
+    incr count $round
     estimate_parasitics -placement
-    incr count
+    set later [dict get [{*}$measure] slow]
+    set step [expr {max(1.0, ($later - $now) / $round)}]
+    set now $later
     if {$count > 40} {
       error "$label: 40 pad buffers did not reach [format %.1f $target] ps"
     }
@@ -184,12 +235,18 @@ proc build_clock_trees {} {
   }
 
   set leaf_nets {}
-  set top_registers {}
   foreach index {0 1 2 3} {
     set x        [lindex $pin_x $index]
     set shared   [::top_tree::add_net core_shared$index]
     ::top_tree::add_buffer core_shared$index $::branch_buffer $x $trunk_y [lindex $side_nets $index] $shared
-    [[lindex $partitions $index] findITerm core_clk] connect $shared
+
+    # The partition's pin takes its own feed too, where pads go if the top's
+    # leaves are the later.
+    set feed [::top_tree::add_net core_partition_feed$index]
+    set pin  [::top_tree::add_net core_partition$index]
+    ::top_tree::add_buffer core_partition_feed$index $::pad_buffer $x [expr {$trunk_y - 0.27}] $shared $feed
+    ::top_tree::add_buffer core_partition$index $::branch_buffer $x [expr {$trunk_y - 0.27}] $feed $pin
+    [[lindex $partitions $index] findITerm core_clk] connect $pin
 
     # The top's leaves hang on the shared buffer behind a feed net, where
     # the pads go.
@@ -199,7 +256,6 @@ proc build_clock_trees {} {
     ::top_tree::add_buffer core_leaf$index $::tree_root_buffer $x [expr {$trunk_y + 2.16}] $feed $leaf
     foreach iterm [lindex $registers $index] {
       $iterm connect $leaf
-      lappend top_registers [[$iterm getInst] getName]
     }
     lappend leaf_nets [$leaf getName]
 
@@ -231,76 +287,57 @@ proc build_clock_trees {} {
   # Balance
   # ----------------------------------------------------------------------------
 
-  # Each channel's top registers meet its partition's registers: the pin's
-  # arrival plus the routed partition's own latency.
+  # Each channel's top registers meet its partition's registers, the pin's
+  # arrival plus the routed partition's own latency, and all channels meet
+  # the latest. Whichever side is early gets pads.
+  set leaves     [dict create]
+  set partitions [dict create]
+  foreach index {0 1 2 3} {
+    dict set leaves $index [list ::top_tree::register_mean core_clk core_leaf$index]
+    dict set partitions $index [list ::top_tree::partition_mean $index]
+  }
+  set target 0.0
+  foreach index {0 1 2 3} {
+    set target [expr {max($target, [dict get [{*}[dict get $leaves $index]] slow], \
+                                   [dict get [{*}[dict get $partitions $index]] slow])}]
+  }
   set report {}
   foreach index {0 1 2 3} {
-    set pin_arrival [::top_tree::arrival u_channel$index/core_clk]
-    set target [dict create]
-    dict for {corner time} $pin_arrival {
-      dict set target $corner [expr {$time + [::top_tree::partition_latency $corner]}]
-    }
-    set channel_registers [::top_tree::leaf_registers [[ord::get_db_block] findNet core_leaf$index]]
-    set measure [list ::top_tree::register_mean core_clk $channel_registers]
-    set pads [::top_tree::pad core_leaf_feed$index [dict get $target slow] $measure core_leaf$index]
-    dict set report $index [list $pin_arrival $target [{*}$measure] $pads]
+    set leaf_pads [::top_tree::pad core_leaf_feed$index $target [dict get $leaves $index] \
+      core_leaf$index]
+    set partition_pads [::top_tree::pad core_partition_feed$index $target \
+      [dict get $partitions $index] core_partition$index]
+    dict set report $index [list [{*}[dict get $partitions $index]] $partition_pads \
+      [{*}[dict get $leaves $index]] $leaf_pads]
   }
 
   # Each channel's SRAM clock pins run the offset ahead of its top leaves
   dict for {index entry} $report {
-    set leaves [lindex $entry 2]
-    set target [expr {[dict get $leaves slow] - $::sram_offset}]
+    set sram_target [expr {[dict get [lindex $entry 2] slow] - $::sram_offset}]
     set measure [list ::top_tree::pin_mean sram_clock$index]
-    set pads [::top_tree::pad sram_feed$index $target $measure sram_clock$index]
+    set pads [::top_tree::pad sram_feed$index $sram_target $measure sram_clock$index]
     dict lappend report $index [{*}$measure] $pads
   }
 
   # cfg_clk's tree meets the mean of the core leaves
-  set core_leaves [::top_tree::register_mean core_clk $top_registers]
-  set measure [list ::top_tree::register_mean cfg_clk [::top_tree::leaf_registers \
-    [[ord::get_db_block] findNet cfg_clock]]]
+  set core_leaves [::top_tree::register_mean core_clk {core_leaf0 core_leaf1 core_leaf2 core_leaf3}]
+  set measure [list ::top_tree::register_mean cfg_clk cfg_clock]
   set cfg_pads [::top_tree::pad cfg_clock [dict get $core_leaves slow] $measure cfg_clock]
   set cfg_leaves [{*}$measure]
 
   # Table of the result
-  puts [format "%-8s %-5s %8s %11s %8s %5s %8s %8s %5s" \
-    channel corner pin partition leaves pads srams offset pads]
+  puts [format "%-8s %-5s %10s %5s %8s %5s %8s %8s %5s" \
+    channel corner partition pads leaves pads srams offset pads]
   dict for {index entry} $report {
-    lassign $entry pin_arrival target leaves pads sram sram_pads
-    dict for {corner time} $target {
-      puts [format "%-8d %-5s %8.1f %11.1f %8.1f %5d %8.1f %8.1f %5d" $index $corner \
-        [dict get $pin_arrival $corner] $time [dict get $leaves $corner] $pads \
-        [dict get $sram $corner] [expr {[dict get $leaves $corner] - [dict get $sram $corner]}] $sram_pads]
+    lassign $entry partition partition_pads leaves leaf_pads sram sram_pads
+    dict for {corner time} $partition {
+      puts [format "%-8d %-5s %10.1f %5d %8.1f %5d %8.1f %8.1f %5d" $index $corner $time \
+        $partition_pads [dict get $leaves $corner] $leaf_pads [dict get $sram $corner] \
+        [expr {[dict get $leaves $corner] - [dict get $sram $corner]}] $sram_pads]
     }
   }
   dict for {corner time} $core_leaves {
     puts [format "core leaves %-5s %6.1f ps, cfg leaves %6.1f ps (%d pads)" $corner $time \
       [dict get $cfg_leaves $corner] $cfg_pads]
   }
-}
-
-# Registers reached from a leaf net through the tree's buffers
-proc ::top_tree::leaf_registers {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach current $nets {
-      foreach iterm [$current getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential]} {
-          lappend found [$inst getName]
-        } elseif {![$master isBlock]} {
-          set out [$inst findITerm Y]
-          if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-            lappend next [$out getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
 }

@@ -37,6 +37,16 @@ foreach vt {L R SL} {
   lappend streams $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 
+# The top adds its macros: the partition's own GDS, and the SRAMs, whose
+# kit view has no layout and stays an empty cell.
+if {$level eq "bbc_top"} {
+  foreach lef [list $platform/lef/fakeregfile_64x64.lef $project/build/bbc_channel/views/bbc_channel.lef] {
+    append entries "<lef-files>$lef</lef-files>"
+  }
+  lappend streams $project/build/bbc_channel/final.gds
+  set ::env(GDS_ALLOW_EMPTY) {fakeregfile_64x64}
+}
+
 set channel [open $platform/KLayout/asap7.lyt]
 set technology [read $channel]
 close $channel

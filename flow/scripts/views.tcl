@@ -33,11 +33,12 @@ write_timing_model -library_name ${level}_$corner -cell_name $level \
 # Insertion delay
 # ------------------------------------------------------------------------------
 
-# The top balances its own leaves to the partition pin's arrival plus this
-# mean register latency.
+# The level above balances its own leaves to the clock pin's arrival plus
+# this mean register latency.
 set out [open $folder/${level}_$corner.latency w]
 puts $out "# mean register clock latency from the clock pin (ps), corner $corner"
-foreach clock {core_clk adc_clk} {
-  puts $out [format "%-9s %7.1f" $clock [mean_clock_arrival $clock]]
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  puts $out [format "%-9s %7.1f" $name [mean_clock_arrival $name]]
 }
 close $out

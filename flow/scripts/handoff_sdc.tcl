@@ -1,0 +1,16 @@
+# ==============================================================================
+# handoff_sdc.tcl : constraints of one mode as resolved on the final layout
+# ==============================================================================
+
+# The project's SDC measures port budgets from the mean clock arrival with a
+# helper of the sign-off kit. The hand-off copy is written by the timer
+# once those are resolved, so it reads in any tool.
+source $::env(PROJECT)/flow/scripts/read_views.tcl
+
+read_db $::env(BUILD)/final.odb
+read_spef $::env(BUILD)/final.spef
+set ::clock_tree_built 1
+
+set mode $::env(MODE)
+read_sdc $project/constraints/$level.$mode.sdc
+write_sdc -no_timestamp $::env(BUILD)/handoff/$level.$mode.sdc

@@ -1,0 +1,16 @@
+name,figure,value
+bbc_channel,bench_cycles,6980
+bbc_channel,bench_sideband_msps,250
+bbc_channel,cell_area_um2,4329.34
+bbc_channel,core_area_um2,7027.33
+bbc_channel,die_area_um2,7420.54
+bbc_channel,excepted_endpoints,46
+bbc_channel,exceptions,10
+bbc_channel,hold_slack_ns,0.011084
+bbc_channel,max_delays_ns,1
+bbc_channel,period_ns,1
+bbc_channel,power_mw,20.2734
+bbc_channel,setup_slack_ns,0.028909
+bbc_channel,synth_cells,27395
+bbc_channel,timed_endpoints,15527
+bbc_channel,wire_length_um,84075.7
