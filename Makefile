@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 OUT     := build/signoff
 LEVELS  := bbc_channel bbc_top
 
-.PHONY: all cases bench mutants coverage function flow-channel flow-top \
+.PHONY: all cases bench mutants coverage function flow-channel flow-top handoff \
         early check-floorplan check-floorplan-fault ci signoff clean
 
 all: ci
@@ -148,11 +148,94 @@ four-state-fault:
 	@echo "four-state-fault: the check refused $(OPEN_PORT)"
 
 # ----------------------------------------------------------------------------
+# Flat timing and the targets that the sign-off command leaves out
+# ----------------------------------------------------------------------------
+
+.PHONY: flat-timing flat-timing-fault targets targets-fault
+
+# The routed netlists and parasitics written by the flow (make -C flow
+# LEVEL=... netlist, and final.spef). The sign-off's own may be given
+# instead: build/signoff/NAME/layout/final.v and
+# build/signoff/NAME/parasitics/{kit_corner}.spef, where the kit's corner
+# code (SS, TT, FF) is filled in. MODES, CORNERS and OFFSET_PINS narrow or
+# extend a run.
+FLAT_TOP_NETLIST       ?= build/bbc_top/final.v
+FLAT_TOP_SPEF          ?= build/bbc_top/final.spef
+FLAT_PARTITION_NETLIST ?= build/bbc_channel/final.v
+FLAT_PARTITION_SPEF    ?= build/bbc_channel/final.spef
+
+flat-timing:
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	  scripts/flat_timing.sh
+
+# The flat check on the partition alone with one core_clk leaf made 200 ps
+# late must refuse the skew, and with a netlist missing must refuse to run.
+FLAT_FAULT := build/bbc_channel/targets/flat_fault
+
+flat-timing-fault:
+	mkdir -p $(FLAT_FAULT)
+	if TOP=bbc_channel TOP_NETLIST=$(FLAT_PARTITION_NETLIST) TOP_SPEF=$(FLAT_PARTITION_SPEF) \
+	    PARTITION_NETLIST= EXTRA_SDC=tests/cases/late_clock_leaf.sdc MODES=func CORNERS=slow \
+	    OUT=$(FLAT_FAULT) scripts/flat_timing.sh > $(FLAT_FAULT)/verdict.log; then \
+	  echo "flat-timing-fault: the check passed a late clock leaf"; exit 1; \
+	fi
+	grep -q '^FAIL  core_clk skew across the hierarchy slow [0-9.]* ps, limit 100 ps' $(FLAT_FAULT)/verdict.log
+	if TOP=bbc_channel TOP_NETLIST=$(FLAT_FAULT)/missing.v PARTITION_NETLIST= \
+	    OUT=$(FLAT_FAULT) scripts/flat_timing.sh > $(FLAT_FAULT)/missing.log; then \
+	  echo "flat-timing-fault: the check ran without a netlist"; exit 1; \
+	fi
+	grep -q '^FAIL  flat timing of bbc_channel cannot run: no $(FLAT_FAULT)/missing.v' $(FLAT_FAULT)/missing.log
+	@echo "flat-timing-fault: the check refused the late leaf and the missing netlist"
+
+# One level, the partition unless LEVEL names the top
+targets:
+	status=0; \
+	for level in $(or $(LEVEL),$(LEVELS)); do \
+	  LEVEL=$$level scripts/level_targets.sh || status=1; \
+	done; \
+	exit $$status
+
+# The partition with 35% SLVT cells must fail that target alone, and a
+# missing database must stop the check.
+TARGETS_FAULT := build/bbc_channel/targets/fault
+
+targets-fault:
+	openroad -no_init -no_splash -exit tests/cases/slvt_swap.tcl
+	if LEVEL=bbc_channel ODB=$(TARGETS_FAULT)/final.odb OUT=$(TARGETS_FAULT) \
+	    scripts/level_targets.sh > $(TARGETS_FAULT)/verdict.log; then \
+	  echo "targets-fault: the check passed 35% SLVT"; exit 1; \
+	fi
+	grep -q '^FAIL  SLVT share 3[0-9.]*% of [0-9]* cells, limit 28%' $(TARGETS_FAULT)/verdict.log
+	grep -q '^level_targets bbc_channel: 8 passed, 1 failed' $(TARGETS_FAULT)/verdict.log
+	if LEVEL=bbc_channel ODB=$(TARGETS_FAULT)/missing.odb OUT=$(TARGETS_FAULT) \
+	    scripts/level_targets.sh > $(TARGETS_FAULT)/missing.log; then \
+	  echo "targets-fault: the check ran without a database"; exit 1; \
+	fi
+	grep -q '^FAIL  targets bbc_channel cannot run: no $(TARGETS_FAULT)/missing.odb' $(TARGETS_FAULT)/missing.log
+	@echo "targets-fault: the check refused 35% SLVT and the missing database"
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 ci: | build
 	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+# Both levels from a clean checkout to GDS, ECOs included, the sign-off
+# command at each level and the project's own checks
+signoff: | build
+	scripts/signoff.sh
+
+# GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes for each level
+# under build/LEVEL/handoff/
+handoff: | build
+	$(MAKE) -C flow LEVEL=bbc_channel handoff
+	$(MAKE) -C flow LEVEL=bbc_top handoff
 
 # ----------------------------------------------------------------------------
 # Cleaning

@@ -147,6 +147,14 @@ proc ::top_tree::partition_latency {corner} {
   return $latency
 }
 
+# Parasitics and delays afresh. Without the delays marked stale, the first
+# arrivals read after the tree and the clock nets' repair came out up to
+# 125 ps short.
+proc ::top_tree::refresh {} {
+  estimate_parasitics -placement
+  sta::delays_invalid
+}
+
 # Buffers go in ahead of a feed net's loads until the loads' mean arrival
 # at SS reaches the target. After the first, each round adds 70% of what the
 # last round's delay a buffer says is still missing: the first buffer also
@@ -162,8 +170,9 @@ proc ::top_tree::pad {feed target measure label} {
       insert_buffer -net [get_nets $feed] -buffer_cell $::pad_buffer -buffer_name ${label}_pad
     }
     incr count $round
-    estimate_parasitics -placement
+    refresh
     set later [dict get [{*}$measure] slow]
+    puts [format "pad %s: %d buffers, %.1f to %.1f ps, target %.1f ps" $label $round $now $later $target]
     set step [expr {max(1.0, ($later - $now) / $round)}]
     set now $later
     if {$count > 40} {
@@ -198,8 +207,13 @@ proc build_clock_trees {} {
   set root_x [expr {0.5 * ($west_x + $east_x)}]
 
   # Sinks of the core net: partitions, SRAM clocks and the top's registers.
-  # Each register joins the channel whose clock pin is nearest in x.
+  # Each register joins the channel whose clock pin is nearest in x, and
+  # the port strip's registers get trees of their own: in one tree with the
+  # north region's, the builder put buffers over the partitions, which
+  # legalizing moved up to 60 um, for 230 ps of skew.
+  set strip_top [expr {double([[[lindex $partitions 0] getBBox] yMin]) / $dbu}]
   set registers {{} {} {} {}}
+  set strip     {{} {} {} {}}
   set srams     {{} {} {} {}}
   foreach iterm [$core_net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -217,8 +231,11 @@ proc build_clock_trees {} {
       }
     }
     $iterm disconnect
+    set y [expr {double([lindex [$inst getLocation] 1]) / $dbu}]
     if {[$master isBlock]} {
       lset srams $nearest [concat [lindex $srams $nearest] [list $iterm]]
+    } elseif {$y < $strip_top} {
+      lset strip $nearest [concat [lindex $strip $nearest] [list $iterm]]
     } else {
       lset registers $nearest [concat [lindex $registers $nearest] [list $iterm]]
     }
@@ -234,7 +251,8 @@ proc build_clock_trees {} {
     lappend side_nets $net $net
   }
 
-  set leaf_nets {}
+  set leaf_nets  {}
+  set strip_nets {}
   foreach index {0 1 2 3} {
     set x        [lindex $pin_x $index]
     set shared   [::top_tree::add_net core_shared$index]
@@ -258,6 +276,22 @@ proc build_clock_trees {} {
       $iterm connect $leaf
     }
     lappend leaf_nets [$leaf getName]
+
+    # The strip's registers under the partition: a feed in the north drives
+    # the wire over the partition on M7 to a root in the strip.
+    if {[llength [lindex $strip $index]]} {
+      set feed  [::top_tree::add_net core_strip_feed$index]
+      set drive [::top_tree::add_net core_strip_drive$index]
+      set root  [::top_tree::add_net core_strip$index]
+      ::top_tree::add_buffer core_strip_feed$index $::pad_buffer $x [expr {$trunk_y + 5.40}] $shared $feed
+      ::top_tree::add_buffer core_strip_drive$index $::trunk_buffer $x [expr {$trunk_y + 6.48}] $feed $drive
+      ::top_tree::add_buffer core_strip$index $::tree_root_buffer $x [expr {0.5 * $strip_top}] $drive $root
+      foreach iterm [lindex $strip $index] {
+        $iterm connect $root
+      }
+      lappend leaf_nets [$root getName]
+      lappend strip_nets $index
+    }
 
     # The SRAMs' clock pins take their own feed from the shared buffer
     set feed [::top_tree::add_net sram_feed$index]
@@ -283,24 +317,44 @@ proc build_clock_trees {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
+  # scan_clk's port net runs from the north edge to the four ADC muxes at
+  # the south, about 640 ps of slew unbuffered. Its clock comes back for
+  # the long-wire repair and goes again, as the tree builder refuses it.
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  repair_clock_nets
+  delete_clock [get_clocks scan_clk]
+  set_propagated_clock [all_clocks]
+  ::top_tree::refresh
+
   # ----------------------------------------------------------------------------
   # Balance
   # ----------------------------------------------------------------------------
 
   # Each channel's top registers meet its partition's registers, the pin's
   # arrival plus the routed partition's own latency, and all channels meet
-  # the latest. Whichever side is early gets pads.
+  # the latest. Whichever side is early gets pads. The SRAM branch can only
+  # be padded later, so the target leaves room for its offset too.
   set leaves     [dict create]
   set partitions [dict create]
   foreach index {0 1 2 3} {
     dict set leaves $index [list ::top_tree::register_mean core_clk core_leaf$index]
     dict set partitions $index [list ::top_tree::partition_mean $index]
   }
+  set strips [dict create]
+  foreach index $strip_nets {
+    dict set strips $index [list ::top_tree::register_mean core_clk core_strip$index]
+  }
   set target 0.0
   foreach index {0 1 2 3} {
+    set sram [dict get [::top_tree::pin_mean sram_clock$index] slow]
     set target [expr {max($target, [dict get [{*}[dict get $leaves $index]] slow], \
-                                   [dict get [{*}[dict get $partitions $index]] slow])}]
+                                   [dict get [{*}[dict get $partitions $index]] slow], \
+                                   $sram + $::sram_offset)}]
   }
+  dict for {index measure} $strips {
+    set target [expr {max($target, [dict get [{*}$measure] slow])}]
+  }
+  puts [format "balance target %.1f ps at SS" $target]
   set report {}
   foreach index {0 1 2 3} {
     set leaf_pads [::top_tree::pad core_leaf_feed$index $target [dict get $leaves $index] \
@@ -309,6 +363,11 @@ proc build_clock_trees {} {
       [dict get $partitions $index] core_partition$index]
     dict set report $index [list [{*}[dict get $partitions $index]] $partition_pads \
       [{*}[dict get $leaves $index]] $leaf_pads]
+  }
+  set strip_report [dict create]
+  dict for {index measure} $strips {
+    set pads [::top_tree::pad core_strip_feed$index $target $measure core_strip$index]
+    dict set strip_report $index [list [{*}$measure] $pads]
   }
 
   # Each channel's SRAM clock pins run the offset ahead of its top leaves
@@ -320,7 +379,8 @@ proc build_clock_trees {} {
   }
 
   # cfg_clk's tree meets the mean of the core leaves
-  set core_leaves [::top_tree::register_mean core_clk {core_leaf0 core_leaf1 core_leaf2 core_leaf3}]
+  set core_leaves [::top_tree::register_mean core_clk [concat \
+    {core_leaf0 core_leaf1 core_leaf2 core_leaf3} [lmap index $strip_nets {string cat core_strip $index}]]]
   set measure [list ::top_tree::register_mean cfg_clk cfg_clock]
   set cfg_pads [::top_tree::pad cfg_clock [dict get $core_leaves slow] $measure cfg_clock]
   set cfg_leaves [{*}$measure]
@@ -334,6 +394,12 @@ proc build_clock_trees {} {
       puts [format "%-8d %-5s %10.1f %5d %8.1f %5d %8.1f %8.1f %5d" $index $corner $time \
         $partition_pads [dict get $leaves $corner] $leaf_pads [dict get $sram $corner] \
         [expr {[dict get $leaves $corner] - [dict get $sram $corner]}] $sram_pads]
+    }
+  }
+  dict for {index entry} $strip_report {
+    lassign $entry strip pads
+    dict for {corner time} $strip {
+      puts [format "strip %d %-5s %8.1f ps (%d pads)" $index $corner $time $pads]
     }
   }
   dict for {corner time} $core_leaves {
