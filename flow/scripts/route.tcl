@@ -25,7 +25,10 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_iterations 50 -verbose \
+if {![info exists global_route_options]} {
+  set global_route_options {-congestion_iterations 50}
+}
+global_route {*}$global_route_options -verbose \
   -congestion_report_file $::env(BUILD)/logs/congestion.rpt
 
 estimate_parasitics -global_routing
