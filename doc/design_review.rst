@@ -132,7 +132,8 @@ passes in the sign-off command's bench check at both levels. A run marked
        the trunk's last common buffers, and the hold-buffer area is budgeted
        by source (sections 4.2, 4.3, 10).
      - Hold-buffer area by source from the routed top, against 8%. Not run
-       yet.
+       yet on a routed top. After the top's clock tree (run 06) the flow
+       counts 582 hold buffers, 1.0% of cell area.
    * - R11
      - A partition at its full 80 ps of skew, plus offsets at its port
        registers, the views' 25 ps clock-port driver and the drift from SS to
@@ -141,7 +142,10 @@ passes in the sign-off command's bench check at both levels. A run marked
      - A partition plans 60 ps and the remaining 40 ps is split between the
        trunk, the top's leaves and the views' error. The top balances to the
        routed partition's latency at SS and at FF (section 4.2).
-     - Flat skew over all core registers at SS and FF. Not run yet.
+     - Flat skew over all core registers at SS and FF
+       (``make flat-timing``). Not run yet on a routed top. At the top's
+       tree (run 06) the partitions' registers sit 16 ps (SS) and 5 ps (FF)
+       before the top's leaves, whose own spread is 40 ps at SS.
    * - R12
      - In shift both trees of a partition carry scan_clk with about 200 ps
        of skew. The FIFO's functional paths then become hold paths, about
@@ -150,7 +154,9 @@ passes in the sign-off command's bench check at both levels. A run marked
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so hold is
        repaired for both modes, and the ADC trees' insertion in shift is kept
        near the core tree's (section 7).
-     - Sign-off hold in shift at FF. Not run yet.
+     - Sign-off hold in shift at FF. Run 05: the partition's hold slack in
+       shift at FF is +11.1 ps, and the whole sign-off run passes. The top's
+       shift hold is in run 07.
    * - R13
      - The top's ADC test mux delays the clock and not the data, so all 64
        ADC bits miss hold by 15 to 20 ps at FF in top and flat timing.
@@ -158,14 +164,16 @@ passes in the sign-off command's bench check at both levels. A run marked
      - The partition's ADC budget is the die-pin window less a bound of
        40 ps each way on the top's clock-minus-data delay, and each ADC mux
        sits beside its pin group (section 4.4).
-     - Top and flat hold at FF on the ADC inputs. Not run yet.
+     - Top and flat hold at FF on the ADC inputs. Not run yet on a routed
+       top.
    * - R14
      - Supply pins of the top on M8 break its M7 layer limit and take M8
        from the chip.
      - medium
      - The top's grid ends on M7, whose straps are its supply pins, and the
        top's limits hold the supply to M7 (section 9).
-     - Sign-off routing and IR drop at the top. Not run yet.
+     - Sign-off routing and IR drop at the top. Not run yet; the top's grid
+       ends on M7 with its pins there (flow/bbc_top/grid.tcl).
 
 The review also recomputed the following and found them within budget: the
 rates of eight 16-bit streams at 250 MS/s in 128 bits every 4 cycles, the 25

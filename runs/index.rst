@@ -9,7 +9,8 @@ Run table
 Each run that reached a stage is listed in this table, with the record that
 describes it. Setup is the func-mode WNS at SS and hold the func-mode WNS at
 FF, with ideal clocks in runs 02 and with extracted parasitics and the built
-tree, as sign-off reads them, in run 04. Overflow is the placer's or the
+tree, as sign-off reads them, in runs 04, 05 and 07; run 06 gives the
+flow's estimate after the top's tree. Overflow is the placer's or the
 global router's. DRC is the router's own count on a routed database; the
 kit's deck has not run.
 
@@ -24,4 +25,8 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
                    mutants (RTL)
 04    bbc_channel  GDS, sign-off timing     +40.8       0      +8.0       0         0    4,209         04_channel_route.rst
                    and layout groups
+05    bbc_channel  whole sign-off, PASS     +28.9       0      +11.1      0         0    4,329         05_channel_signoff.rst
+06    bbc_top      clock tree (5 tries)     +35.3       0      +7.4                      4,228         06_top_clock_tree.rst
+07    bbc_channel  own checks               +28.9       0      +11.1                                   07_own_checks.rst
+08    bbc_top      global route, stopped    +19.9       0      -20.3      9,166                        08_top_route.rst
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================
