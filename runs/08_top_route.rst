@@ -38,21 +38,27 @@ route after repair had not finished when this record was written.
 Where the overflow is
 =====================
 
-The congestion report (build/bbc_top/logs/congestion.rpt) lists horizontal
-overflow almost only in the north region between x = 124 and 156 um, the
-16 um column between channel 1's east SRAM and channel 2's west SRAM that
-holds ``u_axi_regs``, ``u_core_access`` and ``u_pps_frame``. Each SRAM
-blocks M1 to M4 over its whole 28 um height, so horizontal wires can cross
-the SRAM columns only on M6, and the register bank's nets to all four
-channels converge in that column. M7 carries 0.9% of its capacity: the
-router keeps the north-south wires in the channels between partitions.
+The same three-round global route on the placed database, before the tree,
+gave 8,467 overflowed edges, so the tree did not cause them. Sorted by
+place (build/bbc_top/logs/congestion.rpt), they are of two kinds:
+
+- Vertical, about 7,300 edges: 35 nets run straight over the partitions on
+  M3 and M5, where the partitions' abstracts leave no capacity, one column
+  of 193 edges each, from the port strip to the north region. They are
+  nets of ``gen_channel[1]`` and ``gen_channel[2].u_irr_loop`` and of
+  ``u_packer``: placement put part of the IQ loops' registers and logic in
+  the port strip (run 06 counted 387 registers there, most of them not port
+  registers). M7, free over the partitions, carries 1% of its capacity.
+- Horizontal, about 730 edges, in the north region between x = 120 and
+  160 um, the 16 um column between channel 1's east SRAM and channel 2's
+  west SRAM that holds ``u_axi_regs``, ``u_core_access`` and
+  ``u_pps_frame``. Each SRAM blocks M1 to M4 over its whole 28 um height.
 
 Next
 ====
 
-The floorplan is to open that column: the top's north region gets its
-height from a 55% fill of the rows beside the SRAMs, which leaves the centre
-column near 70% once the tree and repair buffers are in. The choices are a
-taller north region, a wider centre column (channels 1 and 2's SRAMs moved
-outward), or a placement density cap over it. The top has not reached
-detailed routing or GDS in this run.
+Keep the top's core logic out of the port strip (a fence that holds only
+the port registers, the ADC test muxes and the port buffers), so that only
+the output bus crosses the partitions, and on M7; and open the centre
+column (a taller north region, or channels 1 and 2's SRAMs moved outward).
+The top has not reached detailed routing or GDS in this run.

@@ -20,7 +20,7 @@ the top `bbc_top`.
 The partition `bbc_channel` is **signed off**: the whole sign-off run in
 both modes gave `SIGNOFF PASS bbc_channel: 26 passed` (run 05,
 runs/05_channel_signoff.rst), and the project's own checks pass on it
-(run 07). The top `bbc_top` is **not signed off**: it has its clock tree (run 06) but no routed database, GDS or whole sign-off run. Its first global route left 9,166 overflowed edges in the north region's centre column (run 08), and detailed routing has not run.
+(run 07). The top `bbc_top` is **not signed off**: it has its clock tree (run 06) but no routed database, GDS or whole sign-off run. Its first global route left 9,166 overflowed edges: 35 nets from logic that placement put in the port strip cross the partitions on blocked layers, and the north region's centre column between the SRAMs is crowded (run 08). Detailed routing has not run.
 
 Figures come from these runs, each named in runs/index.rst:
 
@@ -85,8 +85,8 @@ four-state simulations), each with a fault case; `make signoff` and
 `make handoff`; coverage in CI.
 
 Open: the top's floorplan fix for routing, its detailed route, ECO and GDS; its whole sign-off run in both modes with its pending rows; flat timing, the level targets and the gate-level runs on the routed top (signoff/pending lists each). Known weaknesses: the mutant survivors listed in
-runs/03_function.rst; the top's north region is too dense for a clean
-global route (run 08); the top's SRAM offset falls to about 14 ps at FF;
+runs/03_function.rst; placement puts part of the top's IQ-loop logic in the
+port strip, and the north region's centre column is crowded (run 08); the top's SRAM offset falls to about 14 ps at FF;
 the setup-only false path to scan inputs in the top's flow SDC matches no
 pin (run 06); the four-state simulation covers the power-up reset only.
 
