@@ -33,7 +33,9 @@ With ``-congestion_iterations 3 -allow_congestion`` the global route left
 and hold WNS -20.3 ps at FF (TNS -173.6 ps). Hold repair to the 15 ps
 margin then added about 950 buffers; it stopped on
 ``u_core_access/clear_phase_error/D`` at +1.7 ps. The incremental global
-route after repair had not finished when this record was written.
+route after repair then ran twelve rounds over 50 minutes without ending,
+since the overflow over the partitions cannot be removed where it stands,
+and was stopped.
 
 Where the overflow is
 =====================
@@ -53,6 +55,17 @@ place (build/bbc_top/logs/congestion.rpt), they are of two kinds:
   160 um, the 16 um column between channel 1's east SRAM and channel 2's
   west SRAM that holds ``u_axi_regs``, ``u_core_access`` and
   ``u_pps_frame``. Each SRAM blocks M1 to M4 over its whole 28 um height.
+
+Trial on a taller north region
+==============================
+
+In a scratch copy, the top's north region was sized for 45% of the free
+rows instead of 55% (36.99 um high instead of 31.05 um, 45.6% of the rows),
+placed again (setup WNS +143.2 ps at SS with ideal clocks) and routed
+globally with the same three rounds. Horizontal overflow vanished (M2 0,
+M4 1, M6 0 edges); the vertical overflow over the partitions stayed (M3
+6,848, M5 856), as the strip's logic did. The two causes are separate, and
+the taller region cures the first. The change is not in the committed flow.
 
 Next
 ====

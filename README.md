@@ -30,8 +30,12 @@ Figures come from these runs, each named in runs/index.rst:
 - partition own checks: run 07, scripts of commit c2f19c7;
 - top clock tree: run 06 (flow/bbc_top/cts.tcl of commit c2f19c7); top route: run 08 (commit 8dc5b06), stopped in global routing;
 - function (bench, mutants, coverage): run 03, repeated by every CI run; the
-  last CI trial, on a clean clone of commit d47b75c with an empty HOME,
-  passed 10 of 10 steps in about 25 minutes.
+  last CI trial, on a clean clone of commit 6466764 with an empty HOME,
+  passed 10 of 10 steps in about 28 minutes.
+
+A second route of the partition, after flow/scripts/route.tcl gained the
+level's global-route options, gave the same routed database byte for byte,
+and the stages after it were not redone.
 
 | target (the specification's) | limit | partition | top | state |
 |---|---|---|---|---|
