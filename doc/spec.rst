@@ -558,7 +558,28 @@ demand. The write register is made late only if needed. Port registers take
 no offset. Every offset is listed with the path it serves, the setup slack it
 buys and the hold slack it costs, in the table of scheduled offsets.
 
-.. TBD: planned offset values per SRAM clock pin and per register group (clock tree)
+The offsets that the top's clock tree applies (run 06, before routing) are
+listed in this table. Each channel's four SRAM clock pins (``rclk`` and
+``wclk`` of both banks) share one branch, padded to run 80 ps ahead of the
+channel's top leaves at SS. No register takes an offset at either level.
+
+==================  ==========================  ==========  ==========
+pins                path served                 offset SS   offset FF
+==================  ==========================  ==========  ==========
+channel 0 SRAMs     read data into the write    69.5 ps     13.9 ps
+                    register; SRAM input hold
+channel 1 SRAMs     as above                    69.7 ps     14.7 ps
+channel 2 SRAMs     as above                    69.2 ps     14.1 ps
+channel 3 SRAMs     as above                    67.9 ps     12.8 ps
+==================  ==========================  ==========  ==========
+
+An early SRAM clock buys its offset in setup on the paths out of the SRAM
+and in hold on the paths into it, and costs the same in setup on the paths
+into it and in hold on the paths out. The slack of each group with and
+without the offset comes from ``make targets LEVEL=bbc_top`` on the routed
+top, which has not run yet. The offset at FF is a fifth of that at SS,
+because the branch's buffers scale unlike the leaf trees'; it does not yet
+cover the SRAM inputs' hold on its own.
 
 
 5  Resets
@@ -911,13 +932,16 @@ The current per level is listed in this table.
 ===================================  ==========  ============
 load                                 power       current
 ===================================  ==========  ============
-one partition, sustained workload    TBD         TBD
+one partition, sustained workload    20.3 mW     29.0 mA
 eight SRAMs                          16 mW       22.9 mA
 top's own logic                      TBD         TBD
 block                                TBD         TBD
 ===================================  ==========  ============
 
-.. TBD: partition and top power from the sustained-workload activity, and the static drop per level
+.. TBD: the top's own power and the block's, from the routed top's sustained-workload run
+
+The partition's figure is the sign-off command's power at TT on the
+sustained workload (run 05), and its static drop is 0.41% of 0.7 V.
 
 
 10  Budgets

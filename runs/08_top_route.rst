@@ -67,6 +67,13 @@ M4 1, M6 0 edges); the vertical overflow over the partitions stayed (M3
 6,848, M5 856), as the strip's logic did. The two causes are separate, and
 the taller region cures the first. The change is not in the committed flow.
 
+A second scratch trial fenced every top cell but the output registers and
+the ADC test muxes into the north region (an inclusive region). Global
+placement ended with a wire length near six times that of the unfenced
+run, and timing repair made no progress in eight minutes, so the trial was
+stopped. The fence needs the port buffers and the strip's share of the
+logic settled first.
+
 Next
 ====
 
