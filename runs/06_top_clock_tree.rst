@@ -81,7 +81,9 @@ Scan inputs in the flow SDC
 The flow SDC leaves ``scan_en`` free, so a chain hop is also timed on
 core_clk at 1 ns. A setup-only false path from the functional clocks to the
 scan flops' SI pins was added to the flow SDC (not to the sign-off SDCs,
-where ``scan_en`` is held at 0 in func). It did not match: repair still
-reported ``u_axi_regs/s_axi_bvalid/SI`` at -17.4 ps, so ``get_pins
--hierarchical */SI`` finds no pin in the flat database. The pattern is an
-open item; hold on those pins is repaired as before.
+where ``scan_en`` is held at 0 in func). Its pattern matches all 4,029 SI
+pins of the placed top. Repair in the fifth try still reported
+``u_axi_regs/s_axi_bvalid/SI`` at -17.4 ps as its worst endpoint, yet on
+the saved database that pin's worst setup path is +8.7 ns, on scan_clk from
+``scan_in[23]``; what repair was timing there is not known. Hold on those
+pins is repaired as before.

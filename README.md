@@ -91,8 +91,8 @@ four-state simulations), each with a fault case; `make signoff` and
 Open: the top's floorplan fix for routing, its detailed route, ECO and GDS; its whole sign-off run in both modes with its pending rows; flat timing, the level targets and the gate-level runs on the routed top (signoff/pending lists each). Known weaknesses: the mutant survivors listed in
 runs/03_function.rst; placement puts part of the top's IQ-loop logic in the
 port strip, and the north region's centre column is crowded (run 08); the top's SRAM offset falls to about 14 ps at FF;
-the setup-only false path to scan inputs in the top's flow SDC matches no
-pin (run 06); the four-state simulation covers the power-up reset only.
+timing repair at the top's tree reported a scan input at -17.4 ps that the
+saved database times at +8.7 ns (run 06); the four-state simulation covers the power-up reset only.
 
 ## Building and testing
 
