@@ -74,6 +74,13 @@ run, and timing repair made no progress in eight minutes, so the trial was
 stopped. The fence needs the port buffers and the strip's share of the
 logic settled first.
 
+A third scratch trial kept the taller north region and put a placement
+blockage of 10% density over the port strip. Placement and repair ran, but
+the closing check refused the strip's 146 tap cells under the blockage
+(``DPL-0004 Placed in rows check failed (146)``), so no global route was
+made; the blockage must leave the tap rows out or come after the taps'
+check.
+
 Next
 ====
 
