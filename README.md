@@ -58,9 +58,9 @@ and the stages after it were not redone.
 
 The worst setup and hold paths of the signed-off partition are excerpted in
 runs/bbc_channel_paths.txt. The open items, each with its figure and cause,
-are listed in
-signoff/pending (rows read by the sign-off command, and rows without a
-colon for the project's own targets).
+are listed in signoff/pending. Its rows are all the project's own (keys
+without a colon): no whole sign-off run of the top has been made, so no
+row of the command's own checks stands there yet.
 
 ## RTL freeze
 
@@ -85,8 +85,10 @@ levels; the partition from synthesis to GDS, signed off; its views for the
 top, from the routed partition, one corner a session; the top's clock tree
 with its symmetric trunk, padded branches, SRAM offsets and balanced cfg
 tree; the project's own checks (flat timing, level targets, scan shift and
-four-state simulations), each with a fault case; `make signoff` and
-`make handoff`; coverage in CI.
+four-state simulations), each with a fault case and each run on the
+partition; `make signoff` and `make handoff` (the partition's hand-off set
+is built; neither target has run end to end, since the top does not route
+yet); coverage in CI.
 
 Open: the top's floorplan fix for routing, its detailed route, ECO and GDS; its whole sign-off run in both modes with its pending rows; flat timing, the level targets and the gate-level runs on the routed top (signoff/pending lists each). Known weaknesses: the mutant survivors listed in
 runs/03_function.rst; placement puts part of the top's IQ-loop logic in the
