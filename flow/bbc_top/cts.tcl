@@ -12,7 +12,7 @@ set cluster_diameter    12
 set trunk_buffer        BUFx16f_ASAP7_75t_L
 set branch_buffer       BUFx12_ASAP7_75t_L
 set pad_buffer          BUFx4_ASAP7_75t_L
-set pad_tolerance       6
+set pad_step            24
 
 # The SRAM clock pins run this far ahead of their channel's leaves at SS
 # (ps), for the read path's setup and the 50 ps hold of their inputs. The
@@ -156,16 +156,16 @@ proc ::top_tree::refresh {} {
 }
 
 # Buffers go in ahead of a feed net's loads until the loads' mean arrival
-# at SS reaches the target. After the first, each round adds 70% of what the
-# last round's delay a buffer says is still missing: the first buffer also
-# unloads the driver above it, so that round reads short.
+# at SS lies within half a buffer's delay of the target. Each round adds as
+# many buffers as the missing time holds at the last measured delay a
+# buffer (at first pad_step, the BUFx4 delay of run 06), so that most feeds
+# take one round, each with a full timing update.
 proc ::top_tree::pad {feed target measure label} {
   set count 0
   set now [dict get [{*}$measure] slow]
-  set step 0.0
-  while {$now < $target - $::pad_tolerance} {
-    set missing [expr {$target - $now}]
-    set round [expr {$step > 0 ? max(1, int(0.7 * $missing / $step)) : 1}]
+  set step $::pad_step
+  while {$target - $now > 0.5 * $step} {
+    set round [expr {max(1, min(40 - $count, int(round(($target - $now) / $step))))}]
     for {set index 0} {$index < $round} {incr index} {
       insert_buffer -net [get_nets $feed] -buffer_cell $::pad_buffer -buffer_name ${label}_pad
     }
@@ -175,7 +175,7 @@ proc ::top_tree::pad {feed target measure label} {
     puts [format "pad %s: %d buffers, %.1f to %.1f ps, target %.1f ps" $label $round $now $later $target]
     set step [expr {max(1.0, ($later - $now) / $round)}]
     set now $later
-    if {$count > 40} {
+    if {$count >= 40 && $target - $now > 0.5 * $step} {
       error "$label: 40 pad buffers did not reach [format %.1f $target] ps"
     }
   }

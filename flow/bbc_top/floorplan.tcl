@@ -34,8 +34,10 @@ set step         [expr {$partition_width + $channel}]
 set die_width    [expr {2 * $west + 4 * $partition_width + 3 * $channel}]
 
 # The north region holds the top's own logic beside the SRAMs. Its height
-# gives that logic, after the scan swap, 55% of the rows left free by the
-# SRAMs and their halos, the port strip's rows counted in.
+# gives that logic, after the scan swap, 45% of the rows left free by the
+# SRAMs and their halos, the port strip's rows counted in. At 55% the
+# column between channels 1 and 2's SRAMs overflowed on M2 and M4 at global
+# route (run 08).
 set flop_growth 0.0729
 set logic_area  0.0
 set sram_count  0
@@ -60,7 +62,7 @@ set sram_area   [expr {$sram_count * ($sram_width + 2 * $halo) * ($sram_height +
 
 set row_width   [expr {$die_width - 2 * $inset}]
 set strip_rows  [expr {$row_width * ($strip - $inset - $halo)}]
-set north_area  [expr {$logic_area / 0.55 + $sram_area - $strip_rows}]
+set north_area  [expr {$logic_area / 0.45 + $sram_area - $strip_rows}]
 set north       [expr {0.27 * ceil($north_area / $row_width / 0.27)}]
 set die_height  [expr {$strip + $partition_height + $halo + $north + $inset}]
 
@@ -117,6 +119,20 @@ foreach inst [$block getInsts] {
       -location [list [expr {$x + $partition_width - 2 * $halo - $sram_width}] $sram_y]
   }
 }
+
+# ------------------------------------------------------------------------------
+# Port strip
+# ------------------------------------------------------------------------------
+
+# The strip under the partitions is for the port registers and buffers.
+# Core logic placed there reaches the north region only over the
+# partitions, where M1 to M6 are taken (run 08). A blockage of 10% density
+# keeps global placement out of it; flow/scripts/place.tcl removes it
+# after global placement, before the taps' check and legalization.
+set strip_blockage [odb::dbBlockage_create $block \
+  [expr {round($inset * $dbu)}] [expr {round($inset * $dbu)}] \
+  [expr {round(($die_width - $inset) * $dbu)}] [expr {round($strip * $dbu)}]]
+$strip_blockage setMaxDensity 10
 
 # Partitions and SRAMs keep their places from here on
 foreach inst [$block getInsts] {

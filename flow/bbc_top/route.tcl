@@ -16,11 +16,11 @@ set layer_adjustments {
   M7  0.15
 }
 
-# Fifty rounds of overflow removal at the top ran 13 minutes to no
-# overflow, but with detours that left setup at -708 ps and hold at -224 ps
-# at global route; three rounds left timing within 20 ps, and the last
-# overflow to the detailed router.
-set global_route_options {-congestion_iterations 3 -allow_congestion}
+# With the port strip kept for port registers, the placed top routed
+# globally without overflow in four extra rounds; the only nets across the
+# partitions' height are the output bus, which the router takes down the
+# channels between them.
+set global_route_options {-congestion_iterations 50}
 
 # Hold at global route reads 4 to 6 ps better than after extraction, so
 # repair there keeps a wider margin than the ECO. The bars gate detailed

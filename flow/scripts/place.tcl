@@ -33,6 +33,14 @@ remove_buffers
 
 global_placement -timing_driven -routability_driven -density 0.68
 
+# Blockages of partial density steer global placement only: legalization,
+# buffering and the placement check see their rows free again.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
