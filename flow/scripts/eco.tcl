@@ -89,6 +89,39 @@ global_route -end_incremental -verbose
 # pins while their own wires stand (DRT-1231), and it can leave markers on
 # nets beside the changes that it does not clear. Those nets lose their
 # wires, and the router runs again.
+# A wire can end beside a macro pin that nothing connects, and the router
+# then keeps that end against the pin's end-of-line keep-out round after
+# round (Lef58EolKeepOut on M4 at an SRAM, run 09). Such a pin, when a
+# marker names it, gets an obstruction on its layer in front of it, one
+# track above and below and 0.2 um out from the macro's edge, for the rest
+# of the rounds; the obstructions go before the database is written.
+set keep_outs {}
+proc keep_out_unconnected_pin {net layer_name} {
+  global block keep_outs
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} return
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} return
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set dbu   [$block getDbUnitsPerMicron]
+  set out   [expr {round(0.2 * $dbu)}]
+  set track [$layer getPitch]
+  set pin   [$iterm getBBox]
+  set edge  [$inst getBBox]
+  lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] x1 y1 x2 y2
+  if {$x1 <= [$edge xMin]} {
+    set box [list [expr {$x1 - $out}] [expr {$y1 - $track}] $x2 [expr {$y2 + $track}]]
+  } elseif {$x2 >= [$edge xMax]} {
+    set box [list $x1 [expr {$y1 - $track}] [expr {$x2 + $out}] [expr {$y2 + $track}]]
+  } elseif {$y1 <= [$edge yMin]} {
+    set box [list [expr {$x1 - $track}] [expr {$y1 - $out}] [expr {$x2 + $track}] $y2]
+  } else {
+    set box [list [expr {$x1 - $track}] $y1 [expr {$x2 + $track}] [expr {$y2 + $out}]]
+  }
+  lappend keep_outs [odb::dbObstruction_create $block $layer {*}$box]
+  puts "eco: [$inst getName]/[[$iterm getMTerm] getName] is unconnected and gets a keep-out on $layer_name"
+}
+
 set report $::env(BUILD)/logs/eco_drc.rpt
 set routed [expr {!$changed}]
 for {set round 1} {!$routed && $round <= 4} {incr round} {
@@ -110,13 +143,20 @@ for {set round 1} {!$routed && $round <= 4} {incr round} {
     break
   } else {
     set channel [open $report]
-    foreach {text name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set text [read $channel]
+    close $channel
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
       set net [$block findNet $name]
       if {$net ne "NULL" && ![$net isSpecial]} {
         lappend nets $net
       }
     }
-    close $channel
+    foreach {match names layer} [regexp -all -inline \
+        {srcs:([^\n]*)\n[^\n]*on Layer (\S+)} $text] {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+        keep_out_unconnected_pin [$block findNet $name] $layer
+      }
+    }
   }
 
   foreach net [lsort -unique $nets] {
@@ -128,6 +168,10 @@ for {set round 1} {!$routed && $round <= 4} {incr round} {
 }
 if {!$routed} {
   error "eco: detailed route left [drt::detailed_route_num_drvs] violations"
+}
+
+foreach obstruction $keep_outs {
+  odb::dbObstruction_destroy $obstruction
 }
 
 write_db $::env(BUILD)/eco.odb

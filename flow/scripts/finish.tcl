@@ -7,6 +7,28 @@ source $::env(PROJECT)/flow/scripts/read_views.tcl
 read_db $::env(BUILD)/eco.odb
 
 # ------------------------------------------------------------------------------
+# Net names
+# ------------------------------------------------------------------------------
+
+# A net named like an instance reads back from SPEF in part only: its
+# internal node NAME:N is taken for pin N of the instance (STA-1652). The
+# top's own tree names each buffer like the net it drives, so the route and
+# ECO stages saw those nets' parasitics in part; from here such a net takes
+# the suffix _net. The wires stay as they are.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  if {[$block findNet ${name}_net] ne "NULL"} {
+    error "net $name cannot take the name ${name}_net, which is in use"
+  }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from instances of the same name"
+
+# ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 
