@@ -55,6 +55,20 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
 
 # ----------------------------------------------------------------------------
+# Ports that the interface specification leaves constant or unread
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0 (interface specification, section 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words and address bits [1:0] are ignored (interface specification, section 4.1)"
+
+# ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
 

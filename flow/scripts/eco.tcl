@@ -72,36 +72,28 @@ foreach inst $placed {
 check_placement -verbose
 global_connect
 
-set changed 0
-dict for {name pins} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-puts "eco: $changed nets to route again"
-
-global_route -end_incremental -verbose
-
-# In a new session the router can find no access point on some untouched
-# pins while their own wires stand (DRT-1231), and it can leave markers on
-# nets beside the changes that it does not clear. Those nets lose their
-# wires, and the router runs again.
 # A wire can end beside a macro pin that nothing connects, and the router
 # then keeps that end against the pin's end-of-line keep-out round after
 # round (Lef58EolKeepOut on M4 at an SRAM, run 09). Such a pin, when a
 # marker names it, gets an obstruction on its layer in front of it, one
-# track above and below and 0.2 um out from the macro's edge, for the rest
-# of the rounds; the obstructions go before the database is written.
+# track above and below and 0.2 um out from the macro's edge; the
+# obstructions go before the database is written. The router seems to read
+# obstructions only when it first loads the design in a session (an
+# obstruction added between two rounds changed nothing in run 09), so the
+# route stage's own markers are read here, ahead of the first round: their
+# nets lose their wires with the changed nets, and the pins they name get
+# their obstructions before global routing resumes.
 set keep_outs {}
+set kept_pins {}
 proc keep_out_unconnected_pin {net layer_name} {
-  global block keep_outs
+  global block keep_outs kept_pins
   if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} return
   set iterm [lindex [$net getITerms] 0]
   set inst [$iterm getInst]
   if {![[$inst getMaster] isBlock]} return
+  set pin_name "[$inst getName]/[[$iterm getMTerm] getName] $layer_name"
+  if {$pin_name in $kept_pins} return
+  lappend kept_pins $pin_name
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set dbu   [$block getDbUnitsPerMicron]
   set out   [expr {round(0.2 * $dbu)}]
@@ -122,6 +114,52 @@ proc keep_out_unconnected_pin {net layer_name} {
   puts "eco: [$inst getName]/[[$iterm getMTerm] getName] is unconnected and gets a keep-out on $layer_name"
 }
 
+proc marker_nets {text} {
+  global block
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  foreach {match names layer} [regexp -all -inline \
+      {srcs:([^\n]*)\n[^\n]*on Layer (\S+)} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+      keep_out_unconnected_pin [$block findNet $name] $layer
+    }
+  }
+  lsort -unique $nets
+}
+
+set route_markers {}
+if {[file exists $::env(BUILD)/logs/route_drc.rpt]} {
+  set channel [open $::env(BUILD)/logs/route_drc.rpt]
+  set route_markers [marker_nets [read $channel]]
+  close $channel
+}
+
+set changed 0
+set again [lmap net $route_markers {$net getName}]
+dict for {name pins} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  lappend again $name
+}
+foreach name [lsort -unique $again] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again, [llength $route_markers] of them named by the route stage's markers"
+
+global_route -end_incremental -verbose
+
+# In a new session the router can find no access point on some untouched
+# pins while their own wires stand (DRT-1231), and it can leave markers on
+# nets beside the changes that it does not clear. Those nets lose their
+# wires, and the router runs again.
 set report $::env(BUILD)/logs/eco_drc.rpt
 set routed [expr {!$changed}]
 for {set round 1} {!$routed && $round <= 4} {incr round} {
@@ -143,20 +181,8 @@ for {set round 1} {!$routed && $round <= 4} {incr round} {
     break
   } else {
     set channel [open $report]
-    set text [read $channel]
+    set nets [marker_nets [read $channel]]
     close $channel
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
-    foreach {match names layer} [regexp -all -inline \
-        {srcs:([^\n]*)\n[^\n]*on Layer (\S+)} $text] {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
-        keep_out_unconnected_pin [$block findNet $name] $layer
-      }
-    }
   }
 
   foreach net [lsort -unique $nets] {
