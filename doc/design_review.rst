@@ -131,9 +131,11 @@ passes in the sign-off command's bench check at both levels. A run marked
      - The cfg tree is balanced to the core leaves, the top's leaves hang on
        the trunk's last common buffers, and the hold-buffer area is budgeted
        by source (sections 4.2, 4.3, 10).
-     - Hold-buffer area by source from the routed top, against 8%. Not run
-       yet on a routed top. After the top's clock tree (run 06) the flow
-       counts 582 hold buffers, 1.0% of cell area.
+     - Hold-buffer area by source from the routed top, against 8%
+       (``make targets LEVEL=bbc_top``). Run 09, on the route stage's
+       database: 2,212 hold buffers, 3.74% of cell area (scan 2.08%, core
+       and cfg paths 1.10%, SRAM inputs 0.38%, partition boundary 0.19%).
+       The flow's final database, after the ECO, has not been built.
    * - R11
      - A partition at its full 80 ps of skew, plus offsets at its port
        registers, the views' 25 ps clock-port driver and the drift from SS to
@@ -143,9 +145,9 @@ passes in the sign-off command's bench check at both levels. A run marked
        trunk, the top's leaves and the views' error. The top balances to the
        routed partition's latency at SS and at FF (section 4.2).
      - Flat skew over all core registers at SS and FF
-       (``make flat-timing``). Not run yet on a routed top. At the top's
-       tree (run 06) the partitions' registers sit 16 ps (SS) and 5 ps (FF)
-       before the top's leaves, whose own spread is 40 ps at SS.
+       (``make flat-timing``). Run 09, on the route stage's database:
+       49.3 ps at SS, 43.9 ps at TT and 41.1 ps at FF over all registers of
+       the top and the four partitions.
    * - R12
      - In shift both trees of a partition carry scan_clk with about 200 ps
        of skew. The FIFO's functional paths then become hold paths, about
@@ -155,8 +157,12 @@ passes in the sign-off command's bench check at both levels. A run marked
        repaired for both modes, and the ADC trees' insertion in shift is kept
        near the core tree's (section 7).
      - Sign-off hold in shift at FF. Run 05: the partition's hold slack in
-       shift at FF is +11.1 ps, and the whole sign-off run passes. The top's
-       shift hold is in run 07.
+       shift at FF is +11.1 ps, and the whole sign-off run passes. Run 09:
+       the top's own shift hold is +1.8 ps at FF, but flat timing misses
+       by 145.6 ps at SS and 126.5 ps at FF on these FIFO paths, since at
+       the top scan_clk reaches the partitions' adc_clk pins through the
+       ADC test muxes about 150 ps (FF) before their core_clk pins. Open:
+       the top's scan_clk branch to the ADC muxes needs that delay.
    * - R13
      - The top's ADC test mux delays the clock and not the data, so all 64
        ADC bits miss hold by 15 to 20 ps at FF in top and flat timing.
@@ -164,16 +170,21 @@ passes in the sign-off command's bench check at both levels. A run marked
      - The partition's ADC budget is the die-pin window less a bound of
        40 ps each way on the top's clock-minus-data delay, and each ADC mux
        sits beside its pin group (section 4.4).
-     - Top and flat hold at FF on the ADC inputs. Not run yet on a routed
-       top.
+     - Top and flat hold at FF on the ADC inputs. Run 09, on the route
+       stage's database: the top's func hold is +9.2 ps at FF in sign-off
+       and the flat func hold +9.3 ps at FF, over all endpoints, the ADC
+       inputs included.
    * - R14
      - Supply pins of the top on M8 break its M7 layer limit and take M8
        from the chip.
      - medium
      - The top's grid ends on M7, whose straps are its supply pins, and the
        top's limits hold the supply to M7 (section 9).
-     - Sign-off routing and IR drop at the top. Not run yet; the top's grid
-       ends on M7 with its pins there (flow/bbc_top/grid.tcl).
+     - Sign-off routing and IR drop at the top. Run 09: the routing check
+       failed only on the two router markers, and its other five items
+       passed; the static drop is 2.24% on
+       VDD and 2.27% on VSS against 2%, worst at channel 0's west SRAM, so
+       the drop is open.
 
 The review also recomputed the following and found them within budget: the
 rates of eight 16-bit streams at 250 MS/s in 128 bits every 4 cycles, the 25

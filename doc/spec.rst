@@ -558,28 +558,37 @@ demand. The write register is made late only if needed. Port registers take
 no offset. Every offset is listed with the path it serves, the setup slack it
 buys and the hold slack it costs, in the table of scheduled offsets.
 
-The offsets that the top's clock tree applies (run 06, before routing) are
-listed in this table. Each channel's four SRAM clock pins (``rclk`` and
+The offsets that the top's clock tree applies are listed in this table,
+from ``make targets LEVEL=bbc_top`` on the top's route-stage database with
+extracted parasitics (run 09; the flow's final database, after the ECO,
+has not been built). Each channel's four SRAM clock pins (``rclk`` and
 ``wclk`` of both banks) share one branch, padded to run 80 ps ahead of the
-channel's top leaves at SS. No register takes an offset at either level.
+channel's top leaves at SS. An offset is the pin's arrival less the mean
+core_clk register arrival of the top. No register takes an offset at
+either level.
 
-==================  ==========================  ==========  ==========
-pins                path served                 offset SS   offset FF
-==================  ==========================  ==========  ==========
-channel 0 SRAMs     read data into the write    69.5 ps     13.9 ps
-                    register; SRAM input hold
-channel 1 SRAMs     as above                    69.7 ps     14.7 ps
-channel 2 SRAMs     as above                    69.2 ps     14.1 ps
-channel 3 SRAMs     as above                    67.9 ps     12.8 ps
-==================  ==========================  ==========  ==========
+==================  ==========================  ==========  ==========  =============  =============
+pins                path served                 offset SS   offset FF   setup, SS      hold, FF
+==================  ==========================  ==========  ==========  =============  =============
+channel 0 SRAMs     read data into the write    -89 to -91  -32 to -34  382 (293) ps   21 (-13) ps
+                    count; SRAM input hold
+channel 1 SRAMs     as above                    -89 to -91  -33 to -34  396 (306) ps   20 (-13) ps
+channel 2 SRAMs     as above                    -66 to -68  -12 to -14  386 (320) ps   23 (9) ps
+channel 3 SRAMs     as above                    -87 to -89  -35 to -37  402 (313) ps   32 (-3) ps
+==================  ==========================  ==========  ==========  =============  =============
 
-An early SRAM clock buys its offset in setup on the paths out of the SRAM
-and in hold on the paths into it, and costs the same in setup on the paths
-into it and in hold on the paths out. The slack of each group with and
-without the offset comes from ``make targets LEVEL=bbc_top`` on the routed
-top, which has not run yet. The offset at FF is a fifth of that at SS,
-because the branch's buffers scale unlike the leaf trees'; it does not yet
-cover the SRAM inputs' hold on its own.
+Setup is the worst slack at SS of the paths out of the channel's SRAMs
+(read data into the write count), hold the worst slack at FF of the paths
+into them; each figure in parentheses is the same paths' slack with the
+pin moved back to the mean arrival, found by taking the offset out of the
+timed slack (first order). So the offset buys 66 to 91 ps of setup on the
+read path at SS and 12 to 37 ps of hold on the SRAM inputs at FF, and
+costs the same on the paths in the other direction, which keep 510 ps of
+setup or more at SS and 166 ps of hold or more at FF. The offset at FF is
+about a third of that at SS, because the branch's buffers scale unlike the
+leaf trees'; hold buffers (193, 0.38% of cell area) cover the rest of the
+SRAM inputs' hold. The full table, pin by pin, is in the level-targets
+report (build/bbc_top/targets/offsets.rst when made).
 
 
 5  Resets

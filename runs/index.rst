@@ -9,8 +9,9 @@ Run table
 Each run that reached a stage is listed in this table, with the record that
 describes it. Setup is the func-mode WNS at SS and hold the func-mode WNS at
 FF, with ideal clocks in runs 02 and with extracted parasitics and the built
-tree, as sign-off reads them, in runs 04, 05 and 07; run 06 gives the
-flow's estimate after the top's tree. Overflow is the placer's or the
+tree, as sign-off reads them, in runs 04, 05 and 07 and in run 09's
+sign-off row; run 06 and run 09's tree row give the flow's estimate after
+the top's tree, and run 09's route row the flow's own extraction. Overflow is the placer's or the
 global router's. DRC is the router's own count on a routed database; the
 kit's deck has not run.
 
@@ -29,4 +30,9 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
 06    bbc_top      clock tree (5 tries)     +35.3       0      +7.4                      4,228         06_top_clock_tree.rst
 07    bbc_channel  own checks               +28.9       0      +11.1                                   07_own_checks.rst
 08    bbc_top      global route, stopped    +19.9       0      -20.3      9,166                        08_top_route.rst
+09    bbc_top      clock tree               +24.2       0      +7.9                      4,187         09_top_layout.rst
+09    bbc_top      detailed route           +37.8       0      -11.0      0         2    4,316         09_top_layout.rst
+09    bbc_top      ECO, not converged                                               2                  09_top_layout.rst
+09    bbc_top      whole sign-off, FAIL     +37.8       0      +9.2                 2    4,316         09_top_layout.rst
+                   (route-stage database)
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

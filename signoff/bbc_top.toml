@@ -55,6 +55,34 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1"]
+reason = "asynchronous core reset port into its two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset_sync.stage1"]
+reason = "asynchronous cfg reset port into its two-flop synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["adc_rst_n*"]
+to     = ["u_channel*.adc_rst_n"]
+reason = "each ADC reset port is wired straight to its partition's adc_rst_n pin; inside the partition it enters a two-flop synchronizer on adc_clk, which the partition's own reset entry covers"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_channel*.sts_fill[4]"]
+to     = ["u_axi_regs.s_axi_rdata[4]"]
+reason = "the partition holds sts_fill[4] at 0 (an 8-entry FIFO in a 5-bit fill field, allowed as a constant output in its own configuration), so its timing view has no arc for that pin"
+
+# ----------------------------------------------------------------------------
 # Ports that the interface specification leaves constant or unread
 # ----------------------------------------------------------------------------
 

@@ -13,14 +13,31 @@ the top `bbc_top`.
 
 ![bbc_channel after routing](runs/channel_routed.png)
 
-![bbc_top after its clock tree: partitions, SRAM pairs over them, the north region and the port strip](runs/top_cts.png)
+![bbc_top after detailed routing (run 09): the four partitions in a row, the SRAM pairs and the top's logic in the north region, the port strip under the partitions and the output bus down the channels](runs/top_routed.png)
 
 ## Status
 
 The partition `bbc_channel` is **signed off**: the whole sign-off run in
 both modes gave `SIGNOFF PASS bbc_channel: 26 passed` (run 05,
 runs/05_channel_signoff.rst), and the project's own checks pass on it
-(run 07). The top `bbc_top` is **not signed off**: it has its clock tree (run 06) but no routed database, GDS or whole sign-off run. Its first global route left 9,166 overflowed edges: 35 nets from logic that placement put in the port strip cross the partitions on blocked layers, and the north region's centre column between the SRAMs is crowded (run 08). Detailed routing has not run.
+(run 07).
+
+The top `bbc_top` is **not signed off**. It now routes (run 09,
+runs/09_top_layout.rst): with the port strip kept for port cells and a
+taller north region, global route ends with no overflow, and detailed
+route leaves 2 router markers (Lef58EolKeepOut on M4 beside two
+unconnected SRAM outputs). The flow's ECO stage did not clear those two
+markers, so `make` builds no final top database yet. One whole sign-off
+run, both modes, read the route stage's database with fill and GDS, the
+ECO left out. It ended `SIGNOFF FAIL bbc_top: 23 passed` and failed
+structure and crossings (both since answered in signoff/bbc_top.toml),
+electrical (50 slew misses on the output bus, which the ECO buffers),
+routing (the 2 markers), IR drop (2.24% against 2%), levels (the
+partition's GDS had been written again, the same layout in a new file, and
+no run of the partition had judged it) and record (made without
+--record). DRC (on sampled windows), LVS, slack in both modes (func setup
++37.8 ps at SS, hold +9.2 ps at FF; shift hold +1.8 ps at FF), power,
+gate-level simulation and the rest passed; run 09 lists each verdict.
 
 Figures come from these runs, each named in runs/index.rst:
 
@@ -28,14 +45,12 @@ Figures come from these runs, each named in runs/index.rst:
   commit 337969d build; a clean clone of that commit rebuilt it byte for
   byte;
 - partition own checks: run 07, scripts of commit c2f19c7;
-- top clock tree: run 06 (flow/bbc_top/cts.tcl of commit c2f19c7); top route: run 08 (commit 8dc5b06), stopped in global routing;
+- top layout: run 09, scripts of commit d26e79f up to the route stage;
+  the top's sign-off run and its own checks in run 09 read the route
+  stage's database with fill;
 - function (bench, mutants, coverage): run 03, repeated by every CI run; the
   last CI trial, on a clean clone of commit 6466764 with an empty HOME,
   passed 10 of 10 steps in about 28 minutes.
-
-A second route of the partition, after flow/scripts/route.tcl gained the
-level's global-route options, gave the same routed database byte for byte,
-and the stages after it were not redone.
 
 | target (the specification's) | limit | partition | top | state |
 |---|---|---|---|---|
@@ -45,16 +60,16 @@ and the stages after it were not redone.
 | coverage, lines / branches | 90% / 90% | 100% / 100% | 99.0% / 94.9% | met |
 | latency, FIFO read to output register | <= 28 cycles | 24 | - | met (RTL) |
 | cells (planned 26,000 / 16,000) | ceiling 52,000 / 32,000 | 25,959 logic cells | 28,982 logic cells | partition met; top over its plan, see runs/01 |
-| setup, all corners and modes, extracted | >= 0 | +28.9 ps (SS) | +35.3 ps at the tree, +19.9 ps at global route (flow estimates) | partition met; top not routed |
-| hold, all corners and modes, extracted | >= 0 | +11.1 ps (FF) | +7.4 ps at the tree (flow estimate) | partition met; top not routed |
-| core_clk insertion | 350 / 600 ps | 159.8 ps (SS) | 417 ps mean at SS at the tree, max 422 ps | met at the tree (plan 450) |
-| core_clk skew, level / across the hierarchy | 80 / 100 ps | 14.4 ps (SS) | top registers 382 to 422 ps at SS; partitions' registers 16 ps (SS) and 5 ps (FF) before the top's leaves (run 06); flat run not made | partition met; hierarchy open |
-| scheduled offsets | <= 120 ps | none | SRAM clocks 68 to 70 ps early at SS, 13 to 15 ps at FF (run 06) | met at the tree |
-| SLVT share of cells | <= 28% | 19.5% | 20.9% at the tree | met so far |
-| hold-buffer area | <= 8% | 3.78% | 1.0% at the tree | met so far |
-| static IR drop | 1% / 2% | 0.41% at 20.3 mW | not run | partition met; top open |
-| routing, layers, DRC, LVS | clean, M6 / M7 | pass | not routed | partition met; top open |
-| starting utilization | 58% | 57.88% | 55.8% of the rows free of SRAMs (north region sized for 55%) | met |
+| setup, all corners and modes, extracted | >= 0 | +28.9 ps (SS) | +37.8 ps (SS, func) | partition met; top met on the route stage's database |
+| hold, all corners and modes, extracted | >= 0 | +11.1 ps (FF) | +9.2 ps func, +1.8 ps shift (FF); flat shift -145.6 ps (SS) | partition met; top open (flat shift hold) |
+| core_clk insertion | 350 / 600 ps | 159.8 ps (SS) | 483.7 ps max at SS | met |
+| core_clk skew, level / across the hierarchy | 80 / 100 ps | 14.4 ps (SS) | 45.3 ps (SS) at the top; 49.3 ps (SS) flat, all registers | met |
+| scheduled offsets | <= 120 ps | none | SRAM clocks 66 to 91 ps early at SS, 12 to 37 ps at FF | met |
+| SLVT share of cells | <= 28% | 19.5% | 19.9% | met |
+| hold-buffer area | <= 8% | 3.78% | 3.74% | met |
+| static IR drop | 1% / 2% | 0.41% at 20.3 mW | 2.24% (VDD), 2.27% (VSS) | partition met; top missed |
+| routing, layers, DRC, LVS | clean, M6 / M7 | pass | 2 router markers; DRC (sampled) and LVS pass | partition met; top open |
+| starting utilization | 58% | 57.88% | 45.6% of the rows free of SRAMs (north region sized for 45%) | partition met; the top's region is sized for routing |
 
 The worst setup and hold paths of the signed-off partition are excerpted in
 runs/bbc_channel_paths.txt. The open items, each with its figure and cause,
@@ -70,10 +85,17 @@ this pass called for one. Each level's outline, as the 58% starting
 utilization of the partition and the top's north region gave them, is
 listed in this table.
 
+The top's outline is not the one first stated at the freeze (281.232 x
+162.054 um, die_area_um2 45,574.8). With the north region sized for 55% of
+its free rows, the column between channel 1's and channel 2's SRAMs
+overflowed at global route (run 08), so the north region was sized for 45%
+and grew from 31.05 to 36.99 um (run 09). The partition's outline and the
+RTL are unchanged. The outline below is the one that routed.
+
 | level | die, width x height | core, width x height | die_area_um2 |
 |---|---|---|---|
 | bbc_channel | 60.912 x 121.824 um | 58.752 x 119.610 um | 7,420.5 |
-| bbc_top | 281.232 x 162.054 um | 279.072 x 159.840 um | 45,574.8 |
+| bbc_top | 281.232 x 167.994 um | 279.072 x 165.780 um | 47,245.3 |
 
 ## Closed and open
 
@@ -82,19 +104,28 @@ Closed: the specification (doc/spec.rst), the interface specification
 bit-accurate model (model/); the whole RTL, frozen; the top-level
 testbench and the partition's own bench; constraints for both modes at both
 levels; the partition from synthesis to GDS, signed off; its views for the
-top, from the routed partition, one corner a session; the top's clock tree
-with its symmetric trunk, padded branches, SRAM offsets and balanced cfg
-tree; the project's own checks (flat timing, level targets, scan shift and
-four-state simulations), each with a fault case and each run on the
-partition; `make signoff` and `make handoff` (the partition's hand-off set
-is built; neither target has run end to end, since the top does not route
-yet); coverage in CI.
+top, from the routed partition, one corner a session; the top's floorplan,
+placement, clock tree and route to detailed routing with no global-route
+overflow (run 09); the project's own checks (flat timing, level targets,
+scan shift and four-state simulations), each with a fault case, run on the
+partition and, in run 09, on the top's route-stage database, where the
+level targets (24 of 24), the scan shift (24 of 24 chains) and the
+four-state run pass; coverage in CI.
 
-Open: the top's floorplan fix for routing, its detailed route, ECO and GDS; its whole sign-off run in both modes with its pending rows; flat timing, the level targets and the gate-level runs on the routed top (signoff/pending lists each). Known weaknesses: the mutant survivors listed in
-runs/03_function.rst; placement puts part of the top's IQ-loop logic in the
-port strip, and the north region's centre column is crowded (run 08); the top's SRAM offset falls to about 14 ps at FF;
-timing repair at the top's tree reported a scan input at -17.4 ps that the
-saved database times at +8.7 ns (run 06); the four-state simulation covers the power-up reset only.
+Open (signoff/pending lists each with its figure): the two router markers
+that the ECO does not clear, so that `make` stops before the top's final
+database, GDS and hand-off set; a whole sign-off run of the flow's own
+final top database, recorded; the top's slew misses on the output bus
+(buffered by the ECO, not yet seen by sign-off) and its IR drop; flat
+shift-mode hold on the partitions' FIFO paths, which needs scan_clk's
+branch to the ADC muxes delayed to match the core trunk (R12). `make
+signoff` and `make handoff` have not run end to end. Known weaknesses: the
+mutant survivors listed in runs/03_function.rst; the top's own tree names
+buffers like their nets, which the route and ECO stages read in part from
+SPEF (renamed at finish, run 09); the output bus runs down the channels
+rather than over the partitions on M7 as the plan draws it; the SRAM offset
+falls to 12 to 37 ps at FF; the four-state simulation covers the power-up
+reset only.
 
 ## Building and testing
 
