@@ -132,10 +132,9 @@ passes in the sign-off command's bench check at both levels. A run marked
        the trunk's last common buffers, and the hold-buffer area is budgeted
        by source (sections 4.2, 4.3, 10).
      - Hold-buffer area by source from the routed top, against 8%
-       (``make targets LEVEL=bbc_top``). Run 09, on the route stage's
-       database: 2,212 hold buffers, 3.74% of cell area (scan 2.08%, core
+       (``make targets LEVEL=bbc_top``). Run 09, on the top's final
+       database: 2,214 hold buffers, 3.74% of cell area (scan 2.08%, core
        and cfg paths 1.10%, SRAM inputs 0.38%, partition boundary 0.19%).
-       The flow's final database, after the ECO, has not been built.
    * - R11
      - A partition at its full 80 ps of skew, plus offsets at its port
        registers, the views' 25 ps clock-port driver and the drift from SS to
@@ -170,10 +169,10 @@ passes in the sign-off command's bench check at both levels. A run marked
      - The partition's ADC budget is the die-pin window less a bound of
        40 ps each way on the top's clock-minus-data delay, and each ADC mux
        sits beside its pin group (section 4.4).
-     - Top and flat hold at FF on the ADC inputs. Run 09, on the route
-       stage's database: the top's func hold is +9.2 ps at FF in sign-off
-       and the flat func hold +9.3 ps at FF, over all endpoints, the ADC
-       inputs included.
+     - Top and flat hold at FF on the ADC inputs. Run 09: the top's func
+       hold is +9.8 ps at FF in the recorded sign-off run, and the flat
+       func hold +9.3 ps at FF on the route stage's database, each over
+       all endpoints, the ADC inputs included.
    * - R14
      - Supply pins of the top on M8 break its M7 layer limit and take M8
        from the chip.

@@ -7,10 +7,13 @@ Run 09: the top from placement to GDS
 ===========================================
 
 The top was placed, given its tree, routed, repaired and filled with the
-scripts of commit 581345d (``make -C flow LEVEL=bbc_top finish``; the
-floorplan, grid, placement and ECO stages were started by hand with the
-recipes' own command lines, six threads for placement and eight for the
-rest). It answers run 08, whose global route left 9,166 overflowed edges.
+flow's stages (``make -C flow LEVEL=bbc_top``): the floorplan, grid and
+placement with the scripts of commit f702ba7, the tree and route likewise,
+and the ECO and finish with those of commit d26e79f, which the database
+of the recorded run comes from. The floorplan, grid and placement stages
+and the ECO's second try were started by hand with the recipes' own
+command lines, six threads for placement and eight for the rest. It
+answers run 08, whose global route left 9,166 overflowed edges.
 
 Floorplan and placement
 =======================
@@ -120,14 +123,25 @@ ECO
 
 The first ECO try (scripts of commit f702ba7) added 49 buffers on 50 slew
 misses and 2 hold buffers, and re-routed 104 nets; its detailed route then
-met the same two markers three rounds running (four markers in the
-second), and it was stopped. flow/scripts/eco.tcl now puts an M4
-obstruction in front of an unconnected macro pin that a marker names, for
-the remaining rounds, and removes it before the database is written.
-The second ECO try (commit d26e79f) reads the route stage's own marker
-report before its first round, so that the marker nets lose their wires
-with the changed nets and the obstructions stand before the router first
-loads the design; see the end of this record for how it ended.
+met the same two markers in its first round and four (the same two,
+reported twice) in its second, and it was stopped in its third. The
+second try (commit 581345d) put an M4 obstruction in front of an
+unconnected macro pin that a marker names, for the remaining rounds: its
+second round met the same markers at the same places, as if the router
+had not seen the obstructions, and it was stopped in its third. Each
+round took about 25 minutes, most of it the router's full first passes.
+The third try (commit d26e79f) reads the route stage's own marker report
+before its first round, so that the marker nets lose their wires with
+the changed nets and the obstructions stand before the router first loads
+the design; they are removed before the database is written. Its repair
+was the first try's (``Inserted 49 buffers in
+50 nets``, ``Inserted 2 hold buffers``); ``eco: 107 nets to route again,
+3 of them named by the route stage's markers``. Its one detailed route
+went from 2,643 violations to 82, 79 and then ``Number of violations =
+0``, and the stage took 2,302 s. flow/scripts/finish.tcl then wrote the
+flow's own final.odb and final.gds (``finish: 30 nets renamed apart from
+instances of the same name``). Every ECO try read the tree's 30 nets in
+part (see Net names), so this repair saw their parasitics in part too.
 
 Whole sign-off run on the route stage's database
 ================================================
@@ -212,8 +226,6 @@ over both modes, in shift at FF).
 
 Not applicable: rebuilt, frozen, antenna (the kit has no antenna rules),
 faults.
-The worst paths are excerpted in runs/bbc_top_paths.txt
-(scripts/path_excerpt.py).
 
 The IR miss sits at the west end of channel 0's SRAM pair, the farthest
 SRAM from the die's centre, which the top's grid feeds from M7 through
@@ -258,3 +270,63 @@ repair, which its first try, reading the tree's nets in part, did not see
   unknown in the window from 207.5 to 464.1 ns``, ``FOUR STATE PASS``.
 
 The fault targets of these checks were not run again in this run.
+
+Whole sign-off run on the flow's final database
+===============================================
+
+``signoff run signoff/bbc_top.toml -j 8 --record``, both modes, on the
+final.odb and final.gds that ``make -C flow LEVEL=bbc_top finish`` built
+with the scripts of commit d26e79f, and with the new [[allow]] and
+[[crossing]] entries. Before it, the partition's whole run was made again
+(``SIGNOFF PASS bbc_channel: 26 passed``, the same 15 figures in
+runs/signoff.csv), since its GDS had been written again; that answers the
+levels check.
+
+Against the first run: structure (``7 of 7``, the 2 constant outputs and
+4 unread inputs listed), crossings (``6 of 6``) and routing (``6 of 6``,
+the two markers gone) now pass; slack passes, with func setup +26.1 ps at
+SS, func hold +9.8 ps at FF and shift hold +2.6 ps at FF
+(timing/MODE/CORNER/sta.tsv). The worst paths are excerpted in
+runs/bbc_top_paths.txt (written by scripts/path_excerpt.py).
+
+Electrical still fails, on fewer pins but a
+worse one: ``slew/func/SS: 34 pins over; worst u_packer/_0912_/A 0.5253 ns
+(at most 0.32)``, 20 at TT and 17 at FF. ``u_packer/_0912_`` is an
+INVx1 in the port strip at (101.5, 1.35) um, driven by the ECO's long-wire
+buffer ``u_packer/wire6476``, a BUFx2 at (101.4, 130.1) um in the north
+region, across the height of partition 1: the ECO's repair_design timed
+the nets that it had just made on wire-load estimates (``EST-0027 no
+estimated parasitics. Using wire load models``), so it sized the
+buffers for much less wire than the router gave them. IR drop fails as
+before (2.24% and 2.27%): the ECO does not touch the grid.
+
+On the final database the project's own checks gave: level targets
+``level_targets bbc_top: 24 passed, 0 failed`` (SLVT 19.9% of 33,767
+cells, hold buffers 3.74% of cell area in 2,214 buffers, core_clk insertion
+483.9 ps and skew 46.6 ps at SS, every SRAM offset within 120 ps, the
+largest -91.8 ps at SS); scan shift ``24 chains, 24 pass, 0 fail``; four-state
+``8 control outputs, 0 unknown``. The flow's own extraction read setup WNS
++26.0 ps at SS and hold WNS -8.5 ps at FF on one endpoint, where sign-off
+reads +9.8 ps. Flat timing was not run again on this database.
+
+The run ended ``SIGNOFF FAIL bbc_top (not signed off): 26 passed; failed:
+ir, electrical, levels``, in 2,156 s for its DRC (``the deck ran on 99 of
+the die's 493 windows``), with the figures ``cell_area_um2=4319.5``,
+``wire_length_um=2.1294e+05``, ``power_mw=71.77``,
+``setup_slack_ns=0.026057`` and ``hold_slack_ns=0.002625``, now the top's
+rows in runs/signoff.csv. Levels failed with ``bbc_channel: no run of its
+own has judged this GDS``: the partition's run, made again at the same
+time, empties its folder first and had not written its report when the
+top's run began. Its report (PASS) names the same GDS (sha256 5409116e...),
+and ``signoff run signoff/bbc_top.toml --only levels`` afterwards gave
+``PASS  levels       1 of 1 items passed``. The pending list now carries
+the two misses that stand, bbc_top:electrical and bbc_top:ir, which this
+run read before they were written, so it printed them as failures, not as
+open items.
+
+Next: size the packer's long-wire buffers on routed parasitics (repair at
+the route stage with a slew margin, or an ECO that times new nets on
+estimated wires); widen or densify the M5 straps over the SRAMs, or add
+M7 supply pins near the west SRAMs; delay scan_clk's branch to the ADC
+muxes by about the core trunk's delay (R12); name the top's tree nets apart
+from their buffers in flow/bbc_top/cts.tcl; then a whole run again.

@@ -32,7 +32,10 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
 08    bbc_top      global route, stopped    +19.9       0      -20.3      9,166                        08_top_route.rst
 09    bbc_top      clock tree               +24.2       0      +7.9                      4,187         09_top_layout.rst
 09    bbc_top      detailed route           +37.8       0      -11.0      0         2    4,316         09_top_layout.rst
-09    bbc_top      ECO, not converged                                               2                  09_top_layout.rst
+09    bbc_top      ECO, first try stopped                                           2                  09_top_layout.rst
 09    bbc_top      whole sign-off, FAIL     +37.8       0      +9.2                 2    4,316         09_top_layout.rst
                    (route-stage database)
+09    bbc_top      ECO and GDS              +26.0       0      -8.5       0         0    4,320         09_top_layout.rst
+09    bbc_top      whole sign-off,          +26.1       0      +9.8                 0    4,320         09_top_layout.rst
+                   recorded, FAIL
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

@@ -22,22 +22,25 @@ both modes gave `SIGNOFF PASS bbc_channel: 26 passed` (run 05,
 runs/05_channel_signoff.rst), and the project's own checks pass on it
 (run 07).
 
-The top `bbc_top` is **not signed off**. It now routes (run 09,
+The top `bbc_top` is **not signed off**. It now goes from placement to
+GDS with `make -C flow LEVEL=bbc_top finish` (run 09,
 runs/09_top_layout.rst): with the port strip kept for port cells and a
-taller north region, global route ends with no overflow, and detailed
-route leaves 2 router markers (Lef58EolKeepOut on M4 beside two
-unconnected SRAM outputs). The flow's ECO stage did not clear those two
-markers, so `make` builds no final top database yet. One whole sign-off
-run, both modes, read the route stage's database with fill and GDS, the
-ECO left out. It ended `SIGNOFF FAIL bbc_top: 23 passed` and failed
-structure and crossings (both since answered in signoff/bbc_top.toml),
-electrical (50 slew misses on the output bus, which the ECO buffers),
-routing (the 2 markers), IR drop (2.24% against 2%), levels (the
-partition's GDS had been written again, the same layout in a new file, and
-no run of the partition had judged it) and record (made without
---record). DRC (on sampled windows), LVS, slack in both modes (func setup
-+37.8 ps at SS, hold +9.2 ps at FF; shift hold +1.8 ps at FF), power,
-gate-level simulation and the rest passed; run 09 lists each verdict.
+taller north region, global route ends with no overflow, and the ECO
+clears the route stage's two router markers. Its whole sign-off run in
+both modes, recorded in runs/signoff.csv, ended `SIGNOFF FAIL bbc_top
+(not signed off): 26 passed; failed: ir, electrical, levels`. The levels
+miss came from the partition's own run, made again at the same time, which
+had not written its report when the top's run began; `--only levels`
+afterwards passed. Electrical misses
+the 320 ps slew limit on 34 pins of the output bus (worst 525 ps at SS),
+where the ECO's long-wire buffers were sized on wire-load estimates, and
+the static IR drop is 2.24% against 2% at channel 0's west SRAM; both are
+listed in signoff/pending. Slack passes in both modes (func setup +26.1 ps
+at SS, hold +9.8 ps at FF; shift hold +2.6 ps at FF), as do structure,
+crossings, routing, DRC on sampled windows and LVS. A first whole run, on
+the route stage's database before the ECO converged, is in run 09 too.
+The project's flat timing (on the route stage's database) passes in func
+and misses shift hold by 145.6 ps on the partitions' FIFO paths (R12).
 
 Figures come from these runs, each named in runs/index.rst:
 
@@ -45,12 +48,13 @@ Figures come from these runs, each named in runs/index.rst:
   commit 337969d build; a clean clone of that commit rebuilt it byte for
   byte;
 - partition own checks: run 07, scripts of commit c2f19c7;
-- top layout: run 09, scripts of commit d26e79f up to the route stage;
-  the top's sign-off run and its own checks in run 09 read the route
-  stage's database with fill;
+- top layout and sign-off: run 09, the database that the scripts of
+  commit d26e79f build; the level targets, scan shift and four-state runs
+  read it, while the flat timing read the route stage's database with
+  fill (run 09);
 - function (bench, mutants, coverage): run 03, repeated by every CI run; the
-  last CI trial, on a clean clone of commit 6466764 with an empty HOME,
-  passed 10 of 10 steps in about 28 minutes.
+  last CI trial, on a clean clone of commit 30f243e with an empty HOME,
+  passed 10 of 10 steps in about 26 minutes.
 
 | target (the specification's) | limit | partition | top | state |
 |---|---|---|---|---|
@@ -60,15 +64,15 @@ Figures come from these runs, each named in runs/index.rst:
 | coverage, lines / branches | 90% / 90% | 100% / 100% | 99.0% / 94.9% | met |
 | latency, FIFO read to output register | <= 28 cycles | 24 | - | met (RTL) |
 | cells (planned 26,000 / 16,000) | ceiling 52,000 / 32,000 | 25,959 logic cells | 28,982 logic cells | partition met; top over its plan, see runs/01 |
-| setup, all corners and modes, extracted | >= 0 | +28.9 ps (SS) | +37.8 ps (SS, func) | partition met; top met on the route stage's database |
-| hold, all corners and modes, extracted | >= 0 | +11.1 ps (FF) | +9.2 ps func, +1.8 ps shift (FF); flat shift -145.6 ps (SS) | partition met; top open (flat shift hold) |
-| core_clk insertion | 350 / 600 ps | 159.8 ps (SS) | 483.7 ps max at SS | met |
-| core_clk skew, level / across the hierarchy | 80 / 100 ps | 14.4 ps (SS) | 45.3 ps (SS) at the top; 49.3 ps (SS) flat, all registers | met |
-| scheduled offsets | <= 120 ps | none | SRAM clocks 66 to 91 ps early at SS, 12 to 37 ps at FF | met |
+| setup, all corners and modes, extracted | >= 0 | +28.9 ps (SS) | +26.1 ps (SS, func) | met |
+| hold, all corners and modes, extracted | >= 0 | +11.1 ps (FF) | +9.8 ps func, +2.6 ps shift (FF); flat shift -145.6 ps (SS, route stage's database) | partition met; top open (flat shift hold) |
+| core_clk insertion | 350 / 600 ps | 159.8 ps (SS) | 483.9 ps max at SS | met |
+| core_clk skew, level / across the hierarchy | 80 / 100 ps | 14.4 ps (SS) | 46.6 ps (SS) at the top; 49.3 ps (SS) flat over all registers, on the route stage's database | met |
+| scheduled offsets | <= 120 ps | none | SRAM clocks 65 to 92 ps early at SS, 12 to 36 ps at FF | met |
 | SLVT share of cells | <= 28% | 19.5% | 19.9% | met |
-| hold-buffer area | <= 8% | 3.78% | 3.74% | met |
+| hold-buffer area | <= 8% | 3.78% | 3.74% (2,214 buffers) | met |
 | static IR drop | 1% / 2% | 0.41% at 20.3 mW | 2.24% (VDD), 2.27% (VSS) | partition met; top missed |
-| routing, layers, DRC, LVS | clean, M6 / M7 | pass | 2 router markers; DRC (sampled) and LVS pass | partition met; top open |
+| routing, layers, DRC, LVS | clean, M6 / M7 | pass | routing, DRC (sampled windows) and LVS pass | met |
 | starting utilization | 58% | 57.88% | 45.6% of the rows free of SRAMs (north region sized for 45%) | partition met; the top's region is sized for routing |
 
 The worst setup and hold paths of the signed-off partition are excerpted in
@@ -104,28 +108,27 @@ Closed: the specification (doc/spec.rst), the interface specification
 bit-accurate model (model/); the whole RTL, frozen; the top-level
 testbench and the partition's own bench; constraints for both modes at both
 levels; the partition from synthesis to GDS, signed off; its views for the
-top, from the routed partition, one corner a session; the top's floorplan,
-placement, clock tree and route to detailed routing with no global-route
-overflow (run 09); the project's own checks (flat timing, level targets,
+top, from the routed partition, one corner a session; the top from
+placement to GDS through its ECO, with a whole sign-off run in both modes
+recorded (run 09); the project's own checks (flat timing, level targets,
 scan shift and four-state simulations), each with a fault case, run on the
-partition and, in run 09, on the top's route-stage database, where the
-level targets (24 of 24), the scan shift (24 of 24 chains) and the
-four-state run pass; coverage in CI.
+partition and on the top (run 09: on the final database the level
+targets pass 24 of 24, the scan shift 24 of 24 chains, and the four-state
+run leaves no control output unknown; flat timing read the route stage's
+database); coverage in CI.
 
-Open (signoff/pending lists each with its figure): the two router markers
-that the ECO does not clear, so that `make` stops before the top's final
-database, GDS and hand-off set; a whole sign-off run of the flow's own
-final top database, recorded; the top's slew misses on the output bus
-(buffered by the ECO, not yet seen by sign-off) and its IR drop; flat
-shift-mode hold on the partitions' FIFO paths, which needs scan_clk's
-branch to the ADC muxes delayed to match the core trunk (R12). `make
-signoff` and `make handoff` have not run end to end. Known weaknesses: the
-mutant survivors listed in runs/03_function.rst; the top's own tree names
-buffers like their nets, which the route and ECO stages read in part from
-SPEF (renamed at finish, run 09); the output bus runs down the channels
-rather than over the partitions on M7 as the plan draws it; the SRAM offset
-falls to 12 to 37 ps at FF; the four-state simulation covers the power-up
-reset only.
+Open (signoff/pending lists each with its figure): the top's slew misses
+on the output bus and its IR drop; flat shift-mode hold on the partitions'
+FIFO paths, which needs scan_clk's branch to the ADC muxes delayed to
+match the core trunk (R12); flat timing on the top's final database
+rather than the route stage's; `make signoff` and
+`make handoff` have not run end to end. Known weaknesses: the mutant
+survivors listed in runs/03_function.rst; the top's own tree names buffers
+like their nets, which the route and ECO stages read in part from SPEF
+(renamed at finish, run 09); the ECO's repair times the nets it makes on
+wire-load estimates; the output bus runs down the channels rather than over
+the partitions on M7 as the plan draws it; the SRAM offset falls to 12 to
+36 ps at FF; the four-state simulation covers the power-up reset only.
 
 ## Building and testing
 
