@@ -144,8 +144,8 @@ passes in the sign-off command's bench check at both levels. A run marked
        trunk, the top's leaves and the views' error. The top balances to the
        routed partition's latency at SS and at FF (section 4.2).
      - Flat skew over all core registers at SS and FF
-       (``make flat-timing``). Run 09, on the route stage's database:
-       49.3 ps at SS, 43.9 ps at TT and 41.1 ps at FF over all registers of
+       (``make flat-timing``). Run 09, on the top's final database:
+       50.6 ps at SS, 44.8 ps at TT and 41.9 ps at FF over all registers of
        the top and the four partitions.
    * - R12
      - In shift both trees of a partition carry scan_clk with about 200 ps
@@ -157,8 +157,8 @@ passes in the sign-off command's bench check at both levels. A run marked
        near the core tree's (section 7).
      - Sign-off hold in shift at FF. Run 05: the partition's hold slack in
        shift at FF is +11.1 ps, and the whole sign-off run passes. Run 09:
-       the top's own shift hold is +1.8 ps at FF, but flat timing misses
-       by 145.6 ps at SS and 126.5 ps at FF on these FIFO paths, since at
+       the top's own shift hold is +2.6 ps at FF, but flat timing misses
+       by 145.8 ps at SS and 126.5 ps at FF on these FIFO paths, since at
        the top scan_clk reaches the partitions' adc_clk pins through the
        ADC test muxes about 150 ps (FF) before their core_clk pins. Open:
        the top's scan_clk branch to the ADC muxes needs that delay.
@@ -171,8 +171,8 @@ passes in the sign-off command's bench check at both levels. A run marked
        sits beside its pin group (section 4.4).
      - Top and flat hold at FF on the ADC inputs. Run 09: the top's func
        hold is +9.8 ps at FF in the recorded sign-off run, and the flat
-       func hold +9.3 ps at FF on the route stage's database, each over
-       all endpoints, the ADC inputs included.
+       func hold +9.3 ps at FF, each over all endpoints, the ADC inputs
+       included.
    * - R14
      - Supply pins of the top on M8 break its M7 layer limit and take M8
        from the chip.

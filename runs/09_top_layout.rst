@@ -307,7 +307,10 @@ cells, hold buffers 3.74% of cell area in 2,214 buffers, core_clk insertion
 largest -91.8 ps at SS); scan shift ``24 chains, 24 pass, 0 fail``; four-state
 ``8 control outputs, 0 unknown``. The flow's own extraction read setup WNS
 +26.0 ps at SS and hold WNS -8.5 ps at FF on one endpoint, where sign-off
-reads +9.8 ps. Flat timing was not run again on this database.
+reads +9.8 ps. Flat timing (``make flat-timing``) on this database gave
+func setup +71.8 ps at SS, hold +9.3 ps at FF and core_clk skew over all
+registers 50.6 ps at SS, and missed shift hold as before: ``FAIL  hold
+shift slow WNS -145.8 ps, TNS -7621.8 ps``, -126.5 ps at FF.
 
 The run ended ``SIGNOFF FAIL bbc_top (not signed off): 26 passed; failed:
 ir, electrical, levels``, in 2,156 s for its DRC (``the deck ran on 99 of

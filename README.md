@@ -39,8 +39,8 @@ listed in signoff/pending. Slack passes in both modes (func setup +26.1 ps
 at SS, hold +9.8 ps at FF; shift hold +2.6 ps at FF), as do structure,
 crossings, routing, DRC on sampled windows and LVS. A first whole run, on
 the route stage's database before the ECO converged, is in run 09 too.
-The project's flat timing (on the route stage's database) passes in func
-and misses shift hold by 145.6 ps on the partitions' FIFO paths (R12).
+The project's flat timing passes in func and misses shift hold by 145.8
+ps at SS on the partitions' FIFO paths (R12).
 
 Figures come from these runs, each named in runs/index.rst:
 
@@ -48,10 +48,8 @@ Figures come from these runs, each named in runs/index.rst:
   commit 337969d build; a clean clone of that commit rebuilt it byte for
   byte;
 - partition own checks: run 07, scripts of commit c2f19c7;
-- top layout and sign-off: run 09, the database that the scripts of
-  commit d26e79f build; the level targets, scan shift and four-state runs
-  read it, while the flat timing read the route stage's database with
-  fill (run 09);
+- top layout, sign-off and own checks: run 09, the database that the
+  scripts of commit d26e79f build;
 - function (bench, mutants, coverage): run 03, repeated by every CI run; the
   last CI trial, on a clean clone of commit 30f243e with an empty HOME,
   passed 10 of 10 steps in about 26 minutes.
@@ -65,9 +63,9 @@ Figures come from these runs, each named in runs/index.rst:
 | latency, FIFO read to output register | <= 28 cycles | 24 | - | met (RTL) |
 | cells (planned 26,000 / 16,000) | ceiling 52,000 / 32,000 | 25,959 logic cells | 28,982 logic cells | partition met; top over its plan, see runs/01 |
 | setup, all corners and modes, extracted | >= 0 | +28.9 ps (SS) | +26.1 ps (SS, func) | met |
-| hold, all corners and modes, extracted | >= 0 | +11.1 ps (FF) | +9.8 ps func, +2.6 ps shift (FF); flat shift -145.6 ps (SS, route stage's database) | partition met; top open (flat shift hold) |
+| hold, all corners and modes, extracted | >= 0 | +11.1 ps (FF) | +9.8 ps func, +2.6 ps shift (FF); flat shift -145.8 ps (SS) | partition met; top open (flat shift hold) |
 | core_clk insertion | 350 / 600 ps | 159.8 ps (SS) | 483.9 ps max at SS | met |
-| core_clk skew, level / across the hierarchy | 80 / 100 ps | 14.4 ps (SS) | 46.6 ps (SS) at the top; 49.3 ps (SS) flat over all registers, on the route stage's database | met |
+| core_clk skew, level / across the hierarchy | 80 / 100 ps | 14.4 ps (SS) | 46.6 ps (SS) at the top; 50.6 ps (SS) flat over all registers | met |
 | scheduled offsets | <= 120 ps | none | SRAM clocks 65 to 92 ps early at SS, 12 to 36 ps at FF | met |
 | SLVT share of cells | <= 28% | 19.5% | 19.9% | met |
 | hold-buffer area | <= 8% | 3.78% | 3.74% (2,214 buffers) | met |
@@ -112,16 +110,14 @@ top, from the routed partition, one corner a session; the top from
 placement to GDS through its ECO, with a whole sign-off run in both modes
 recorded (run 09); the project's own checks (flat timing, level targets,
 scan shift and four-state simulations), each with a fault case, run on the
-partition and on the top (run 09: on the final database the level
-targets pass 24 of 24, the scan shift 24 of 24 chains, and the four-state
-run leaves no control output unknown; flat timing read the route stage's
-database); coverage in CI.
+partition and on the top (run 09, final database: the level targets pass
+24 of 24, the scan shift 24 of 24 chains, the four-state run leaves no
+control output unknown, and flat timing passes in func); coverage in CI.
 
 Open (signoff/pending lists each with its figure): the top's slew misses
 on the output bus and its IR drop; flat shift-mode hold on the partitions'
 FIFO paths, which needs scan_clk's branch to the ADC muxes delayed to
-match the core trunk (R12); flat timing on the top's final database
-rather than the route stage's; `make signoff` and
+match the core trunk (R12); `make signoff` and
 `make handoff` have not run end to end. Known weaknesses: the mutant
 survivors listed in runs/03_function.rst; the top's own tree names buffers
 like their nets, which the route and ECO stages read in part from SPEF
