@@ -31,3 +31,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline fixed at RTL freeze: 60.912 x 121.824 um, 1:2 with the short edge south
+[[goal]]
+figure = "die_area_um2"
+min = 7420.0
+max = 7421.0

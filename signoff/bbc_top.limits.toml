@@ -68,3 +68,9 @@ input_ns = [0.0, 0.55]
 [[goal]]
 figure = "bench_sideband_msps"
 min = 250.0
+
+# outline fixed at RTL freeze: 281.232 x 167.994 um
+[[goal]]
+figure = "die_area_um2"
+min = 47245.0
+max = 47246.0
