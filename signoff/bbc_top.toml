@@ -45,6 +45,21 @@ gds  = "build/bbc_channel/final.gds"
 lib  = { slow = "$partition_views/bbc_channel_slow.lib", typical = "$partition_views/bbc_channel_typical.lib", fast = "$partition_views/bbc_channel_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# Directed run for the counters' high bits. Test scaffolding bound in by the
+# bench preloads histogram words through the SRAM model and deposits the
+# power sums, then the run counts across bit 38, saturation and the carry
+# into the power high word. The mutant check simulates a flattened netlist,
+# in which only the SRAM preload finds its target.
+[[extra_bench]]
+top      = "bbc_counter_tb"
+files    = ["tb/bbc_tb_pkg.sv", "tb/axi_lite_master.sv", "tb/bbc_scaffold_pkg.sv",
+            "tb/sram_preload.sv", "tb/power_deposit.sv", "tb/bbc_counter_tb.sv"]
+plusargs = ["+cfg_phase=1"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
