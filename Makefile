@@ -216,6 +216,68 @@ targets-fault:
 	@echo "targets-fault: the check refused 35% SLVT and the missing database"
 
 # ----------------------------------------------------------------------------
+# Pin order and scheduled offsets for the hand-off
+# ----------------------------------------------------------------------------
+
+.PHONY: pin-order pin-order-check pin-order-fault offsets-table
+
+# The tables name the run that built the final databases: RUN for the top,
+# PARTITION_RUN for the partition where it differs. Each table goes to
+# HANDOFF_ROOT/LEVEL/handoff/ and is copied into doc/. Make them after make
+# handoff, which empties that folder.
+RUN           ?=
+PARTITION_RUN ?= $(RUN)
+HANDOFF_ROOT  ?= build
+
+define require_run
+@if [ -z "$(RUN)" ]; then echo "$@: name the run that built the databases, e.g. make $@ RUN=..."; exit 1; fi
+endef
+
+pin-order:
+	$(require_run)
+	for level in $(LEVELS); do \
+	  run=$$(if [ $$level = bbc_top ]; then echo "$(RUN)"; else echo "$(PARTITION_RUN)"; fi); \
+	  mkdir -p $(HANDOFF_ROOT)/$$level/handoff; \
+	  LEVEL=$$level ODB=build/$$level/final.odb RUN="$$run" OUT=$(HANDOFF_ROOT)/$$level/handoff/pin_order.rst \
+	    openroad -no_init -no_splash -exit scripts/pin_order.tcl; \
+	  cp $(HANDOFF_ROOT)/$$level/handoff/pin_order.rst doc/pin_order_$$level.rst; \
+	done
+
+pin-order-check:
+	status=0; \
+	for level in $(LEVELS); do \
+	  LEVEL=$$level ODB=build/$$level/final.odb CHECK=doc/pin_order_$$level.rst \
+	    openroad -no_init -no_splash -exit scripts/pin_order.tcl || status=1; \
+	done; \
+	exit $$status
+
+# A copy of the top with two south pins swapped must fail the check on
+# exactly those two pins.
+PIN_FAULT    ?= build/bbc_top/targets/pin_order_fault
+SWAPPED_PINS := adc_clk1 adc_rst_n1
+
+pin-order-fault:
+	ODB=build/bbc_top/final.odb PINS="$(SWAPPED_PINS)" OUT=$(PIN_FAULT)/final.odb \
+	  openroad -no_init -no_splash -exit tests/cases/swap_pins.tcl
+	if LEVEL=bbc_top ODB=$(PIN_FAULT)/final.odb CHECK=doc/pin_order_bbc_top.rst \
+	    openroad -no_init -no_splash -exit scripts/pin_order.tcl > $(PIN_FAULT)/check.log; then \
+	  echo "pin-order-fault: the check passed two swapped pins"; exit 1; \
+	fi
+	for pin in $(SWAPPED_PINS); do \
+	  grep -Eq "^FAIL  $$pin: position [0-9.]+ um, table [0-9.]+ um; order [0-9]+ on the south edge, table [0-9]+$$" \
+	    $(PIN_FAULT)/check.log; \
+	done
+	grep -q '^PIN ORDER FAIL bbc_top: 2 differences$$' $(PIN_FAULT)/check.log
+	@echo "pin-order-fault: the check refused $(word 1,$(SWAPPED_PINS)) and $(word 2,$(SWAPPED_PINS)) swapped"
+
+# The SRAM clock offsets of the top, timed as built and with each pin moved
+# to the mean register arrival, at SS and FF
+offsets-table:
+	$(require_run)
+	OUT=$(HANDOFF_ROOT)/bbc_top/handoff RUN="$(RUN)" scripts/offsets_table.sh
+	cp $(HANDOFF_ROOT)/bbc_top/handoff/offsets.rst doc/offsets_bbc_top.rst
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -13,10 +13,13 @@ The plan was reviewed against the customer's requirements before any design
 work. The review worked concrete cases through it and recomputed its budgets,
 and reported only faults it could show. Each fault is listed in this table
 with its failing case, its severity, the fix now in the Plankton-BBC
-specification (cited by section) and the test or run that covers it. Bench
-runs are named by their ``+test`` plusarg, and "passes" means that the run
-passes in the sign-off command's bench check at both levels. A run marked
-"not run yet" has not been run on the design.
+specification (cited by section) and the test or run that covers it, with
+its result. Bench runs are named by their ``+test`` plusarg, and "passes"
+means that the run passes in the sign-off command's bench check at both
+levels: in run 03 on the RTL, in every CI run since, and in the recorded
+sign-off runs of the partition (run 05) and of the top (run 10b), where it
+also passes on the top's synthesized and final netlists. A row marked "not
+run" has no test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +42,8 @@ passes in the sign-off command's bench check at both levels. A run marked
        synchronized fill reaches the start fill, and reading restarts from
        the current synchronized write pointer (sections 2.7, 6.1).
      - Bench ``reset_adc`` and ``reset_core``, each reset alone in
-       mid-traffic at every FIFO phase against the model. Passes.
+       mid-traffic at every FIFO phase against the model. Passes (runs 03,
+       05 and 10b).
    * - R2
      - The synchronized fill lags the true fill by up to about 2 ns. A start
        at 4 of 8 entries gives a true fill of 7 to 9, and at 9 a word is
@@ -49,7 +53,7 @@ passes in the sign-off command's bench check at both levels. A run marked
        entries of margin each way at the worst ADC phase, else the FIFO has
        16 entries (section 6.2).
      - Bench ``adc_phase``, phase swept across the core period in steps of at
-       most 100 ps. Passes.
+       most 100 ps. Passes (runs 03, 05 and 10b).
    * - R3
      - At a bank swap at frame boundary B, the last beat's LSB bytes are
        written at B + 1 and B + 2 into the new bank, whose valid bit was just
@@ -60,7 +64,7 @@ passes in the sign-off command's bench check at both levels. A run marked
        mux, the write port, the valid bit and the forward compare
        (section 3.2).
      - Bench ``hist_swap``, totals equal to the sample count over several
-       swaps with same-bin runs at each swap. Passes.
+       swaps with same-bin runs at each swap. Passes (runs 03, 05 and 10b).
    * - R4
      - An AXI read of the finished bank accepted just before that bank
        becomes active again returns a word of the new integration. A read in
@@ -71,7 +75,7 @@ passes in the sign-off command's bench check at both levels. A run marked
        bank is readable from three cycles after the swap (interface
        specification, section 5).
      - Bench ``hist_swap``, AXI reads placed in each cycle around a swap.
-       Passes.
+       Passes (runs 03, 05 and 10b).
    * - R5
      - A one-cycle step strobe from the loop reaches a cfg register only when
        it falls on a cfg edge. In about half of all start-ups g and p never
@@ -81,7 +85,7 @@ passes in the sign-off command's bench check at both levels. A run marked
        a one-cycle load that wins over a step, and only levels and handshakes
        cross between cfg_clk and core_clk (sections 3.4, 3.6).
      - Bench ``loop``, convergence from both cfg phases and a write in the
-       cycle of a step. Passes.
+       cycle of a step. Passes (runs 03, 05 and 10b).
    * - R6
      - After core reset the frame runs at an arbitrary phase. In three
        start-ups of four the first PPS makes two beats 1 to 3 cycles apart,
@@ -92,7 +96,7 @@ passes in the sign-off command's bench check at both levels. A run marked
        and integrations wait for it, and a later PPS off phase 0 only sets a
        sticky status bit (section 3.1).
      - Bench ``pps``, a PPS at each frame phase after reset and in
-       mid-integration. Passes.
+       mid-integration. Passes (runs 03, 05 and 10b).
    * - R7
      - An order-4 CIC decimating by 4 leaves the alias of -150 MHz only
        13.4 dB below the +100 MHz passband edge, and no filter after the
@@ -102,7 +106,7 @@ passes in the sign-off command's bench check at both levels. A run marked
        states the passband and the alias rejection that the model measures
        (section 2.6).
      - Model tone sweep, then bench ``tones`` with the RTL matching the model
-       bit for bit. Passes.
+       bit for bit. Passes (runs 03, 05 and 10b).
    * - R8
      - An even Hilbert length has a half-sample group delay that the I path
        cannot match, which costs image rejection up to 45 degrees of phase
@@ -111,7 +115,7 @@ passes in the sign-off command's bench check at both levels. A run marked
      - NTAPS is one of 23, 27, ..., 47, and any other length fails to
        elaborate (section 2.4).
      - Bench ``tones``, image rejection of model and RTL with a tone in each
-       sideband. Passes.
+       sideband. Passes (runs 03, 05 and 10b).
    * - R9
      - cfg_clk created as a generated clock on its port has no path from
        core_clk. The timer warns (1062) and ``check_setup
@@ -121,7 +125,8 @@ passes in the sign-off command's bench check at both levels. A run marked
        clock group and inter-clock uncertainty for the port alignment. The
        pair is listed as related clocks (section 4.3).
      - Sign-off constraint check in func. Passes in the early sign-off run
-       of each level.
+       of each level, and in the recorded whole runs of the partition
+       (run 05) and the top (run 10b), ``generated_clocks/func`` included.
    * - R10
      - The top's core and cfg registers share no clock pin. The derates cost
        about 23 ps at FF against 13 ps of natural margin, so about 1,000
@@ -135,6 +140,7 @@ passes in the sign-off command's bench check at both levels. A run marked
        (``make targets LEVEL=bbc_top``). Run 10b, on the top's final
        database: 2,108 hold buffers, 3.55% of cell area (scan 2.05%, core
        and cfg paths 0.96%, SRAM inputs 0.38%, partition boundary 0.16%).
+       Passes.
    * - R11
      - A partition at its full 80 ps of skew, plus offsets at its port
        registers, the views' 25 ps clock-port driver and the drift from SS to
@@ -146,7 +152,7 @@ passes in the sign-off command's bench check at both levels. A run marked
      - Flat skew over all core registers at SS and FF
        (``make flat-timing``). Run 10b, on the top's final database:
        30.2 ps at SS, 26.0 ps at TT and 23.9 ps at FF over all registers of
-       the top and the four partitions (50.6 ps at SS in run 09).
+       the top and the four partitions (50.6 ps at SS in run 09). Passes.
    * - R12
      - In shift both trees of a partition carry scan_clk with about 200 ps
        of skew. The FIFO's functional paths then become hold paths, about
@@ -164,7 +170,7 @@ passes in the sign-off command's bench check at both levels. A run marked
        the core_clk pins. Run 10b, with the pads (5 to 7 a channel): the
        top's own shift hold is +10.7 ps at FF in the recorded sign-off run,
        and flat shift hold +33.6 ps at SS and +4.9 ps at FF, the latter on
-       channel 1's FIFO Gray pointer.
+       channel 1's FIFO Gray pointer. Passes, with 4.9 ps of margin.
    * - R13
      - The top's ADC test mux delays the clock and not the data, so all 64
        ADC bits miss hold by 15 to 20 ps at FF in top and flat timing.
@@ -175,7 +181,8 @@ passes in the sign-off command's bench check at both levels. A run marked
      - Top and flat hold at FF on the ADC inputs. Run 10b: the top's func
        hold is +10.3 ps at FF in the recorded sign-off run, and the flat
        func hold +10.3 ps at FF, each over all endpoints, the ADC inputs
-       included.
+       included. Passes; the ADC inputs keep 60.1 ps of hold at FF
+       (``scripts/port_latency.tcl``, run 10b).
    * - R14
      - Supply pins of the top on M8 break its M7 layer limit and take M8
        from the chip.
@@ -187,7 +194,7 @@ passes in the sign-off command's bench check at both levels. A run marked
        2.27% on VSS against 2%, worst at channel 0's west SRAM. Run 10b,
        recorded run, with each SRAM given M5 straps of its own: routing
        passes, 6 of 6, and the drop is 1.16% on VDD and 1.09% on VSS at
-       152.9 mW.
+       152.9 mW. Passes.
 
 The review also recomputed the following and found them within budget: the
 rates of eight 16-bit streams at 250 MS/s in 128 bits every 4 cycles, the 25
@@ -224,7 +231,12 @@ shown. They are listed in this table in the same form.
        pins, taken from the partition's power in the sustained-workload run
        (section 9).
      - Bench ``workload`` for the activity, then sign-off IR drop at the top
-       with the partitions' current. Not run yet.
+       with the partitions' current. Run 10b, recorded sign-off run: each
+       partition counted at the 20.27 mW of its own run (run 05), 152.9 mW
+       in all at TT, and the static drop 1.16% on VDD and 1.09% on VSS
+       against 2%. Passes. The drop is an estimate, since each SRAM counts
+       at its typical view's 5.51 mW plus the assumed 2 mW. Run 09's
+       recorded run had counted no partition current (71.8 mW).
    * - S2
      - The delays of the core_clk and cfg_clk ports are set against the
        clock at the block's port, while the port registers are clocked about
@@ -239,7 +251,14 @@ shown. They are listed in this table in the same form.
        match at the neighbouring blocks (interface specification,
        section 2.3).
      - Sign-off port budgets and skew at the port registers, with the
-       stated latency. Not run yet.
+       stated latency. Run 10b, recorded sign-off run: every port budget is
+       timed against the mean register arrival and met, and the port
+       registers lie at most 16.8 ps (core_clk) and 8.6 ps (cfg_clk) from
+       the mean at SS, against 50 and 100 ps. Passes. The latency and its
+       tolerance per corner, measured by ``scripts/port_latency.tcl`` on
+       run 10b, are listed in the table below and in the interface
+       specification, section 2.3. Whether the chip clocks the neighbours
+       within them is the chip's check, not run here.
    * - S3
      - After a FIFO restart or the first frame alignment, ``smp_valid`` rises
        while the Hilbert filter, the CIC and the compensation FIR still hold
@@ -252,7 +271,7 @@ shown. They are listed in this table in the same form.
        interface specification, section 6.3).
      - Bench ``reset_adc``, ``reset_core`` and ``pps``, bit-exact from the
        first beat after the hold and histogram totals equal to the valid
-       beats. Passes.
+       beats. Passes (runs 03, 05 and 10b).
    * - S4
      - Software reads the low word of a 40-bit count or a 64-bit power sum,
        an integration ends, and it reads the high word of the next
@@ -261,4 +280,21 @@ shown. They are listed in this table in the same form.
      - A LO read latches the high word of the same snapshot, and a HI read
        returns the latched word (interface specification, section 5).
      - Bench ``axi`` and ``hist_swap``, LO and HI pairs split across a
-       swap. Passes.
+       swap. Passes (runs 03, 05 and 10b).
+
+The latency of each clock from its port to the reference of its ports, and
+the tolerance of the neighbouring blocks' clocks, which cover S2, are listed
+in this table. A tolerance of -a / +b ps lets a neighbour's registers be
+clocked up to a ps earlier or b ps later with every port path still met.
+The figures come from ``scripts/port_latency.tcl`` on the top's final
+database of run 10b with extracted parasitics.
+
+==============================  ================  ================  ================
+clock or neighbour              SS, 0.63 V        TT                FF
+==============================  ================  ================  ================
+core_clk latency                434.5 ps          327.9 ps          267.2 ps
+formatter (``out_*``)           -214 / +147 ps    -269 / +105 ps    -305 / +80 ps
+1PPS source (``pps_in``)        -81 / +153 ps     -41 / +243 ps     -19 / +290 ps
+cfg_clk latency                 399.8 ps          293.9 ps          232.0 ps
+AXI master (``s_axi_*``)        -38 / +92 ps      -20 / +61 ps      -10 / +42 ps
+==============================  ================  ================  ================

@@ -158,9 +158,11 @@ change of ``smp_data`` and ``smp_valid``    the edge that ends a cycle with
 
 The input and output delays of every port timed on core_clk (``out_data``,
 ``out_valid``, ``pps_in``) are referenced to the mean arrival of core_clk at
-the block's port registers, not to the ``core_clk`` port. Likewise the delays
-of every ``s_axi_*`` port are referenced to the mean arrival of cfg_clk at the
-block's AXI port registers. The chip must therefore deliver the clock of each
+the block's registers, not to the ``core_clk`` port. Likewise the delays of
+every ``s_axi_*`` port are referenced to the mean arrival of cfg_clk at the
+block's registers. The constraints take each mean at the register nearest to
+it, and the port registers lie within 17 ps of it on core_clk and 9 ps on
+cfg_clk at SS (run 10b). The chip must therefore deliver the clock of each
 neighbouring block (the formatter, the 1PPS source and the AXI master) with an
 insertion delay that matches the block's own, so that the neighbour's
 registers and the block's port registers see the same edge. Where the chip
@@ -168,26 +170,33 @@ does not, the mismatch comes straight out of the 0.45 ns and 0.55 ns windows,
 and the formatter or the 1PPS register can fail although both blocks passed
 their own sign-off.
 
-The latency from each clock port to the block's port registers is listed
-per corner in this table. The chip must clock the neighbouring blocks'
-registers with its own latency to the block's clock port plus this value,
-within the stated tolerance.
+The latency from each clock port to the reference of its ports, the mean
+arrival at the block's registers as the constraints take it, is listed per
+corner in this table, with its tolerance. The chip must clock the
+neighbouring blocks' registers with its own latency to the block's clock
+port plus this value, within the tolerance. A tolerance of -a / +b ps lets
+a neighbour's registers be clocked up to a ps earlier or b ps later with
+every port path of the block still met, as long as the neighbour meets its
+own part of the port budget. The core_clk tolerance is the narrower of the
+formatter's and the 1PPS source's. The figures come from
+``scripts/port_latency.tcl`` on the top's final database of run 10b with
+extracted parasitics, and the Plankton-BBC integration notes, section 2.2,
+list them by neighbour, with those of scan_clk in shift.
 
-============  ===================  ============  ===================  ============
-corner        core_clk latency     tolerance     cfg_clk latency      tolerance
-============  ===================  ============  ===================  ============
-SS, 0.63 V    TBD ps               +- TBD ps     TBD ps               +- TBD ps
-FF            TBD ps               +- TBD ps     TBD ps               +- TBD ps
-============  ===================  ============  ===================  ============
-
-.. TBD: core_clk and cfg_clk latency from port to port registers, and tolerance, per corner (routed clock tree)
+============  ===================  ==============  ===================  ==============
+corner        core_clk latency     tolerance       cfg_clk latency      tolerance
+============  ===================  ==============  ===================  ==============
+SS, 0.63 V    434.5 ps             -81 / +147 ps   399.8 ps             -38 / +92 ps
+TT            327.9 ps             -41 / +105 ps   293.9 ps             -20 / +61 ps
+FF            267.2 ps             -19 / +80 ps    232.0 ps             -10 / +42 ps
+============  ===================  ==============  ===================  ==============
 
 The ADC buses are referenced to ``adc_clkK`` at its die pin (reference A in
 section 2.1), because the clock travels with the data. The data is valid from
 0.40 ns after a rising edge to 0.05 ns after the next one. The asynchronous
 resets are not timed against a clock and are bounded only to 1.0 ns inside
-the block. The scan ports are referenced to scan_clk at its port
-(reference S).
+the block. In shift mode every port is referenced to the mean arrival of
+scan_clk at the block's registers (reference S).
 
 The reference codes of section 2.1 are listed in this table.
 
@@ -195,9 +204,9 @@ The reference codes of section 2.1 are listed in this table.
 code  reference
 ====  ===================================================================
 A     ``adc_clkK`` rising edge at its die pin
-C     mean arrival of core_clk at the block's port registers
-G     mean arrival of cfg_clk at the block's AXI port registers
-S     ``scan_clk`` at its port, shift mode only
+C     mean arrival of core_clk at the block's registers
+G     mean arrival of cfg_clk at the block's registers
+S     mean arrival of scan_clk at the block's registers, shift mode only
 ====  ===================================================================
 
 

@@ -559,12 +559,13 @@ no offset. Every offset is listed with the path it serves, the setup slack it
 buys and the hold slack it costs, in the table of scheduled offsets.
 
 The offsets that the top's clock tree applies are listed in this table,
-from ``make targets LEVEL=bbc_top`` on the top's final database with
-extracted parasitics (run 10b). Each channel's four SRAM clock pins
-(``rclk`` and ``wclk`` of both banks) share one branch, padded to run 80 ps
-ahead of the channel's top leaves at SS. An offset is the pin's arrival
-less the mean core_clk register arrival of the top. No register takes an
-offset at either level.
+from ``make offsets-table`` on the top's final database with extracted
+parasitics (run 10b). Each channel's four SRAM clock pins (``rclk`` and
+``wclk`` of both banks) share one branch, padded to run 80 ps ahead of the
+channel's top leaves at SS. An offset is the pin's arrival less the mean
+core_clk register arrival of the top. No register takes an offset at either
+level. The SRAM has a typical timing view only, derated by 10%, so every
+slack in this table is an estimate.
 
 ==================  ==========================  ==========  ==========  =============  =============
 pins                path served                 offset SS   offset FF   setup, SS      hold, FF
@@ -573,21 +574,23 @@ channel 0 SRAMs     read data into the write    -81 to -83  -25 to -27  383 (302
                     count; SRAM input hold
 channel 1 SRAMs     as above                    -79 to -80  -23 to -24  395 (315) ps   22 (-2) ps
 channel 2 SRAMs     as above                    -77 to -79  -22 to -24  385 (308) ps   18 (-5) ps
-channel 3 SRAMs     as above                    -92 to -94  -38 to -40  402 (310) ps   29 (-10) ps
+channel 3 SRAMs     as above                    -92 to -94  -38 to -40  402 (308) ps   29 (-10) ps
 ==================  ==========================  ==========  ==========  =============  =============
 
 Setup is the worst slack at SS of the paths out of the channel's SRAMs
 (read data into the write count), hold the worst slack at FF of the paths
-into them; each figure in parentheses is the same paths' slack with the
-pin moved back to the mean arrival, found by taking the offset out of the
-timed slack (first order). So the offset buys 77 to 94 ps of setup on the
-read path at SS and 22 to 40 ps of hold on the SRAM inputs at FF, and
-costs the same on the paths in the other direction, which keep 479 ps of
-setup or more at SS and 176 ps of hold or more at FF. The offset at FF is
-a third to two fifths of that at SS, because the branch's buffers scale
-unlike the leaf trees'; hold buffers (194, 0.38% of cell area) cover the
-rest of the SRAM inputs' hold. The full table, pin by pin, is in the
-level-targets report (build/bbc_top/targets/offsets.rst when made).
+into them, both estimates. Each figure in parentheses is the slack of the
+same paths timed again with the pin's arrival moved to the mean register
+arrival, which keeps the pin's clock slew and its branch's common-path
+credit. So the offset buys 77 to 94 ps of setup on the read path at SS and
+22 to 40 ps of hold on the SRAM inputs at FF, and costs the same on the
+paths in the other direction, which keep 479 ps of setup or more at SS and
+176 ps of hold or more at FF. The timed figures agree with the offsets
+within 1 ps. The offset at FF is a third to two fifths of that at SS,
+because the branch's buffers scale unlike the leaf trees'; hold buffers
+(194, 0.38% of cell area) cover the rest of the SRAM inputs' hold. The
+table of scheduled offsets, pin by pin, is in the Plankton-BBC integration
+notes, section 9.
 
 
 5  Resets
@@ -951,21 +954,29 @@ so they draw most of its current, and a top run without them understates the
 drop in the M7 grid. Their current is taken from the partition's power in the
 sustained-workload run. Each SRAM is assumed to draw 2 mW.
 
-The current per level is listed in this table.
+The power and current of each load on the sustained workload are listed in
+this table, from the sign-off command's power run at TT on the top's final
+database (run 10b), each partition counted at the power of its own run
+(run 05). The current is the power over the nominal 0.70 V.
 
-===================================  ==========  ============
-load                                 power       current
-===================================  ==========  ============
-one partition, sustained workload    20.3 mW     29.0 mA
-eight SRAMs                          16 mW       22.9 mA
-top's own logic                      TBD         TBD
-block                                TBD         TBD
-===================================  ==========  ============
+=========================================  ==========  ============
+load                                       power       current
+=========================================  ==========  ============
+one partition, sustained workload          20.3 mW     29.0 mA
+eight SRAMs, typical view (estimate)       44.1 mW     63.0 mA
+eight SRAMs, 2 mW each assumed (estimate)  16.0 mW     22.9 mA
+top's own logic                            11.7 mW     16.7 mA
+block (estimate)                           152.9 mW    218.4 mA
+=========================================  ==========  ============
 
-.. TBD: the top's own power and the block's, from the routed top's sustained-workload run
-
-The partition's figure is the sign-off command's power at TT on the
-sustained workload (run 05), and its static drop is 0.41% of 0.7 V.
+The SRAM has no power model beyond its typical Liberty view. The sign-off
+command adds the assumed 2 mW of each SRAM to the 5.51 mW that this view
+gives it at the workload's activity, so each SRAM counts at 7.51 mW, and the
+SRAM rows and the block's total are estimates. The
+partition's static drop is 0.41% of 0.7 V (run 05). The top's, with the
+partitions' current at their M6 pins, is 1.16% on VDD and 1.09% on VSS
+(run 10b), an estimate since it rests on that SRAM power. Together they
+reach at most 1.57% at a partition's cells.
 
 
 10  Budgets

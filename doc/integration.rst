@@ -1,0 +1,522 @@
+.. ============================================================================
+.. integration.rst : integration notes for the chip
+.. ============================================================================
+
+==============================
+Plankton-BBC integration notes
+==============================
+
+1  Block
+========
+
+``bbc_top`` is the chip's four-channel sideband-separating baseband
+converter, a hard block of 281.232 x 167.994 um in ASAP7 at 1.0 GHz. It
+takes four pairs of 8-bit ADC samples on its south edge, each 16-bit bus
+with its own forwarded clock, and delivers one 128-bit beat every 4 core
+cycles on the same edge. Software reaches it over AXI4-Lite on cfg_clk at
+the north edge, where the 1PPS strobe, the clocks, the resets and the scan
+ports also sit. The block holds four copies of the partition
+``bbc_channel`` and eight 64 x 64 SRAMs. Its function, registers and port
+behaviour are given in the Plankton-BBC specification and the Plankton-BBC
+interface specification. These notes give what the chip needs to place,
+connect, clock, reset, test and power the block.
+
+Every figure here comes from run 10b, the top's final database built by the
+scripts of commit 9c414ab, unless it names another run. Run 10b places the
+partition's database of run 05. The figures will be regenerated from the
+release run. The block is not signed off: the sign-off run of run 10b ended
+``SIGNOFF OPEN bbc_top (not signed off): 28 passed; open: electrical``, with
+one pin over its slew limit (section 10). The partition is signed off
+(run 05).
+
+1.1  Hand-off files
+-------------------
+
+``make handoff`` writes the hand-off files of each level into
+``build/LEVEL/handoff/``. Those of the top are listed in this table. ``make
+pin-order RUN=...`` and ``make offsets-table RUN=...`` add the two tables
+afterwards, since ``make handoff`` empties the folder.
+
+========================  ==================================================================
+file                      content
+========================  ==================================================================
+bbc_top.gds               layout, the partitions' layout included; the eight SRAM instances
+                          are empty, since ``fakeregfile_64x64`` has no layout in the kit
+bbc_top.lef               abstract: signal pins, supply straps, M1 to M7 blocked (section 6)
+bbc_top_CORNER.lib        timing views at SS, TT and FF (CORNER slow, typical, fast), each
+                          written in a session with its corner alone, from the routed layout
+                          with extracted parasitics and with no port driver, derate or
+                          uncertainty
+bbc_top.v                 netlist, with ``bbc_channel`` and ``fakeregfile_64x64`` as cells
+bbc_top.spef              extracted parasitics (ASAP7 has one set of RC rules for every corner)
+bbc_top.MODE.sdc          constraints of each mode (MODE func, shift) as resolved on the final
+                          layout, with the reference registers of section 2 written out
+pin_order.rst             the pin order table of section 6.2
+offsets.rst               the table of scheduled offsets of section 9
+========================  ==================================================================
+
+The timing views carry the block's clock latency inside their arcs, so a
+chip-level timing run with them sees the effect of a neighbour clocked
+outside the tolerance of section 2.2.
+
+
+2  Clocks
+=========
+
+2.1  Clocks at the ports
+------------------------
+
+The block's clocks are listed in this table. Every register of the block is
+clocked on the rising edge. Setup uncertainty is 30 ps (60 ps on cfg_clk),
+hold uncertainty is 10 ps, and between core_clk and cfg_clk 80 ps for setup
+and 30 ps for hold. The constraints derate cells and nets by 5% early and
+late, and the SRAMs by 10%.
+
+===========  ======  =====  =====  ==================================================
+clock        period  mode   edge   source and relation
+===========  ======  =====  =====  ==================================================
+core_clk     1.0 ns  func   north  chip PLL, for the top and all partitions
+cfg_clk      2.0 ns  func   north  chip divider on the core root, 1:2, edges aligned
+                                   with core_clk at the ports (section 2.3)
+adc_clk0..3  1.0 ns  func   south  forwarded with ADC bus K, frequency-locked to
+                                   core_clk but of unknown phase, so asynchronous to
+                                   it and to the other ADC clocks
+scan_clk     10 ns   shift  north  test pin; through six clock muxes it replaces all
+                                   six functional clocks while ``test_mode`` is high
+===========  ======  =====  =====  ==================================================
+
+2.2  Latency and tolerance
+--------------------------
+
+The constraints time the ports of core_clk, cfg_clk and scan_clk against the
+mean arrival of that clock at the block's registers, which they take at the
+register nearest that mean. The chip must therefore clock each neighbouring
+block's registers (the formatter, the 1PPS source, the AXI master, the
+tester) with its own latency to the block's clock port plus the latency
+below, within the tolerance. A tolerance of -a / +b ps lets the neighbour's
+registers be clocked up to a ps earlier or b ps later, with every port path
+of the block still met, as long as the neighbour meets its own part of the
+port budget. A neighbour clocked late by e gains the block e of setup on its
+outputs and costs it e of hold, and does the reverse on its inputs.
+
+The latency from each clock port and the tolerance of each interface are
+listed per corner in this table, as ``scripts/port_latency.tcl`` measures
+them on run 10b's final database with extracted parasitics, in one session
+per mode with all three corners.
+
+==============================  ================  ================  ================
+clock or neighbour              SS, 0.63 V        TT                FF
+==============================  ================  ================  ================
+core_clk latency                434.5 ps          327.9 ps          267.2 ps
+formatter (``out_*``)           -214 / +147 ps    -269 / +105 ps    -305 / +80 ps
+1PPS source (``pps_in``)        -81 / +153 ps     -41 / +243 ps     -19 / +290 ps
+cfg_clk latency                 399.8 ps          293.9 ps          232.0 ps
+AXI master (``s_axi_*``)        -38 / +92 ps      -20 / +61 ps      -10 / +42 ps
+scan_clk latency, shift         450.9 ps          337.6 ps          273.2 ps
+tester (``scan_*``), shift      -56 / +116 ps     -30 / +68 ps      -13 / +39 ps
+==============================  ================  ================  ================
+
+The narrowest tolerances are at FF: -19 / +80 ps on core_clk, set by the
+1PPS register's hold and the output bus's hold, and -10 / +42 ps on cfg_clk,
+set by the hold of the AXI inputs and outputs. The latencies equal the mean
+over all the top's registers within 0.2 ps. The port registers themselves
+spread around the reference: the 129 registers behind the output bus lie
+between 429.3 and 449.3 ps at SS, the 1PPS register at 451.4 ps and the 268
+AXI port registers between 394.5 and 408.5 ps. The sign-off's check of the
+port registers passed with at most 16.8 ps from the mean on core_clk and
+8.6 ps on cfg_clk at SS, against 50 and 100 ps.
+
+The ADC buses are timed against ``adc_clkK`` at its die pin, because the
+clock travels with its data, so the chip only keeps the two together up to
+the pins. Their capture registers sit in the partitions, and see the clock
+after the delays listed in this table, with the tolerance of the window at
+the pin: how much earlier than 0.05 ns the data may change and how much
+later than 0.40 ns it may settle, with every ADC input met.
+
+==============================  ================  ================  ================
+ADC clock, all four channels    SS, 0.63 V        TT                FF
+==============================  ================  ================  ================
+die pin to partition pin        33.4 to 33.7 ps   22.9 to 23.1 ps   17.1 to 17.2 ps
+partition pin to registers      95.9 ps           71.9 ps           58.4 ps
+window tolerance                -111 / +421 ps    -82 / +483 ps     -60 / +514 ps
+==============================  ================  ================  ================
+
+The partition's figure is its mean register latency from its clock pin, as
+its timing view states it (run 05).
+
+2.3  cfg_clk against core_clk
+-----------------------------
+
+The constraints take cfg_clk as a 2.0 ns clock with the same time origin as
+core_clk and a 50% duty cycle, so each rising edge of cfg_clk falls on a
+rising edge of core_clk at the block's ports. The chip's divider must derive
+cfg_clk from the core root and keep that alignment within 20 ps at the
+ports. Either phase serves: the bench runs with cfg_clk rising on the even
+and on the odd core_clk edges. The constraints cover the 20 ps with the
+uncertainty between the two clocks: 80 ps for setup, 20 ps over cfg_clk's
+own 60 ps, and 30 ps for hold, 20 ps over the 10 ps within one clock. Paths
+between the two clocks are timed as synchronous paths, and only levels and
+handshakes cross between them, as the specification states.
+
+
+3  Port timing
+==============
+
+3.1  Windows
+------------
+
+The port windows of every interface are listed in this table against their
+reference. An input window "a to b" means the input changes no earlier than
+a and settles no later than b after the reference edge. An output window
+"0 to d" means the block's output holds until the reference edge and the
+neighbour needs it d before the next reference edge. The references are
+those of the interface specification, section 2.3: C and G are the mean
+arrival of core_clk and cfg_clk at the block's registers, S that of scan_clk
+in shift, and A the ADC clock at its die pin.
+
+=====================  ===============================  =====  ======================  ===============  ============
+interface              ports                            edge   reference               input            output
+=====================  ===============================  =====  ======================  ===============  ============
+ADC bus K              ``adc_dataK[15:0]``              south  A, ``adc_clkK``         0.05 to 0.40 ns
+output bus             ``out_data[127:0]``,             south  C                                        0 to 0.45 ns
+                       ``out_valid``
+1PPS strobe            ``pps_in``                       north  C                       0 to 0.55 ns
+AXI4-Lite              ``s_axi_*``                      north  G                       0 to 1.0 ns      0 to 1.0 ns
+scan, func, core tree  ``scan_*[5K+0..3]``,             north  C                       0 to 0.45 ns     0 to 0.45 ns
+                       ``scan_*[20..22]``
+scan, func, ADC tree   ``scan_*[5K+4]``                 north  ``adc_clkK`` at its     0 to 0.45 ns     0 to 0.45 ns
+                                                               port
+scan, func, cfg tree   ``scan_*[23]``                   north  G                       0 to 1.0 ns      0 to 1.0 ns
+every port, shift      all but the clocks and resets    both   S                       0 to 1.0 ns      0 to 1.0 ns
+resets                 ``core_rst_n``, ``cfg_rst_n``,   both   none, asynchronous      at most 1.0 ns
+                       ``adc_rst_nK``                                                  to the
+                                                                                       synchronizer
+=====================  ===============================  =====  ======================  ===============  ============
+
+A reset path is bounded only from its pin to the first stage of its
+synchronizer, and has no hold check.
+
+The scan ports carry no data in func mode, but they stay timed, so that no
+path is left unconstrained. The worst setup path of the top in func mode is
+one of them: ``scan_out[4]`` from channel 0's ADC chain, +60.4 ps at SS.
+
+3.2  Drivers and loads
+----------------------
+
+The constraints drive every input, clocks included, with a
+``BUFx4_ASAP7_75t_R`` and load every output with 4 fF, one input pin and
+about 20 um of wire. The sign-off configuration holds the same driver and
+load. The chip must drive each input at least as hard and load each output
+no more, or time the ports again with its own.
+
+3.3  Margins
+------------
+
+The worst slack of each interface is listed per corner in this table. These
+slacks set the tolerances of section 2.2. The ADC row is the worst of the
+four buses.
+
+===========  ======  ===============  ==============  ================  ===============
+interface    corner  input setup      input hold      output setup      output hold
+===========  ======  ===============  ==============  ================  ===============
+ADC buses    SS      421.8 ps         111.0 ps
+ADC buses    TT      483.7 ps         82.9 ps
+ADC buses    FF      514.2 ps         60.1 ps
+output bus   SS                                       214.3 ps          147.2 ps
+output bus   TT                                       269.4 ps          105.7 ps
+output bus   FF                                       305.1 ps          80.2 ps
+1PPS strobe  SS      153.4 ps         81.1 ps
+1PPS strobe  TT      243.4 ps         41.5 ps
+1PPS strobe  FF      290.1 ps         19.0 ps
+AXI4-Lite    SS      125.0 ps         38.5 ps         676.9 ps          92.6 ps
+AXI4-Lite    TT      363.6 ps         20.6 ps         762.8 ps          61.4 ps
+AXI4-Lite    FF      490.7 ps         10.5 ps         812.1 ps          42.0 ps
+scan, shift  SS      8,637.0 ps       56.3 ps         8,596.4 ps        116.1 ps
+scan, shift  TT      8,733.2 ps       30.0 ps         8,704.4 ps        68.0 ps
+scan, shift  FF      8,785.6 ps       13.5 ps         8,762.2 ps        39.2 ps
+===========  ======  ===============  ==============  ================  ===============
+
+The sign-off's own run took the reference at each corner in a session of its
+own and found the AXI input hold at FF at 10.3 ps, on ``s_axi_wdata[24]``.
+
+
+4  Resets
+=========
+
+Every reset port is asynchronous and active low. It passes a two-flop
+synchronizer on its own clock, which then resets its domain synchronously,
+so that clock must run while the reset is asserted. The resets may be
+asserted together or alone and released in any order. At power-up all three
+are asserted with the clocks running, each for at least its minimum length
+below. No port accepts a transfer while the logic behind it is in reset.
+While ``test_mode`` is high the synchronizers hold their domains
+out of reset, so the reset ports have no effect in shift.
+
+The reset domains and the minimum length of each reset, as the specification
+derives them in its section 5.2, are listed in this table.
+
+==============  ==========  ==========================  ===============================================
+reset           clock       minimum length              clears
+==============  ==========  ==========================  ===============================================
+``adc_rst_nK``  adc_clkK    8 adc_clk cycles, 8 ns      channel K's capture registers and the write
+                                                        side of its FIFO
+``core_rst_n``  core_clk    64 core_clk cycles, 64 ns   the core domain of the top and of all
+                                                        partitions
+``cfg_rst_n``   cfg_clk     4 cfg_clk cycles, 8 ns      the AXI slave and the software registers
+==============  ==========  ==========================  ===============================================
+
+What each of the other domains sees while one reset is asserted is listed in
+this table. Port by port, during and after each reset, it is given in the
+interface specification, section 6.
+
+==============  ===========================================================================
+reset           seen by the other domains
+==============  ===========================================================================
+``adc_rst_nK``  Channel K drops its samples and restarts its FIFO; its four lanes read zero
+                in every beat and are not counted. The other channels, ``out_valid`` and
+                AXI carry on. After the restart the channel holds for HOLD_CYCLES, 108
+                core cycles at 31 taps, before its first valid sample.
+``core_rst_n``  ``out_valid`` is low and ``out_data`` zero. The ADC write sides keep
+                writing and every sample is dropped. AXI stays ready; STATUS.core_reset
+                reads 1, and a GAIN or PHASE write or a HIST read is answered SLVERR.
+                After the release every channel restarts its FIFO, and ``out_valid`` stays
+                low until the first PPS edge aligns the frame.
+``cfg_rst_n``   All AXI ready and valid outputs are low and a transfer in flight is
+                dropped, so the AXI master must be reset with it. The core domain runs on
+                with the software registers' reset values: every loop frozen, every NCO at
+                frequency 0 holding its phase, one PPS interval per integration.
+==============  ===========================================================================
+
+
+5  Test
+=======
+
+Scan is mux-scan in 24 chains, in one mode, ``shift``. The chains are listed
+in this table with their functional clock tree, their length and the
+polarity at ``scan_out`` after a full load, as the scan shift simulation of
+run 10b found them (24 of 24 chains passed, 1,453 shifts of a 192-bit
+pattern). An inverted chain delivers the complement of the pattern shifted
+in.
+
+================  ===================  ==========  ===========  =========
+chains            where                tree        length       polarity
+================  ===================  ==========  ===========  =========
+5K                partition K          core_clk    929          inverted
+5K + 1 .. 5K + 3  partition K          core_clk    930          true
+5K + 4            partition K          adc_clkK    154          true
+20, 21, 22        top                  core_clk    1,253        inverted
+23                top                  cfg_clk     270          true
+================  ===================  ==========  ===========  =========
+
+A load of the longest chain takes 1,253 x 10 ns = 12.53 us. The test ports
+and what the chip must hold in each mode are listed in this table.
+
+=============  ==========================================  =============================================
+port           functional mode                             shift
+=============  ==========================================  =============================================
+``test_mode``  low, static                                 high, static
+``scan_en``    low                                         high
+``scan_clk``   low (the constraints stop it at 0)          up to 100 MHz
+other clocks   running                                     low (the constraints stop them at 0); the
+                                                           clock muxes pass scan_clk to every tree
+``scan_in``    any level; no effect, still timed           chain data, timed as in section 3.1
+``scan_out``   toggles with each chain's last flop; no     chain data
+               defined value
+resets         as section 4                                no effect
+=============  ==========================================  =============================================
+
+Only shift is constrained and tested. A capture cycle, with ``test_mode``
+high and ``scan_en`` low, is not constrained, so no functional path has been
+timed on scan_clk.
+
+
+6  Physical integration
+=======================
+
+6.1  Outline, layers and keep-outs
+----------------------------------
+
+The die is 281.232 x 167.994 um with its origin at the lower-left corner.
+The standard-cell rows start 1.08 um inside the outline. The top routes
+M1 to M7, and each partition M1 to M6 under the top's M7. M8 and above
+belong to the chip over the whole block.
+
+The abstract blocks M1 to M7 from x = 0.309 um to x = 280.427 um over the
+whole height. It leaves strips of 0.309 um at the west edge and 0.805 um at
+the east edge without an obstruction, but they lie inside the outline, and
+the chip must keep out of them too. Outside the outline the block needs no
+keep-out: the chip's cells and wires keep the kit's spacing from the
+outline, and the approach to each pin on M5 from outside its edge stays
+free.
+
+6.2  Pins
+---------
+
+Every signal pin is on M5, a shape of 0.024 x 0.192 um that touches the die
+edge: 201 on the south edge, 1.008 um apart within each channel's group, and
+162 on the north edge, 0.384 um apart, none on the east or west edge. Each
+channel's group lies under its partition, west to east, in the order
+``adc_clkK``, ``adc_dataK[15:0]``,
+``adc_rst_nK``, ``out_data[32K+31:32K]``, with ``out_valid`` between the
+groups of channels 1 and 2, as the specification, section 8.3, plans it.
+Every pin with its position and order is listed in section 11, as
+``scripts/pin_order.tcl`` writes it from the final database; ``make
+pin-order-check`` compares a database with those tables.
+
+6.3  Supply
+-----------
+
+The supply pins are the top's M7 straps, 0.544 um wide, which run north to
+south: 27 of VDD and 27 of VSS. Of each net, 26 stand at a 10.8 um pitch from
+y = 1.071 um to y = 166.869 um, and one more at the west edge runs from
+y = 1.449 um to y = 131.721 um. They join the partitions' M6 straps, which are the partitions' supply pins.
+The chip must connect its M8 grid to every strap of each net: the static
+drop of section 7 assumes an ideal supply at all 27 shapes of each net.
+
+
+7  Power
+========
+
+The block's power on the sustained workload is listed in this table, from
+the sign-off command's power run of run 10b at TT (the bench run
+``workload``, 6.98 us of traffic on all four channels, with the activity of
+120,396 pins). The current is the power over the nominal 0.70 V.
+
+==========================================================  ==========  ============
+load                                                        power       current
+==========================================================  ==========  ============
+one partition, its own run on the same workload (run 05)    20.27 mW    29.0 mA
+four partitions                                             81.09 mW    115.8 mA
+eight SRAMs, typical view at the workload (estimate)        44.08 mW    63.0 mA
+eight SRAMs, 2 mW each added as assumed (estimate)          16.00 mW    22.9 mA
+top's own cells                                             11.70 mW    16.7 mA
+block                                                       152.88 mW   218.4 mA
+==========================================================  ==========  ============
+
+The command adds the assumed 2 mW of each SRAM to what the SRAM's typical
+Liberty view gives, so each SRAM counts at 7.51 mW. Glitch power is left out,
+since the activity comes from a simulation without cell delays. The power
+was computed at TT only; the SS and FF figures have not been computed.
+
+The static drop of 3% of the supply is shared between the levels, since
+their drops add at a partition's cells. The drop of each level is listed in
+this table.
+
+==========  ======  =======================================  ============================
+level       limit   static drop                              run
+==========  ======  =======================================  ============================
+partition   1%      0.40% on VDD (2.82 mV), 0.41% on VSS     run 05, at 20.27 mW
+                    (2.86 mV)
+top         2%      1.16% on VDD (8.11 mV), 1.09% on VSS     run 10b, at 152.9 mW with
+                    (7.60 mV)                                each partition's current at
+                                                             its M6 pins
+sum         3%      at most 1.57%, 11.0 mV                   both
+==========  ======  =======================================  ============================
+
+The top's worst nodes are at SRAMs (``gen_channel[1].u_hist/u_bank1`` on VDD,
+``gen_channel[3].u_hist/u_bank0`` on VSS), not at a partition's pins, so the
+sum is an upper bound. The top's drop rests on the SRAM power above and is
+an estimate.
+
+
+8  Partition views
+==================
+
+The top is built and signed off with views of the routed partition, which
+are listed in this table (``build/bbc_channel/views/``, written by ``make -C
+flow LEVEL=bbc_channel views`` from the partition's final database, run 05).
+
+==========================  ==================================================================
+view                        use at the top
+==========================  ==================================================================
+bbc_channel.lef             abstract with M1 to M6 blocked whole, so the top routes over the
+                            partitions on M7 only
+bbc_channel_CORNER.lib      timing at SS, TT and FF (CORNER slow, typical, fast), each written
+                            in a session with its corner alone, from constraints with no port
+                            driver, derate or uncertainty, so that the top applies its own
+bbc_channel_CORNER.latency  the mean register latency from each clock pin: core_clk 129.8,
+                            99.7 and 82.6 ps, adc_clk 95.9, 71.9 and 58.4 ps at SS, TT and FF
+==========================  ==================================================================
+
+The top's clock tree balances its own leaves to the arrival at each
+partition's ``core_clk`` pin plus the view's latency, so the core_clk skew
+across the hierarchy stays within 100 ps. The sign-off times the top with
+the Liberty views as given, and traces the partition's GDS to its pins in
+LVS. The project's flat timing (``make flat-timing``) links the partition's
+own netlist and parasitics into each of the four places instead; on run
+10b's database every mode and corner passes, with core_clk skew over all
+18,635 registers of 30.2 ps at SS.
+
+
+9  Scheduled offsets
+====================
+
+The SRAM clock pins are clocked early on purpose (the specification, section
+4.6), which buys setup on the read path into the histogram's write register
+and gives hold to the SRAM inputs. The chip needs nothing for them, but the
+figures rest on the SRAM's typical-only timing view. The table below is
+written by ``make offsets-table`` (``scripts/offsets_table.sh``), which
+times each pin as built and again with its arrival moved to the mean
+register arrival, at SS and FF.
+
+.. include:: offsets_bbc_top.rst
+
+The offsets are 77 to 94 ps early at SS and 22 to 40 ps at FF. The measured
+setup bought and hold cost agree with the offsets within 1 ps, because the
+move keeps the pin's clock slew and its branch's common-path credit.
+
+
+10  Open items and estimates
+============================
+
+What is not signed off, or rests on an estimate, is listed in this table
+with its figure and run.
+
+=======================================  ====================================================  ==========
+item                                     figure                                                run
+=======================================  ====================================================  ==========
+slew, top                                ``u_packer/_0964_/A`` 352 ps at SS, 341 ps at TT,     10b
+                                         336 ps at FF, in both modes, against 320 ps; the
+                                         one open item of the sign-off, so the block is not
+                                         signed off
+SRAM timing                              typical-only view with 10% derates, so the top's      10b
+                                         paths into and out of the SRAMs and the offsets of
+                                         section 9 are estimates
+SRAM power                               5.51 mW each from the typical view plus 2 mW          10b
+                                         assumed, 60.1 mW for eight; the top's static drop
+                                         of 1.16% and 1.09% and the block's 152.9 mW rest
+                                         on it
+partition power at the top               each copy counted at its own run's 20.27 mW           05, 10b
+power corners and glitches               TT only; glitch power left out                        10b
+DRC                                      the deck ran on 99 of the top's 493 windows and on    05, 10b
+                                         36 of the partition's 91; markers in the rules that
+                                         stock blocks break too (41,144 in 17 rules at the
+                                         top) are not judged
+LVS                                      the kit has no LVS deck: metal and vias were          05, 10b
+                                         traced to the cells' pins and no device was
+                                         extracted; the SRAMs are taken as their LEF pins
+SRAM layout                              none in the GDS (section 1.1)                         10b
+equivalence                              compared with ``scan_en`` at 0 only                   05, 10b
+flat shift hold                          +4.9 ps at FF on channel 1's FIFO Gray pointer,       10b
+                                         the least margin of any mode
+SRAM offset at FF                        22 to 40 ps early against 77 to 94 ps at SS;          10b
+                                         hold buffers cover the rest of the SRAM inputs'
+                                         hold
+=======================================  ====================================================  ==========
+
+
+11  Pin order
+=============
+
+11.1  bbc_top
+-------------
+
+.. include:: pin_order_bbc_top.rst
+
+11.2  bbc_channel
+-----------------
+
+The partition's pins are internal to the block. Its table is given for the
+partition's own hand-off.
+
+.. include:: pin_order_bbc_channel.rst
