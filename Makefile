@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 OUT     := build/signoff
 LEVELS  := bbc_channel bbc_top
 
-.PHONY: all cases bench mutants coverage function flow-channel flow-top handoff \
+.PHONY: all cases bench mutants coverage function flow-channel flow-top handoff strip-nets \
         early check-floorplan check-floorplan-fault ci signoff clean
 
 all: ci
@@ -293,11 +293,29 @@ ci: | build
 signoff: | build
 	scripts/signoff.sh
 
-# GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes for each level
-# under build/LEVEL/handoff/
+# GDS, LEF, Liberty, netlist, SPEF per corner, the SDC of both modes, the
+# pin order and (top) the offsets table for each level under
+# build/LEVEL/handoff/, with a manifest; after each level's sign-off run,
+# whose parasitics it takes. RUN names the run for the tables.
 handoff: | build
 	$(MAKE) -C flow LEVEL=bbc_channel handoff
 	$(MAKE) -C flow LEVEL=bbc_top handoff
+	RUN="$(RUN)" scripts/handoff.sh
+
+# Route, slew and slack of the top's nets from the north region to the port
+# strip, at SS (slew, setup) and FF (hold), on the sign-off's parasitics
+STRIP_OUT ?= build/bbc_top/targets
+
+strip-nets:
+	mkdir -p $(STRIP_OUT)
+	for corner in slow fast; do \
+	  LEVEL=bbc_top PROJECT=$(CURDIR) CORNER=$$corner ODB=build/bbc_top/final.odb \
+	    SPEF='build/signoff/bbc_top/parasitics/{kit_corner}.spef' \
+	    OUT=$(STRIP_OUT)/strip_nets_$$corner.tsv \
+	    openroad -no_init -no_splash -exit scripts/strip_nets.tcl > $(STRIP_OUT)/strip_nets_$$corner.log 2>&1 \
+	    || { tail -3 $(STRIP_OUT)/strip_nets_$$corner.log; exit 1; }; \
+	  grep '^strip nets' $(STRIP_OUT)/strip_nets_$$corner.log; \
+	done
 
 # ----------------------------------------------------------------------------
 # Cleaning

@@ -2,6 +2,12 @@
 # ============================================================================
 # signoff.sh : both levels to GDS, the sign-off command and own checks
 # ============================================================================
+#
+# Steps that read different things run side by side (step_bg, with their
+# output in build/logs/steps/): the partition's sign-off beside the top's
+# flow, and the top's sign-off beside the own checks, which read the
+# flow's own netlists and parasitics. The steps that read the sign-off's
+# parasitics come after it.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -9,22 +15,25 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 source scripts/steps.sh
 
-# partition, then the top on its views
+# partition, then the top on its views, beside the partition's sign-off
 step "flow/bbc_channel" make -C flow LEVEL=bbc_channel finish views netlist handoff
-step "signoff/bbc_channel" signoff run signoff/bbc_channel.toml -j "$THREADS"
+step_bg "signoff/bbc_channel" signoff run signoff/bbc_channel.toml -j 4
 step "flow/bbc_top" make -C flow LEVEL=bbc_top finish views netlist handoff
-step "signoff/bbc_top" signoff run signoff/bbc_top.toml -j "$THREADS"
+wait_group
 
-# flat timing of the hierarchy and the targets the command leaves out
+# the top's sign-off, beside the flat timing of the hierarchy, the targets
+# the command leaves out and the gate-level scan shift and four-state runs
+# on the routed netlists, each with its fault case
+step_bg "signoff/bbc_top" signoff run signoff/bbc_top.toml -j "$THREADS"
 step "flat-timing" make flat-timing
-
-# level targets and gate-level scan shift and four-state runs on the routed
-# netlists
 for level in bbc_channel bbc_top; do
   step "targets/$level" make targets LEVEL=$level
   step "scan-shift/$level" make scan-shift LEVEL=$level
   step "four-state/$level" make four-state LEVEL=$level
 done
+
+# the pin order of both final databases against the committed tables
+step "pin-order" make pin-order-check
 
 # each own check on its bad input
 step "flat-timing-fault" make flat-timing-fault
@@ -33,5 +42,12 @@ for level in bbc_channel bbc_top; do
   step "scan-shift-fault/$level" make scan-shift-fault LEVEL=$level
   step "four-state-fault/$level" make four-state-fault LEVEL=$level
 done
+step "pin-order-fault" make pin-order-fault
+wait_group
+
+# the nets to the port strip, reported; and the hand-off folders with the
+# sign-off's parasitics, the tables and their manifests
+step "strip-nets" make strip-nets
+step "handoff" make handoff
 
 summary signoff
