@@ -115,23 +115,7 @@ set supply_pins [lsort -index 0 $supply_pins]
 # Table
 # ------------------------------------------------------------------------------
 
-proc table_lines {header entries} {
-  set widths {}
-  for {set column 0} {$column < [llength $header]} {incr column} {
-    set width [string length [lindex $header $column]]
-    foreach entry $entries {
-      set width [expr {max($width, [string length [lindex $entry $column]])}]
-    }
-    lappend widths $width
-  }
-  set rule [join [lmap width $widths {string repeat = $width}] "  "]
-  set lines [list $rule [string trimright [join [lmap value $header width $widths {format "%-*s" $width $value}] "  "]] $rule]
-  foreach entry $entries {
-    lappend lines [string trimright [join [lmap value $entry width $widths {format "%-*s" $width $value}] "  "]]
-  }
-  lappend lines $rule
-  return $lines
-}
+source [file join [file dirname [info script]] rst_table.tcl]
 
 proc wrap {text} {
   set lines {}
