@@ -41,10 +41,22 @@ $(BUILD)/route.odb: $(call sums,$(BUILD)/cts.odb scripts/route.tcl $(LEVEL)/rout
 	cd $(PROJECT) && $(STAGE_ENV) $(STAGE_TIME) $(BACKEND_OPENROAD) $(CURDIR)/scripts/route.tcl 2>&1 \
 	  | tee $(LOGS)/route.log
 
+# A level with its own rounds (the top's eco_rounds.sh) repeats the ECO,
+# each round timed on its own extraction; otherwise the ECO runs once. The
+# top's own ECO steps (eco_steps.tcl) are read by this stage alone.
+ECO_ROUNDS := $(wildcard $(LEVEL)/eco_rounds.sh)
+ECO_STEPS  := $(wildcard $(LEVEL)/eco_steps.tcl)
+
 $(BUILD)/eco.odb: $(call sums,$(BUILD)/route.odb $(BUILD)/route.spef scripts/eco.tcl \
-                                $(LEVEL)/route.tcl $(LEVEL_TOOLS) $(STAGE_INPUTS))
+                                $(LEVEL)/route.tcl $(LEVEL_TOOLS) $(STAGE_INPUTS) $(ECO_STEPS) \
+                                $(if $(ECO_ROUNDS),$(ECO_ROUNDS) scripts/extract.tcl))
+ifeq ($(ECO_ROUNDS),)
 	cd $(PROJECT) && $(STAGE_ENV) $(STAGE_TIME) $(BACKEND_OPENROAD) $(CURDIR)/scripts/eco.tcl 2>&1 \
 	  | tee $(LOGS)/eco.log
+else
+	cd $(PROJECT) && $(STAGE_ENV) OPENROAD="$(BACKEND_OPENROAD)" $(STAGE_TIME) \
+	  bash $(CURDIR)/$(ECO_ROUNDS) 2>&1 | tee $(LOGS)/eco.log
+endif
 
 $(BUILD)/final.odb $(BUILD)/final.gds &: $(call sums,$(BUILD)/eco.odb scripts/finish.tcl $(VIEWS) \
                                               $(PARTITION_GDS))
