@@ -22,6 +22,8 @@
 # - In the first round, scan_clk's branches to the ADC muxes are padded
 #   until scan_clk reaches each adc_clk pin scan_lag after its core_clk pin
 #   at FF (clock_tools.tcl, R12).
+# - The AXI and 1PPS inputs are also timed on scan_clk, as in shift mode,
+#   so that the ECO's hold repair covers them (time_shift_inputs below).
 set scan_lag       20
 set strip_driver   BUFx12f_ASAP7_75t_L
 set eco_slew_margin 10
@@ -45,6 +47,7 @@ proc eco_steps {} {
     upsize_strip_drivers
   }
   hold_strip_nets
+  time_shift_inputs
   repair_design -slew_margin $::eco_slew_margin
 
   if {$round == 1} {
@@ -116,3 +119,20 @@ proc hold_strip_nets {} {
   puts "eco: $count nets from the north region to the port strip are kept whole (no buffer site along them)"
 }
 
+
+# In shift mode the sign-off times every port on scan_clk from its mean
+# register arrival, with 0 to 1 ns at the port. The flow's constraints time
+# the AXI and 1PPS inputs on cfg_clk and core_clk only, so no stage repaired
+# their hold against scan_clk, whose mean arrival lies some 50 ps ahead of
+# the cfg tree's leaves at FF. On run 12's first database the sign-off found
+# hold/shift/FF -5.7 ps from s_axi_wdata[9] to u_axi_regs/nco_word[0][9]
+# (15 endpoints, all from s_axi_wdata, -27.4 ps in all) and hold/shift/TT
+# -1.9 ps. The same budget's hold side goes into this session, so that the
+# ECO's hold repair (eco.tcl) covers those paths too; scan_clk and the
+# functional clocks are exclusive, so nothing else is timed anew.
+proc time_shift_inputs {} {
+  set inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
+                         s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready pps_in}]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay $inputs
+  puts "eco: [llength $inputs] AXI and 1PPS inputs also timed on scan_clk for hold, as in shift mode"
+}
