@@ -16,16 +16,16 @@ bbc_channel,timed_endpoints,15527
 bbc_channel,wire_length_um,84075.7
 bbc_top,bench_cycles,6980
 bbc_top,bench_sideband_msps,250
-bbc_top,cell_area_um2,4329.6
+bbc_top,cell_area_um2,4312.53
 bbc_top,core_area_um2,46264.6
 bbc_top,die_area_um2,47245.3
 bbc_top,excepted_endpoints,24
 bbc_top,exceptions,10
-bbc_top,hold_slack_ns,0.010308
+bbc_top,hold_slack_ns,0.006816
 bbc_top,max_delays_ns,1
 bbc_top,period_ns,1
-bbc_top,power_mw,152.881
-bbc_top,setup_slack_ns,0.060394
+bbc_top,power_mw,152.855
+bbc_top,setup_slack_ns,0.035425
 bbc_top,synth_cells,31230
 bbc_top,timed_endpoints,18083
-bbc_top,wire_length_um,213022
+bbc_top,wire_length_um,208521
