@@ -21,21 +21,26 @@ behaviour are given in the Plankton-BBC specification and the Plankton-BBC
 interface specification. These notes give what the chip needs to place,
 connect, clock, reset, test and power the block.
 
-Every figure here comes from run 10b, the top's final database built by the
-scripts of commit 9c414ab, unless it names another run. Run 10b places the
-partition's database of run 05. The figures will be regenerated from the
-release run. The block is not signed off: the sign-off run of run 10b ended
-``SIGNOFF OPEN bbc_top (not signed off): 28 passed; open: electrical``, with
-one pin over its slew limit (section 10). The partition is signed off
-(run 05).
+Every figure here comes from run 12, the top's final database built by the
+scripts of commit e4270bd and its sign-off run, unless it names another run.
+Run 12 places the partition's database of run 05, rebuilt byte for byte.
+The block is signed off: the release run of the sign-off command on run
+12's databases, with the figures that run 12 recorded
+(``signoff run --release``, commit 2e8af69), ended ``SIGNOFF PASS bbc_top:
+30 passed`` and ``SIGNOFF PASS bbc_channel: 28 passed``. Setup and hold
+pass in both modes at SS, TT and FF, and every slew and capacitance item
+passes. The ordinary sign-off run inside ``make signoff`` at commit
+e4270bd, made before those records, ended ``SIGNOFF FAIL bbc_top (not
+signed off): 28 passed; failed: electrical, record``: its electrical check
+failed only on the pending row that still named run 10b's slew pin, and
+its record check on run 10b's recorded setup slack and wire length.
 
 1.1  Hand-off files
 -------------------
 
-``make handoff`` writes the hand-off files of each level into
-``build/LEVEL/handoff/``. Those of the top are listed in this table. ``make
-pin-order RUN=...`` and ``make offsets-table RUN=...`` add the two tables
-afterwards, since ``make handoff`` empties the folder.
+``make handoff RUN=...`` writes the hand-off files of each level into
+``build/LEVEL/handoff/`` after that level's sign-off run, whose parasitics
+it takes. Those of the top are listed in this table.
 
 ========================  ==================================================================
 file                      content
@@ -48,11 +53,15 @@ bbc_top_CORNER.lib        timing views at SS, TT and FF (CORNER slow, typical, f
                           with extracted parasitics and with no port driver, derate or
                           uncertainty
 bbc_top.v                 netlist, with ``bbc_channel`` and ``fakeregfile_64x64`` as cells
-bbc_top.spef              extracted parasitics (ASAP7 has one set of RC rules for every corner)
+bbc_top.spef              the flow's extracted parasitics
+bbc_top_CORNER.spef       the sign-off run's extracted parasitics, one file a corner (CORNER SS,
+                          TT, FF); ASAP7 has one set of RC rules for every corner, so the three
+                          hold the same parasitics
 bbc_top.MODE.sdc          constraints of each mode (MODE func, shift) as resolved on the final
                           layout, with the reference registers of section 2 written out
 pin_order.rst             the pin order table of section 6.2
 offsets.rst               the table of scheduled offsets of section 9
+MANIFEST.txt              every file above with its size in bytes and its SHA-256
 ========================  ==================================================================
 
 The timing views carry the block's clock latency inside their arcs, so a
@@ -101,30 +110,37 @@ outputs and costs it e of hold, and does the reverse on its inputs.
 
 The latency from each clock port and the tolerance of each interface are
 listed per corner in this table, as ``scripts/port_latency.tcl`` measures
-them on run 10b's final database with extracted parasitics, in one session
+them on run 12's final database with extracted parasitics, in one session
 per mode with all three corners.
 
 ==============================  ================  ================  ================
 clock or neighbour              SS, 0.63 V        TT                FF
 ==============================  ================  ================  ================
-core_clk latency                434.5 ps          327.9 ps          267.2 ps
-formatter (``out_*``)           -214 / +147 ps    -269 / +105 ps    -305 / +80 ps
-1PPS source (``pps_in``)        -81 / +153 ps     -41 / +243 ps     -19 / +290 ps
-cfg_clk latency                 399.8 ps          293.9 ps          232.0 ps
-AXI master (``s_axi_*``)        -38 / +92 ps      -20 / +61 ps      -10 / +42 ps
-scan_clk latency, shift         450.9 ps          337.6 ps          273.2 ps
-tester (``scan_*``), shift      -56 / +116 ps     -30 / +68 ps      -13 / +39 ps
+core_clk latency                407.5 ps          299.1 ps          237.8 ps
+formatter (``out_*``)           -287 / +124 ps    -356 / +86 ps     -392 / +63 ps
+1PPS source (``pps_in``)        -63 / +186 ps     -28 / +266 ps     -10 / +308 ps
+cfg_clk latency                 405.8 ps          298.4 ps          236.1 ps
+AXI master (``s_axi_*``)        -65 / +68 ps      -40 / +61 ps      -26 / +41 ps
+scan_clk latency, shift         431.9 ps          314.5 ps          248.6 ps
+tester (``scan_*``), shift      -65 / +109 ps     -37 / +73 ps      -21 / +52 ps
 ==============================  ================  ================  ================
 
-The narrowest tolerances are at FF: -19 / +80 ps on core_clk, set by the
-1PPS register's hold and the output bus's hold, and -10 / +42 ps on cfg_clk,
-set by the hold of the AXI inputs and outputs. The latencies equal the mean
-over all the top's registers within 0.2 ps. The port registers themselves
-spread around the reference: the 129 registers behind the output bus lie
-between 429.3 and 449.3 ps at SS, the 1PPS register at 451.4 ps and the 268
-AXI port registers between 394.5 and 408.5 ps. The sign-off's check of the
-port registers passed with at most 16.8 ps from the mean on core_clk and
-8.6 ps on cfg_clk at SS, against 50 and 100 ps.
+The narrowest tolerances are at FF: -10 / +63 ps on core_clk, set by the
+1PPS register's hold and the output bus's hold, and -26 / +41 ps on cfg_clk,
+set by the hold of the AXI inputs and outputs. At SS the AXI master's late
+tolerance, +68 ps, is set by the setup of the AXI inputs. The latencies
+equal the mean over all the top's registers within 0.2 ps. The port
+registers themselves spread around the reference: the 129 registers behind
+the output bus lie between 399.1 and 425.4 ps at SS, the 1PPS register at
+425.2 ps and the 268 AXI port registers between 397.4 and 416.5 ps. The
+sign-off's check of the port registers passed with at most 18.0 ps from the
+mean on core_clk and 10.8 ps on cfg_clk at SS, against 50 and 100 ps.
+
+The tester row covers the scan ports only. In shift the constraints time
+every other port against the mean scan_clk arrival too. The top's ECO
+repairs the hold of the AXI and 1PPS inputs against scan_clk, and in the
+sign-off run of run 12 their least hold in shift is +6.8 ps at FF, from
+``s_axi_wdata[23]`` to ``u_axi_regs/nco_word[1][23]``.
 
 The ADC buses are timed against ``adc_clkK`` at its die pin, because the
 clock travels with its data, so the chip only keeps the two together up to
@@ -136,7 +152,7 @@ later than 0.40 ns it may settle, with every ADC input met.
 ==============================  ================  ================  ================
 ADC clock, all four channels    SS, 0.63 V        TT                FF
 ==============================  ================  ================  ================
-die pin to partition pin        33.4 to 33.7 ps   22.9 to 23.1 ps   17.1 to 17.2 ps
+die pin to partition pin        33.3 to 33.8 ps   22.9 to 23.2 ps   17.1 to 17.3 ps
 partition pin to registers      95.9 ps           71.9 ps           58.4 ps
 window tolerance                -111 / +421 ps    -82 / +483 ps     -60 / +514 ps
 ==============================  ================  ================  ================
@@ -198,7 +214,8 @@ synchronizer, and has no hold check.
 
 The scan ports carry no data in func mode, but they stay timed, so that no
 path is left unconstrained. The worst setup path of the top in func mode is
-one of them: ``scan_out[4]`` from channel 0's ADC chain, +60.4 ps at SS.
+one of them: ``scan_out[4]`` from channel 0's ADC chain, +35.4 ps at SS
+(run 12's sign-off run).
 
 3.2  Drivers and loads
 ----------------------
@@ -212,32 +229,37 @@ no more, or time the ports again with its own.
 3.3  Margins
 ------------
 
-The worst slack of each interface is listed per corner in this table. These
-slacks set the tolerances of section 2.2. The ADC row is the worst of the
-four buses.
+The worst slack of each interface is listed per corner in this table, from
+the same sessions of ``scripts/port_latency.tcl`` on run 12's final
+database. These slacks set the tolerances of section 2.2. The ADC row is the
+worst of the four buses.
 
 ===========  ======  ===============  ==============  ================  ===============
 interface    corner  input setup      input hold      output setup      output hold
 ===========  ======  ===============  ==============  ================  ===============
-ADC buses    SS      421.8 ps         111.0 ps
-ADC buses    TT      483.7 ps         82.9 ps
-ADC buses    FF      514.2 ps         60.1 ps
-output bus   SS                                       214.3 ps          147.2 ps
-output bus   TT                                       269.4 ps          105.7 ps
-output bus   FF                                       305.1 ps          80.2 ps
-1PPS strobe  SS      153.4 ps         81.1 ps
-1PPS strobe  TT      243.4 ps         41.5 ps
-1PPS strobe  FF      290.1 ps         19.0 ps
-AXI4-Lite    SS      125.0 ps         38.5 ps         676.9 ps          92.6 ps
-AXI4-Lite    TT      363.6 ps         20.6 ps         762.8 ps          61.4 ps
-AXI4-Lite    FF      490.7 ps         10.5 ps         812.1 ps          42.0 ps
-scan, shift  SS      8,637.0 ps       56.3 ps         8,596.4 ps        116.1 ps
-scan, shift  TT      8,733.2 ps       30.0 ps         8,704.4 ps        68.0 ps
-scan, shift  FF      8,785.6 ps       13.5 ps         8,762.2 ps        39.2 ps
+ADC buses    SS      421.7 ps         111.0 ps
+ADC buses    TT      483.6 ps         82.9 ps
+ADC buses    FF      514.2 ps         60.2 ps
+output bus   SS                                       287.5 ps          124.5 ps
+output bus   TT                                       356.8 ps          86.4 ps
+output bus   FF                                       392.9 ps          63.8 ps
+1PPS strobe  SS      186.5 ps         63.3 ps
+1PPS strobe  TT      266.6 ps         28.5 ps
+1PPS strobe  FF      308.3 ps         10.5 ps
+AXI4-Lite    SS      68.8 ps          65.4 ps         674.4 ps          92.5 ps
+AXI4-Lite    TT      300.4 ps         40.5 ps         762.2 ps          61.0 ps
+AXI4-Lite    FF      431.5 ps         26.8 ps         812.7 ps          41.7 ps
+scan, shift  SS      8,666.7 ps       65.8 ps         8,604.2 ps        109.6 ps
+scan, shift  TT      8,764.5 ps       37.8 ps         8,704.6 ps        73.5 ps
+scan, shift  FF      8,817.1 ps       21.7 ps         8,759.5 ps        52.4 ps
 ===========  ======  ===============  ==============  ================  ===============
 
-The sign-off's own run took the reference at each corner in a session of its
-own and found the AXI input hold at FF at 10.3 ps, on ``s_axi_wdata[24]``.
+The sign-off's own run of run 12 took the reference at each corner in a
+session of its own. In func mode it found the least hold at FF on the 1PPS
+input, 10.6 ps from ``pps_in`` to ``u_pps_frame/pps_sample``. In shift mode
+it found the least hold at FF on the AXI write-data inputs, 6.8 ps from
+``s_axi_wdata[23]`` to ``u_axi_regs/nco_word[1][23]``, and at SS 24.3 ps
+on ``s_axi_wdata[7]``.
 
 
 4  Resets
@@ -294,7 +316,7 @@ reset           seen by the other domains
 Scan is mux-scan in 24 chains, in one mode, ``shift``. The chains are listed
 in this table with their functional clock tree, their length and the
 polarity at ``scan_out`` after a full load, as the scan shift simulation of
-run 10b found them (24 of 24 chains passed, 1,453 shifts of a 192-bit
+run 12 found them (24 of 24 chains passed, 1,453 shifts of a 192-bit
 pattern). An inverted chain delivers the complement of the pattern shifted
 in.
 
@@ -341,10 +363,11 @@ The standard-cell rows start 1.08 um inside the outline. The top routes
 M1 to M7, and each partition M1 to M6 under the top's M7. M8 and above
 belong to the chip over the whole block.
 
-The abstract blocks M1 to M7 from x = 0.309 um to x = 280.427 um over the
-whole height. It leaves strips of 0.309 um at the west edge and 0.805 um at
-the east edge without an obstruction, but they lie inside the outline, and
-the chip must keep out of them too. Outside the outline the block needs no
+The abstract blocks M1 to M7 from x = 1.08 um to x = 280.152 um over the
+whole height (run 12), the extent of the rows, since the top's route keeps
+its wires out of the die's margins beside the partitions. It leaves strips
+of 1.08 um at the west and east edges without an obstruction, but they lie
+inside the outline, and the chip must keep out of them too. Outside the outline the block needs no
 keep-out: the chip's cells and wires keep the kit's spacing from the
 outline, and the approach to each pin on M5 from outside its edge stays
 free.
@@ -378,9 +401,9 @@ drop of section 7 assumes an ideal supply at all 27 shapes of each net.
 ========
 
 The block's power on the sustained workload is listed in this table, from
-the sign-off command's power run of run 10b at TT (the bench run
+the sign-off command's power run of run 12 at TT (the bench run
 ``workload``, 6.98 us of traffic on all four channels, with the activity of
-120,396 pins). The current is the power over the nominal 0.70 V.
+119,930 pins). The current is the power over the nominal 0.70 V.
 
 ==========================================================  ==========  ============
 load                                                        power       current
@@ -389,8 +412,8 @@ one partition, its own run on the same workload (run 05)    20.27 mW    29.0 mA
 four partitions                                             81.09 mW    115.8 mA
 eight SRAMs, typical view at the workload (estimate)        44.08 mW    63.0 mA
 eight SRAMs, 2 mW each added as assumed (estimate)          16.00 mW    22.9 mA
-top's own cells                                             11.70 mW    16.7 mA
-block                                                       152.88 mW   218.4 mA
+top's own cells                                             11.68 mW    16.7 mA
+block                                                       152.85 mW   218.4 mA
 ==========================================================  ==========  ============
 
 The command adds the assumed 2 mW of each SRAM to what the SRAM's typical
@@ -407,7 +430,7 @@ level       limit   static drop                              run
 ==========  ======  =======================================  ============================
 partition   1%      0.40% on VDD (2.82 mV), 0.41% on VSS     run 05, at 20.27 mW
                     (2.86 mV)
-top         2%      1.16% on VDD (8.11 mV), 1.09% on VSS     run 10b, at 152.9 mW with
+top         2%      1.16% on VDD (8.11 mV), 1.09% on VSS     run 12, at 152.9 mW with
                     (7.60 mV)                                each partition's current at
                                                              its M6 pins
 sum         3%      at most 1.57%, 11.0 mV                   both
@@ -443,9 +466,13 @@ partition's ``core_clk`` pin plus the view's latency, so the core_clk skew
 across the hierarchy stays within 100 ps. The sign-off times the top with
 the Liberty views as given, and traces the partition's GDS to its pins in
 LVS. The project's flat timing (``make flat-timing``) links the partition's
-own netlist and parasitics into each of the four places instead; on run
-10b's database every mode and corner passes, with core_clk skew over all
-18,635 registers of 30.2 ps at SS.
+own netlist and parasitics into each of the four places instead. On run
+12's database setup and hold pass in both modes at SS, TT and FF, with
+core_clk skew over all 18,635 registers of 31.6 ps at SS. The least flat
+hold in shift is +11.1 ps at FF, from
+``u_channel0/u_comp_fir/pairs[13][0]$_DFF_P_/CLK`` to
+``u_channel0/u_comp_fir/pairs[13][3]$_DFF_P_/SI``, a scan path of channel
+0's compensation filter.
 
 
 9  Scheduled offsets
@@ -461,9 +488,10 @@ register arrival, at SS and FF.
 
 .. include:: offsets_bbc_top.rst
 
-The offsets are 77 to 94 ps early at SS and 22 to 40 ps at FF. The measured
-setup bought and hold cost agree with the offsets within 1 ps, because the
-move keeps the pin's clock slew and its branch's common-path credit.
+The offsets are 77 to 96 ps early at SS and 22 to 42 ps at FF (run 12). The
+measured setup bought and hold cost agree with the offsets within 1 ps,
+because the move keeps the pin's clock slew and its branch's common-path
+credit.
 
 
 10  Open items and estimates
@@ -475,31 +503,36 @@ with its figure and run.
 =======================================  ====================================================  ==========
 item                                     figure                                                run
 =======================================  ====================================================  ==========
-slew, top                                ``u_packer/_0964_/A`` 352 ps at SS, 341 ps at TT,     10b
-                                         336 ps at FF, in both modes, against 320 ps; the
-                                         one open item of the sign-off, so the block is not
-                                         signed off
-SRAM timing                              typical-only view with 10% derates, so the top's      10b
+sign-off records                         the ordinary sign-off run of ``make signoff`` at      12
+                                         commit e4270bd failed its electrical check on the
+                                         pending row alone (worst slew 282 ps at SS against
+                                         320 ps) and its record check on run 10b's recorded
+                                         setup slack and wire length; run 12 recorded its
+                                         own figures and the release run passed with them
+SRAM timing                              typical-only view with 10% derates, so the top's      12
                                          paths into and out of the SRAMs and the offsets of
                                          section 9 are estimates
-SRAM power                               5.51 mW each from the typical view plus 2 mW          10b
+SRAM power                               5.51 mW each from the typical view plus 2 mW          12
                                          assumed, 60.1 mW for eight; the top's static drop
                                          of 1.16% and 1.09% and the block's 152.9 mW rest
                                          on it
-partition power at the top               each copy counted at its own run's 20.27 mW           05, 10b
-power corners and glitches               TT only; glitch power left out                        10b
-DRC                                      the deck ran on 99 of the top's 493 windows and on    05, 10b
+partition power at the top               each copy counted at its own run's 20.27 mW           05, 12
+power corners and glitches               TT only; glitch power left out                        12
+DRC                                      the deck ran on 99 of the top's 493 windows and on    05, 12
                                          36 of the partition's 91; markers in the rules that
-                                         stock blocks break too (41,144 in 17 rules at the
+                                         stock blocks break too (40,863 in 17 rules at the
                                          top) are not judged
-LVS                                      the kit has no LVS deck: metal and vias were          05, 10b
+LVS                                      the kit has no LVS deck: metal and vias were          05, 12
                                          traced to the cells' pins and no device was
                                          extracted; the SRAMs are taken as their LEF pins
-SRAM layout                              none in the GDS (section 1.1)                         10b
-equivalence                              compared with ``scan_en`` at 0 only                   05, 10b
-flat shift hold                          +4.9 ps at FF on channel 1's FIFO Gray pointer,       10b
-                                         the least margin of any mode
-SRAM offset at FF                        22 to 40 ps early against 77 to 94 ps at SS;          10b
+SRAM layout                              none in the GDS (section 1.1)                         12
+equivalence                              compared with ``scan_en`` at 0 only                   05, 12
+flat shift hold                          +11.1 ps at FF, from                                  12
+                                         ``u_channel0/u_comp_fir/pairs[13][0]`` to the scan
+                                         input of ``u_channel0/u_comp_fir/pairs[13][3]``;
+                                         +30.3 ps at SS and +18.0 ps at TT, on
+                                         ``s_axi_wdata[7]``
+SRAM offset at FF                        22 to 42 ps early against 77 to 96 ps at SS;          12
                                          hold buffers cover the rest of the SRAM inputs'
                                          hold
 =======================================  ====================================================  ==========

@@ -161,8 +161,8 @@ The input and output delays of every port timed on core_clk (``out_data``,
 the block's registers, not to the ``core_clk`` port. Likewise the delays of
 every ``s_axi_*`` port are referenced to the mean arrival of cfg_clk at the
 block's registers. The constraints take each mean at the register nearest to
-it, and the port registers lie within 17 ps of it on core_clk and 9 ps on
-cfg_clk at SS (run 10b). The chip must therefore deliver the clock of each
+it, and the port registers lie at most 18.0 ps from it on core_clk and
+10.8 ps on cfg_clk at SS (run 12). The chip must therefore deliver the clock of each
 neighbouring block (the formatter, the 1PPS source and the AXI master) with an
 insertion delay that matches the block's own, so that the neighbour's
 registers and the block's port registers see the same edge. Where the chip
@@ -179,16 +179,16 @@ a neighbour's registers be clocked up to a ps earlier or b ps later with
 every port path of the block still met, as long as the neighbour meets its
 own part of the port budget. The core_clk tolerance is the narrower of the
 formatter's and the 1PPS source's. The figures come from
-``scripts/port_latency.tcl`` on the top's final database of run 10b with
+``scripts/port_latency.tcl`` on the top's final database of run 12 with
 extracted parasitics, and the Plankton-BBC integration notes, section 2.2,
 list them by neighbour, with those of scan_clk in shift.
 
 ============  ===================  ==============  ===================  ==============
 corner        core_clk latency     tolerance       cfg_clk latency      tolerance
 ============  ===================  ==============  ===================  ==============
-SS, 0.63 V    434.5 ps             -81 / +147 ps   399.8 ps             -38 / +92 ps
-TT            327.9 ps             -41 / +105 ps   293.9 ps             -20 / +61 ps
-FF            267.2 ps             -19 / +80 ps    232.0 ps             -10 / +42 ps
+SS, 0.63 V    407.5 ps             -63 / +124 ps   405.8 ps             -65 / +68 ps
+TT            299.1 ps             -28 / +86 ps    298.4 ps             -40 / +61 ps
+FF            237.8 ps             -10 / +63 ps    236.1 ps             -26 / +41 ps
 ============  ===================  ==============  ===================  ==============
 
 The ADC buses are referenced to ``adc_clkK`` at its die pin (reference A in

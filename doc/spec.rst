@@ -560,7 +560,7 @@ buys and the hold slack it costs, in the table of scheduled offsets.
 
 The offsets that the top's clock tree applies are listed in this table,
 from ``make offsets-table`` on the top's final database with extracted
-parasitics (run 10b). Each channel's four SRAM clock pins (``rclk`` and
+parasitics (run 12). Each channel's four SRAM clock pins (``rclk`` and
 ``wclk`` of both banks) share one branch, padded to run 80 ps ahead of the
 channel's top leaves at SS. An offset is the pin's arrival less the mean
 core_clk register arrival of the top. No register takes an offset at either
@@ -570,11 +570,11 @@ slack in this table is an estimate.
 ==================  ==========================  ==========  ==========  =============  =============
 pins                path served                 offset SS   offset FF   setup, SS      hold, FF
 ==================  ==========================  ==========  ==========  =============  =============
-channel 0 SRAMs     read data into the write    -81 to -83  -25 to -27  383 (302) ps   20 (-5) ps
+channel 0 SRAMs     read data into the write    -82 to -84  -26 to -28  381 (299) ps   21 (-6) ps
                     count; SRAM input hold
-channel 1 SRAMs     as above                    -79 to -80  -23 to -24  395 (315) ps   22 (-2) ps
-channel 2 SRAMs     as above                    -77 to -79  -22 to -24  385 (308) ps   18 (-5) ps
-channel 3 SRAMs     as above                    -92 to -94  -38 to -40  402 (308) ps   29 (-10) ps
+channel 1 SRAMs     as above                    -78 to -79  -22 to -23  392 (314) ps   18 (-4) ps
+channel 2 SRAMs     as above                    -77 to -79  -22 to -24  383 (304) ps   20 (-4) ps
+channel 3 SRAMs     as above                    -93 to -96  -40 to -42  404 (309) ps   31 (-9) ps
 ==================  ==========================  ==========  ==========  =============  =============
 
 Setup is the worst slack at SS of the paths out of the channel's SRAMs
@@ -582,13 +582,13 @@ Setup is the worst slack at SS of the paths out of the channel's SRAMs
 into them, both estimates. Each figure in parentheses is the slack of the
 same paths timed again with the pin's arrival moved to the mean register
 arrival, which keeps the pin's clock slew and its branch's common-path
-credit. So the offset buys 77 to 94 ps of setup on the read path at SS and
-22 to 40 ps of hold on the SRAM inputs at FF, and costs the same on the
-paths in the other direction, which keep 479 ps of setup or more at SS and
-176 ps of hold or more at FF. The timed figures agree with the offsets
-within 1 ps. The offset at FF is a third to two fifths of that at SS,
-because the branch's buffers scale unlike the leaf trees'; hold buffers
-(194, 0.38% of cell area) cover the rest of the SRAM inputs' hold. The
+credit. So the offset buys 77 to 95 ps of setup on the read path at SS and
+22 to 42 ps of hold on the SRAM inputs at FF, and costs the same on the
+paths in the other direction, which keep 527 ps of setup or more at SS and
+173 ps of hold or more at FF. The timed figures agree with the offsets
+within 1 ps. The offset at FF is 0.28 to 0.44 times that at SS, because
+the branch's buffers scale unlike the leaf trees'. Hold buffers (187, 0.37%
+of cell area, run 12) cover the rest of the SRAM inputs' hold. The
 table of scheduled offsets, pin by pin, is in the Plankton-BBC integration
 notes, section 9.
 
@@ -956,7 +956,7 @@ sustained-workload run. Each SRAM is assumed to draw 2 mW.
 
 The power and current of each load on the sustained workload are listed in
 this table, from the sign-off command's power run at TT on the top's final
-database (run 10b), each partition counted at the power of its own run
+database (run 12), each partition counted at the power of its own run
 (run 05). The current is the power over the nominal 0.70 V.
 
 =========================================  ==========  ============
@@ -975,7 +975,7 @@ gives it at the workload's activity, so each SRAM counts at 7.51 mW, and the
 SRAM rows and the block's total are estimates. The
 partition's static drop is 0.41% of 0.7 V (run 05). The top's, with the
 partitions' current at their M6 pins, is 1.16% on VDD and 1.09% on VSS
-(run 10b), an estimate since it rests on that SRAM power. Together they
+(run 12), an estimate since it rests on that SRAM power. Together they
 reach at most 1.57% at a partition's cells.
 
 

@@ -44,4 +44,15 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
                    sign-off, recorded, FAIL
 10b   bbc_top      ECO, GDS, whole          +60.4       0      +10.3                0    4,330         10_top_closure.rst
                    sign-off, recorded
+11    bbc_top      detailed route (trial    +35.5       0      +3.9       0         0                  11_strip_bus.rst
+                   on run 10's tree)
+11    bbc_top      ECO round 1 (trial)      +35.4       0      +11.4                0                  11_strip_bus.rst
+11    bbc_top      whole sign-off of the    +35.5       0      +10.7                0    4,310         11_strip_bus.rst
+                   trial, FAIL (shift hold
+                   -5.7 ps at FF)
+12    bbc_channel  clean rebuild, sign-off  +28.9       0      +11.1                0    4,329         12_release.rst
+                   and release run, PASS
+12    bbc_top      clean rebuild (make      +35.4       0      +10.6      0         0    4,313         12_release.rst
+                   signoff), ECO in one
+                   round, release run, PASS
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

@@ -11,159 +11,185 @@ eight 64x64 SRAMs, and holds the AXI4-Lite registers. The design has two
 levels: the partition `bbc_channel`, hardened once and placed four times, and
 the top `bbc_top`.
 
-![bbc_channel after routing](runs/channel_routed.png)
+![bbc_top of run 12: the four partitions in a row, each channel's output slice straight down over its own partition on M7, the SRAM pairs and the top's logic in the north region, the port strip under the partitions](runs/top_routed.png)
 
-![bbc_top after detailed routing (run 09): the four partitions in a row, the SRAM pairs and the top's logic in the north region, the port strip under the partitions and the output bus down the channels](runs/top_routed.png)
+## Targets and results
 
-## Status
-
-The partition `bbc_channel` is **signed off**: the whole sign-off run in
-both modes gave `SIGNOFF PASS bbc_channel: 26 passed` (run 05,
-runs/05_channel_signoff.rst), and the project's own checks pass on it
-(run 07).
-
-The top `bbc_top` is **not signed off**, with one pin open. Run 10
-(runs/10_top_closure.rst) closed three of run 09's misses: each SRAM got M5
-straps of its own (static drop 1.16% on VDD and 1.09% on VSS against 2%,
-from 2.24%); the nets from the north region to the port strip now cross on
-M7, with BUFx12f drivers set in the ECO; and the ECO pads scan_clk's branch
-to each ADC mux so that it meets the partition's core_clk pin, which
-brought flat shift hold from -145.8 ps to +4.9 ps at FF (R12). Its whole
-sign-off run in both modes, recorded in runs/signoff.csv, ended
-`SIGNOFF OPEN bbc_top (not signed off): 28 passed; open: electrical`. The one open item, listed in signoff/pending, is
-the slew at `u_packer/_0964_/A`, 352 ps at SS against 320 ps: its net
-reaches the channel 40 um away on M6 before it drops on M7, since the
-global route does not take these nets over the partitions' interiors. Every
-other group passes, slack (func setup +60.4 ps at SS, func hold +10.3 ps
-and shift hold +10.7 ps at FF), IR, DRC on sampled windows and LVS
-included. The project's flat timing, level targets (24 of 24), scan shift
-(24 of 24 chains) and four-state run pass on the same database.
-
-`make signoff` now rebuilds from a clean checkout. A clean clone of commit
-c40742d with an empty HOME rebuilt the partition (its database and netlist
-byte for byte, its GDS apart from the date records) and signed it off
-(`signoff/bbc_channel: pass`). It then rebuilt the top through its ECO and
-finish stages, and its final database equals run 10a's byte for byte. The
-top's sign-off run and the own checks of that clone had not ended when
-these figures were written; the first clean-clone try, of commit 5d275e4,
-had stopped at the partition's SPEF rule, which commit c40742d mends.
-
-Figures come from these runs, each named in runs/index.rst:
-
-- partition layout and sign-off: run 05, the database that the scripts of
-  commit 337969d build; clean clones of that commit and of c40742d rebuilt
-  it byte for byte (the GDS apart from its date records);
-- partition own checks: run 07, scripts of commit c2f19c7;
-- top layout, sign-off and own checks: run 10b, the database that the
-  scripts of commit 9c414ab build (its route stage's database is run 10's,
-  from commit ebbd2f5, whose route stage does the same);
-- function (bench, mutants, coverage): run 03, repeated by every CI run; the
-  last CI trial, on a clean clone of commit d8fc1ed with an empty HOME,
-  passed 10 of 10 steps in about 30 minutes.
+Every figure in this table comes from run 12 (runs/12_release.rst): a clean
+clone of commit e4270bd with an empty build folder and an empty HOME,
+built and checked by `make signoff`, and the sign-off command's release
+runs on its databases. A row that names another run says so.
 
 | target (the specification's) | limit | partition | top | state |
 |---|---|---|---|---|
 | bench passes (`signoff --only lock,design,bench`) | all runs | 12 + 3 runs | 12 runs | met |
 | throughput, `bench_sideband_msps` | >= 250 | 250 | 250 | met |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% | 96.7% / 85% | met |
+| mutants caught, all / control | 85% / 70% | 93.3% / 85% by its own bench alone (release run); 96.7% / 95% with its extra bench (run 03) | 96.7% / 85% by the design's own bench alone (release run); 100% / 90% with the counter run (runs/03) | met |
 | coverage, lines / branches | 90% / 90% | 100% / 100% | 99.0% / 94.9% | met |
 | latency, FIFO read to output register | <= 28 cycles | 24 | - | met (RTL) |
 | cells (planned 26,000 / 16,000) | ceiling 52,000 / 32,000 | 25,959 logic cells | 28,982 logic cells | partition met; top over its plan, see runs/01 |
-| setup, all corners and modes, extracted | >= 0 | +28.9 ps (SS) | +60.4 ps (SS, func); flat +109.1 ps | met |
-| hold, all corners and modes, extracted | >= 0 | +11.1 ps (FF) | +10.3 ps func, +10.7 ps shift (FF); flat +10.3 ps func, +4.9 ps shift (FF) | met |
-| core_clk insertion | 350 / 600 ps | 159.8 ps (SS) | 452.2 ps max at SS | met |
-| core_clk skew, level / across the hierarchy | 80 / 100 ps | 14.4 ps (SS) | 27.2 ps (SS) at the top; 30.2 ps (SS) flat over all registers | met |
-| scheduled offsets | <= 120 ps | none | SRAM clocks 77 to 94 ps early at SS, 22 to 40 ps at FF | met |
-| SLVT share of cells | <= 28% | 19.5% | 20.0% | met |
-| hold-buffer area | <= 8% | 3.78% | 3.55% (2,108 buffers) | met |
-| static IR drop | 1% / 2% | 0.41% at 20.3 mW | 1.16% (VDD), 1.09% (VSS) at 152.9 mW | met |
-| routing, layers, DRC, LVS | clean, M6 / M7 | pass | routing, DRC (sampled windows) and LVS pass | met |
+| setup, all corners and modes, extracted | >= 0 | +28.9 ps (SS) | +35.4 ps (SS, func, `scan_out[4]`); flat +68.9 ps | met |
+| hold, all corners and modes, extracted | >= 0 | +11.1 ps (FF) | +10.6 ps func, +6.8 ps shift (FF); flat +11.1 ps func and shift (FF) | met |
+| slew, all corners | <= 320 ps | pass | pass; nets to the port strip 115.4 ps worst at SS (352.0 ps in run 10b) | met |
+| core_clk insertion | 350 / 600 ps | 159.8 ps (SS) | 426.7 ps at SS | met |
+| core_clk skew, level / across the hierarchy | 80 / 100 ps | 14.4 ps (SS) | 30.3 ps (SS) at the top; 31.6 ps (SS) flat over all registers | met |
+| scheduled offsets | <= 120 ps | none | SRAM clocks 77 to 96 ps early at SS, 22 to 42 ps at FF (estimates) | met |
+| SLVT share of cells | <= 28% | 19.5% | 20.1% | met |
+| hold-buffer area | <= 8% | 3.78% | 3.18% (1,881 buffers) | met |
+| static IR drop | 1% / 2% | 0.41% at 20.3 mW | 1.16% (VDD), 1.09% (VSS) at 152.9 mW (estimate) | met |
+| routing, layers, DRC, LVS | clean, M6 / M7 | pass | routing, DRC (on 99 of 493 sampled windows) and LVS pass | met |
+| die area (outline goal) | 7,420.5 / 47,245.3 um^2 | 7,420.5 | 47,245.3 | met |
 | starting utilization | 58% | 57.88% | 45.6% of the rows free of SRAMs (north region sized for 45%) | partition met; the top's region is sized for routing |
 
-The worst setup and hold paths are excerpted in runs/bbc_channel_paths.txt
-(the signed-off partition) and runs/bbc_top_paths.txt (the top, run 10b).
-Slew, which the table above leaves out, passes at the partition and misses
-at one pin of the top. The open items, each with its figure and cause, are
-listed in signoff/pending.
+Figures on the top's paths into and out of the SRAMs, and the scheduled
+offsets, are estimates: the SRAM has a typical-only timing view, which the
+sign-off derates. The top's IR drop and power rest on an assumed 2 mW per
+SRAM beside its view's own figure, so they are estimates too. The worst
+setup and hold paths are excerpted in runs/bbc_top_paths.txt (run 12) and
+runs/bbc_channel_paths.txt (run 05, the same database).
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. Its figures are run 12's
+(runs/12_release.rst), made from a clean clone of commit e4270bd, whose
+build inputs the release commit keeps unchanged: it adds only records,
+documents, the sign-off figures that run 12 recorded (runs/signoff.csv) and
+the pending list without the closed slew row.
+
+| level | `make signoff` (commit e4270bd) | `signoff run --release` (commit 2e8af69) |
+|---|---|---|
+| bbc_channel | `SIGNOFF PASS bbc_channel: 28 passed` | `SIGNOFF PASS bbc_channel: 28 passed` |
+| bbc_top | `SIGNOFF FAIL bbc_top (not signed off): 28 passed; failed: electrical, record`, on the pending slew row of run 10b and on run 10b's recorded setup slack and wire length, which commit 2e8af69 renews | `SIGNOFF PASS bbc_top: 30 passed` |
+
+Own checks on the same databases, all from `make signoff`: flat timing in
+both modes at SS, TT and FF (pass: func setup +68.9 ps at SS, hold +11.1 ps
+at FF in both modes, core_clk skew 31.6 ps over all registers at SS); level
+targets (9 of 9 at the partition, 24 of 24 at the top); scan shift through
+every chain (5 of 5 and 24 of 24); four-state after power-up reset (pass at
+both levels); the pin order of both final databases against the committed
+tables (pass); and each check's fault case (each refused its bad input).
+The nets from the north region to the port strip run straight down over their partitions on M7 (129 of 130), with 115.4 ps of slew at worst at SS against 352.0 ps in run 10b, setup slack of 287.5 ps or more at SS and hold slack of 63.8 ps or more at FF (`make strip-nets`).
+
+Open at the release, each with its figure: no sign-off item. signoff/pending keeps one row of the project's own, the SRAM clock offset at FF (22 to 42 ps against 77 to 96 ps at SS); the known weaknesses are listed below.
+
+The hand-off views are listed in the section below. Tools needed: the
+installed `signoff` command, OpenROAD with OpenROAD-flow-scripts
+(`$FLOW_HOME`), OpenSTA, Yosys, Verilator, Icarus, KLayout, python3 with
+numpy.
+
+## Closed and open
+
+Closed: the specification (doc/spec.rst), the interface specification
+(doc/interface.rst, its clock latency table filled from run 12), the review
+table (doc/design_review.rst) and the integration notes
+(doc/integration.rst); the bit-accurate model (model/); the whole RTL,
+frozen; the top-level testbench, the partition's own bench and the top's
+directed counter run, which catches the mutants of the histogram count's
+bit 38 and its saturation; constraints for both modes at both levels; both
+levels from synthesis to GDS, rebuilt from a clean clone and signed off
+(run 12); the output bus straight down over each partition on M7, as the
+plan draws it (the global router had taken M7 over the partitions as
+blocked while M7 was the top of its range; runs/11_strip_bus.rst); the
+top's ECO in rounds, each timed on its own extraction, with the nets to the
+port strip kept whole; the top's IR drop (run 10) and flat shift hold
+(R12); the project's own checks, each with its fault case; the pin order
+tables with their check; the measured table of scheduled offsets; the
+hand-off views with their manifests; CI in about 13 minutes.
+
+Open: no sign-off item; signoff/pending keeps one row of the project's own, the SRAM offset at FF. Known weaknesses, each listed where it is measured:
+
+- mutant survivors (runs/03_function.rst): 96, the power sum's high word
+  cleared every cycle, which the counter run catches on the RTL but not in
+  the mutant check's flattened netlist (it has no power instance to
+  deposit into, and a run from zero needs 2^17 full-scale beats); 102, a
+  host read enable that the hist pipeline's own read of that bank hides;
+  and the partition's CIC integrator clears 16 and 104, which the combs
+  cancel (the proof did not finish);
+- the thinnest margins of run 12: hold +6.8 ps at FF in shift mode on the
+  AXI write data inputs, which the ECO repairs with an 8 ps margin on the
+  flow's own parasitics; setup +35.4 ps at SS on the partition's
+  `scan_out[4]` to its port;
+- the SRAM clocks run 22 to 42 ps early at FF against 77 to 96 ps at SS
+  (signoff/pending, a row of the project's own); hold buffers cover the
+  rest of the SRAM inputs' hold;
+- the figures that rest on the SRAM's typical-only view (the top's paths
+  into and out of the SRAMs, the offsets) and on 2 mW per SRAM (the top's
+  IR drop and power) are estimates;
+- the four-state simulation covers the power-up reset only; scan_clk's pad
+  granularity is about 13 ps at FF;
+- the sign-off's DRC runs on 99 of the top's 493 windows, as it samples a
+  die of that size.
+
+## Hand-off views
+
+`make handoff`, run by `make signoff` after both sign-off runs, writes for
+each level into build/LEVEL/handoff/: the GDS, the netlist, the LEF (the
+partition's abstract, and the top's), Liberty at SS, TT and FF (one corner
+a session), the SDC of both modes, self-contained, the flow's own SPEF and
+the sign-off's SPEF for each corner (LEVEL_SS.spef, LEVEL_TT.spef,
+LEVEL_FF.spef; the kit has one set of extraction rules, so the three hold
+the same parasitics), the pin order table (scripts/pin_order.tcl) and, for
+the top, the measured table of scheduled offsets
+(scripts/offsets_table.sh), with MANIFEST.txt listing each file's size and
+SHA-256. The integration notes for the chip are doc/integration.rst; the
+pin order tables are doc/pin_order_bbc_top.rst and
+doc/pin_order_bbc_channel.rst, and `make signoff` holds each final
+database to them (`make pin-order-check`, with its fault case
+`make pin-order-fault`).
 
 ## RTL freeze
 
 The RTL is frozen at commit 9a1feae, its last change. From here an RTL
-change needs a reason from a report, a review or a failing test. No run of
-this pass called for one. Each level's outline, as the 58% starting
+change needs a reason from a report, a review or a failing test. No run
+since has called for one. Each level's outline, as the 58% starting
 utilization of the partition and the top's north region gave them, is
-listed in this table.
+listed in this table; the locked limits hold both as goals on
+`die_area_um2`.
 
 The top's outline is not the one first stated at the freeze (281.232 x
 162.054 um, die_area_um2 45,574.8). With the north region sized for 55% of
 its free rows, the column between channel 1's and channel 2's SRAMs
 overflowed at global route (run 08), so the north region was sized for 45%
 and grew from 31.05 to 36.99 um (run 09). The partition's outline and the
-RTL are unchanged. The outline below is the one that routed.
+RTL are unchanged.
 
 | level | die, width x height | core, width x height | die_area_um2 |
 |---|---|---|---|
 | bbc_channel | 60.912 x 121.824 um | 58.752 x 119.610 um | 7,420.5 |
 | bbc_top | 281.232 x 167.994 um | 279.072 x 165.780 um | 47,245.3 |
 
-## Closed and open
-
-Closed: the specification (doc/spec.rst), the interface specification
-(doc/interface.rst) and the review table (doc/design_review.rst); the
-bit-accurate model (model/); the whole RTL, frozen; the top-level
-testbench and the partition's own bench; constraints for both modes at both
-levels; the partition from synthesis to GDS, signed off; its views for the
-top, from the routed partition, one corner a session; the top from
-placement to GDS through its ECO, with whole sign-off runs in both modes
-recorded (runs 09, 10a and 10b); the top's IR drop (run 10); flat shift
-hold on the partitions' FIFO paths (R12, run 10); the project's own checks
-(flat timing, level targets, scan shift and four-state simulations), each
-with a fault case, run on the partition and on the top (run 10b, final
-database: all pass); the hand-off views of both levels (`make handoff`,
-built in run 10b's tree); coverage in CI.
-
-Open (signoff/pending lists each with its figure): one slew pin of the
-top, so the top is not signed off. Known weaknesses: the mutant survivors
-listed in runs/03_function.rst; the ECO's repair times the nets it makes on
-wire-load estimates, and a buffer it puts on a net to the port strip is
-legalized back into the north region; the global route takes the nets to
-the port strip down the channels on M7, with M6 runs of up to 40 um at
-their ends, rather than straight over the partitions as the plan draws the
-bus; run 10b's ECO ran from run 10's route database after route.tcl gained
-the ECO's steps (the route stage's part of it unchanged), with that stage's
-checksum stamp refreshed by hand; flat shift hold at FF keeps 4.9 ps on
-channel 1's FIFO Gray pointer; the SRAM offset falls to 22 to 40 ps at FF;
-the four-state simulation covers the power-up reset only.
-
 ## Building and testing
 
-The project needs the installed tools `signoff` (the sign-off command),
-OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA (`sta`), Yosys,
-Verilator, Icarus, KLayout, and python3 with numpy. `build/` holds every
-output and may be a link to a cache folder. A stage is redone when the
-content of an input changes: each stage depends on checksums under
-build/sums/.
+The project needs these installed tools: `signoff` (the sign-off command,
+whose verdict is the project's sign-off), OpenROAD with
+OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA (`sta`), Yosys, Verilator,
+Icarus, KLayout, and python3 with numpy. `build/` holds every output and
+may be a link to a cache folder. A stage is redone when the content of an
+input changes: each stage depends on checksums under build/sums/.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs bench, coverage and mutants at both levels, the partition's flow
-through global placement with its early views, the top's synthesis, the size
-check and `signoff run --early` at both levels, and the floorplan and scan
-target check with its bad-input case.
+It runs bench, coverage and mutants at both levels beside the partition's
+flow through global placement with its early views and the top's
+synthesis, then the size check and `signoff run --early` at both levels
+and the floorplan and scan target check with its bad-input case. A clean-clone trial of commit e4270bd with an empty HOME passed 10 of 10 steps in 767 s (about 13 minutes), with the top's ECO running on the machine at the same time.
 
 Other targets:
 
     make signoff          # both levels to GDS, the sign-off command at each,
-                          # flat timing, level targets, gate-level runs and
-                          # each own check's fault case
-    make handoff          # GDS, LEF, Liberty, netlist, SPEF and the SDC of
-                          # both modes under build/LEVEL/handoff/
+                          # flat timing, level targets, gate-level runs, the
+                          # pin order check, each own check's fault case,
+                          # the strip-net report and the hand-off folders
+    make handoff          # the hand-off folders (after the sign-off runs)
     make flat-timing      # the top with the four partitions linked in
     make targets LEVEL=bbc_top
     make scan-shift LEVEL=bbc_top
     make four-state LEVEL=bbc_top
+    make strip-nets       # route, slew and slack of the nets to the port strip
+    make pin-order RUN=.. # regenerate the pin order tables from the databases
+    make offsets-table RUN=..
     make -C flow LEVEL=bbc_channel finish   # one level's stages up to GDS
     make bench            # lock, design and bench at both levels
     make cases            # regenerate the coefficient package and vectors
@@ -172,13 +198,13 @@ Other targets:
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface specification, review table |
+| doc/ | specification, interface specification, review table, integration notes, pin order and offsets tables |
 | model/ | bit-accurate reference model, filter design, figure scripts |
 | rtl/ | common wrappers, channel partition, top |
-| tb/ | testbenches, gate-level benches and the SRAM model |
+| tb/ | testbenches, gate-level benches, the counter run's scaffolding and the SRAM model |
 | tests/cases/ | vectors written by tests/gen_cases.py, and the bad inputs of the own checks |
 | constraints/ | SDC by level and mode |
 | flow/ | synthesis settings and the Tcl stages |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
-| scripts/ | CI, sign-off driver, own checks, layout pictures |
+| scripts/ | CI, sign-off driver, own checks, hand-off tables, layout pictures |
 | runs/ | run records, sign-off figures and pictures |
