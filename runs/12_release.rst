@@ -47,7 +47,12 @@ muxes took 5, 5, 7 and 7 pads; hold repair found 75 endpoints and inserted
 43 hold buffers; 378 nets were routed again. Its extraction:
 ``eco round 1, extracted: slow setup 35.4 hold 26.5 ps; fast setup 240.4
 hold 12.0 ps; 0 electrical violators``, and ``eco rounds: round 1 is clean
-on its own extraction``.
+on its own extraction``. Against the release run of the sign-off on the final
+database, its setup slack agrees to 0.1 ps (+35.4 ps at SS) and its hold
+to 1.4 ps (+12.0 ps against +10.6 ps in func at FF), inside the record's
+tolerance of 20 ps. The flow's constraints have no shift mode, so the
+ECO's extraction does not read shift hold (+6.8 ps at FF in the sign-off),
+which its added scan_clk budget on the AXI and 1PPS inputs repairs.
 
 Sign-off runs
 =============
@@ -160,5 +165,9 @@ CI
 
 A clean clone of commit e4270bd with an empty HOME ran ``bash .ci/run``:
 ``ci: 10 passed, 0 failed`` in 767 s, with the ECO of this run on the
-machine at the same time. The function checks of both levels now run
-beside the partition's flow and the top's synthesis.
+machine at the same time. A clean clone of commit b53c2e1 (this run's
+record and the release's documents on top of it) passed the same way,
+``ci: 10 passed, 0 failed`` in 830 s, with two sign-off runs on the machine.
+The function checks of both levels now run beside the partition's flow and
+the top's synthesis; the top's function step (540 s) and the partition's
+flow step (717 s) set the time of the first group.

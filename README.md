@@ -94,7 +94,7 @@ top's ECO in rounds, each timed on its own extraction, with the nets to the
 port strip kept whole; the top's IR drop (run 10) and flat shift hold
 (R12); the project's own checks, each with its fault case; the pin order
 tables with their check; the measured table of scheduled offsets; the
-hand-off views with their manifests; CI in about 13 minutes.
+hand-off views with their manifests; CI in about 14 minutes.
 
 Open: no sign-off item; signoff/pending keeps one row of the project's own, the SRAM offset at FF. Known weaknesses, each listed where it is measured:
 
@@ -174,7 +174,7 @@ The test command, which CI runs through `.ci/run`:
 It runs bench, coverage and mutants at both levels beside the partition's
 flow through global placement with its early views and the top's
 synthesis, then the size check and `signoff run --early` at both levels
-and the floorplan and scan target check with its bad-input case. A clean-clone trial of commit e4270bd with an empty HOME passed 10 of 10 steps in 767 s (about 13 minutes), with the top's ECO running on the machine at the same time.
+and the floorplan and scan target check with its bad-input case. A clean-clone trial of commit b53c2e1, the release's build and checks, with an empty HOME passed 10 of 10 steps in 830 s (about 14 minutes), with two sign-off runs on the machine at the same time; one of commit e4270bd passed in 767 s.
 
 Other targets:
 
