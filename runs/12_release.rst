@@ -85,6 +85,10 @@ clone at commit 2e8af69 whose build/ is the same folder, both ended PASS:
 - ``signoff run signoff/bbc_top.toml --release``: ``SIGNOFF PASS bbc_top:
   30 passed; not applicable: frozen, antenna, rebuilt, faults``.
 
+The ordinary sign-off runs were also made on run 12's databases at commit
+b53c2e1, the release's records and documents, from that second clone:
+``SIGNOFF PASS bbc_channel: 28 passed`` and ``SIGNOFF PASS bbc_top: 30 passed``.
+
 The release finds nothing that the ordinary run did not. Its mutant check
 counts the design's own bench alone and lists the survivors that only the
 extra benches catch (top 13, 94 and 96; partition 16, 28, 90, 96 and 104),

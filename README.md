@@ -56,10 +56,10 @@ build inputs the release commit keeps unchanged: it adds only records,
 documents, the sign-off figures that run 12 recorded (runs/signoff.csv) and
 the pending list without the closed slew row.
 
-| level | `make signoff` (commit e4270bd) | `signoff run --release` (commit 2e8af69) |
-|---|---|---|
-| bbc_channel | `SIGNOFF PASS bbc_channel: 28 passed` | `SIGNOFF PASS bbc_channel: 28 passed` |
-| bbc_top | `SIGNOFF FAIL bbc_top (not signed off): 28 passed; failed: electrical, record`, on the pending slew row of run 10b and on run 10b's recorded setup slack and wire length, which commit 2e8af69 renews | `SIGNOFF PASS bbc_top: 30 passed` |
+| level | `make signoff` (commit e4270bd) | `signoff run --release` (commit 2e8af69) | `signoff run` (commit b53c2e1) |
+|---|---|---|---|
+| bbc_channel | `SIGNOFF PASS bbc_channel: 28 passed` | `SIGNOFF PASS bbc_channel: 28 passed` | `SIGNOFF PASS bbc_channel: 28 passed` |
+| bbc_top | `SIGNOFF FAIL bbc_top (not signed off): 28 passed; failed: electrical, record`, on the pending slew row of run 10b and on run 10b's recorded setup slack and wire length, which commit 2e8af69 renews | `SIGNOFF PASS bbc_top: 30 passed` | `SIGNOFF PASS bbc_top: 30 passed` |
 
 Own checks on the same databases, all from `make signoff`: flat timing in
 both modes at SS, TT and FF (pass: func setup +68.9 ps at SS, hold +11.1 ps
