@@ -278,6 +278,48 @@ offsets-table:
 	cp $(HANDOFF_ROOT)/bbc_top/handoff/offsets.rst doc/offsets_bbc_top.rst
 
 # ----------------------------------------------------------------------------
+# ECO 1: INTEGRATION widened to 16 bits, on release 1.0's final top
+# ----------------------------------------------------------------------------
+
+# The ECO's database and the project's own checks on it, each with its
+# output under build/bbc_top_eco1/. Release 1.0's targets above stay as they
+# are and read release 1.0's databases.
+ECO1 := build/bbc_top_eco1
+
+.PHONY: eco1 eco1-source eco1-except eco1-paths eco1-checks
+
+eco1-source:
+	$(MAKE) -C flow -f eco1.mk source
+
+eco1:
+	$(MAKE) -C flow -f eco1.mk final netlist
+
+# The cells that the ECO removed and the flops that it added, from its
+# record, into the [frozen] table's except list
+eco1-except:
+	python3 scripts/eco_except.py $(ECO1)/edits.txt signoff/bbc_top_eco1.toml
+
+# Slack of the ECO's new paths and the design's worst paths before and after
+eco1-paths:
+	LEVEL=bbc_top PROJECT=$(CURDIR) BUILD=$(ECO1) RELEASE=build/bbc_top \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/bbc_top_eco1/paths.tcl \
+	  | tee $(ECO1)/logs/paths.log
+
+eco1-checks:
+	status=0; \
+	TOP_NETLIST=$(ECO1)/final.v TOP_SPEF=$(ECO1)/final.spef OUT=$(ECO1)/targets/flat \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	  scripts/flat_timing.sh || status=1; \
+	LEVEL=bbc_top ODB=$(ECO1)/final.odb SPEF=$(ECO1)/final.spef OUT=$(ECO1)/targets \
+	  scripts/level_targets.sh || status=1; \
+	$(MAKE) scan-shift LEVEL=bbc_top NETLIST=$(ECO1)/final.v CHAINS=$(ECO1)/scan_chains.txt \
+	  GATE=$(ECO1)/gate || status=1; \
+	$(MAKE) four-state LEVEL=bbc_top NETLIST=$(ECO1)/final.v GATE=$(ECO1)/gate || status=1; \
+	LEVEL=bbc_top ODB=$(ECO1)/final.odb CHECK=doc/pin_order_bbc_top.rst \
+	  openroad -no_init -no_splash -exit scripts/pin_order.tcl || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -300,6 +342,7 @@ signoff: | build
 handoff: | build
 	$(MAKE) -C flow LEVEL=bbc_channel handoff
 	$(MAKE) -C flow LEVEL=bbc_top handoff
+	$(MAKE) -C flow -f eco1.mk handoff
 	RUN="$(RUN)" scripts/handoff.sh
 
 # Route, slew and slack of the top's nets from the north region to the port

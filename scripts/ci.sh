@@ -4,10 +4,10 @@
 # ============================================================================
 #
 # Two groups of steps side by side, within the machine's 15 cores: the
-# function checks of both levels (four jobs each) beside the partition's
-# flow through placement (six threads, fixed in flow/Makefile) and the
-# top's synthesis; then the size, early, floorplan and fault checks, which
-# read what the first group built. Each step's output is in
+# function checks of both levels and ECO 1's bench (four jobs each) beside
+# the partition's flow through placement (six threads, fixed in
+# flow/Makefile) and the top's synthesis; then the size, early, floorplan
+# and fault checks, which read what the first group built. Each step's output is in
 # build/logs/steps/ and is printed when its group ends.
 
 set -uo pipefail
@@ -21,6 +21,10 @@ for level in bbc_channel bbc_top; do
   step_bg "function/$level" signoff run signoff/$level.toml -j "$JOBS" \
     --only lock,design,bench,mutants,coverage --out build/signoff/$level.function
 done
+
+# ECO 1's bench on the patched RTL
+step_bg "function/bbc_top_eco1" bash -c "make eco1-source && signoff run signoff/bbc_top_eco1.toml \
+  -j $JOBS --only lock,design,bench --out build/signoff/bbc_top_eco1.function"
 
 # flow through global placement of the partition, with its early views, and
 # the top's synthesis

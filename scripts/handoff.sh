@@ -3,7 +3,7 @@
 # handoff.sh : the hand-off folder of each level, completed, with a manifest
 # ============================================================================
 #
-# Run by `make handoff` after the flow's own hand-off stage has put GDS, LEF
+# Run by `make handoff` after the flow's own hand-off stages have put GDS, LEF
 # (partition), Liberty at SS, TT and FF, the netlist, the flow's SPEF and
 # the SDC of both modes into build/LEVEL/handoff/. This adds:
 #
@@ -24,21 +24,25 @@ cd "$(dirname "$0")/.."
 
 RUN=${RUN:-"the build of commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"}
 
-for level in bbc_channel bbc_top; do
-  folder=build/$level/handoff
-  [ -d "$folder" ] || { echo "handoff: no $folder; run make -C flow LEVEL=$level handoff"; exit 1; }
+# Each build folder with the level whose views it holds: release 1.0's
+# partition and top, and release 1.1's top after ECO 1
+for entry in bbc_channel:bbc_channel bbc_top:bbc_top bbc_top_eco1:bbc_top; do
+  name=${entry%%:*}
+  level=${entry##*:}
+  folder=build/$name/handoff
+  [ -d "$folder" ] || { echo "handoff: no $folder; run make handoff's flow steps first"; exit 1; }
 
   for corner in SS TT FF; do
-    spef=build/signoff/$level/parasitics/$corner.spef
-    [ -s "$spef" ] || { echo "handoff: no $spef; run the sign-off of $level first"; exit 1; }
+    spef=build/signoff/$name/parasitics/$corner.spef
+    [ -s "$spef" ] || { echo "handoff: no $spef; run the sign-off of $name first"; exit 1; }
     cp "$spef" "$folder/${level}_$corner.spef"
   done
 
-  LEVEL=$level ODB=build/$level/final.odb RUN="$RUN" OUT=$folder/pin_order.rst \
+  LEVEL=$level ODB=build/$name/final.odb RUN="$RUN" OUT=$folder/pin_order.rst \
     openroad -no_init -no_splash -exit scripts/pin_order.tcl
 
   if [ "$level" = bbc_top ]; then
-    OUT=$folder RUN="$RUN" scripts/offsets_table.sh
+    ODB=build/$name/final.odb SPEF=build/$name/final.spef OUT=$folder RUN="$RUN" scripts/offsets_table.sh
   fi
 
   (
@@ -48,7 +52,7 @@ for level in bbc_channel bbc_top; do
     for file in $(ls | grep -v '^MANIFEST\.txt' | sort); do
       printf '%12d  %s  %s\n' "$(stat -c %s "$file")" "$(sha256sum "$file" | cut -d' ' -f1)" "$file"
     done
-  ) > "build/$level/MANIFEST.txt.partial"
-  mv "build/$level/MANIFEST.txt.partial" "$folder/MANIFEST.txt"
-  echo "handoff: $level, $(($(wc -l < "$folder/MANIFEST.txt") - 2)) files in $folder/MANIFEST.txt"
+  ) > "build/$name/MANIFEST.txt.partial"
+  mv "build/$name/MANIFEST.txt.partial" "$folder/MANIFEST.txt"
+  echo "handoff: $name, $(($(wc -l < "$folder/MANIFEST.txt") - 2)) files in $folder/MANIFEST.txt"
 done

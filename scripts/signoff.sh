@@ -5,9 +5,10 @@
 #
 # Steps that read different things run side by side (step_bg, with their
 # output in build/logs/steps/): the partition's sign-off beside the top's
-# flow, and the top's sign-off beside the own checks, which read the
-# flow's own netlists and parasitics. The steps that read the sign-off's
-# parasitics come after it.
+# flow, the top's sign-off beside ECO 1's flow and the own checks, which
+# read the flow's own netlists and parasitics, and ECO 1's sign-off beside
+# its own checks. The steps that read the sign-off's parasitics come after
+# it.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -21,10 +22,12 @@ step_bg "signoff/bbc_channel" signoff run signoff/bbc_channel.toml -j 4
 step "flow/bbc_top" make -C flow LEVEL=bbc_top finish views netlist handoff
 wait_group
 
-# the top's sign-off, beside the flat timing of the hierarchy, the targets
-# the command leaves out and the gate-level scan shift and four-state runs
-# on the routed netlists, each with its fault case
+# the top's sign-off and ECO 1's flow on its final database, beside the flat
+# timing of the hierarchy, the targets the command leaves out and the
+# gate-level scan shift and four-state runs on the routed netlists, each
+# with its fault case
 step_bg "signoff/bbc_top" signoff run signoff/bbc_top.toml -j "$THREADS"
+step_bg "flow/bbc_top_eco1" make eco1
 step "flat-timing" make flat-timing
 for level in bbc_channel bbc_top; do
   step "targets/$level" make targets LEVEL=$level
@@ -45,9 +48,14 @@ done
 step "pin-order-fault" make pin-order-fault
 wait_group
 
-# the nets to the port strip, reported; and the hand-off folders with the
-# sign-off's parasitics, the tables and their manifests
+# ECO 1's sign-off beside its own checks and the report of its new paths;
+# then the nets to the port strip, reported, and the hand-off folders of
+# both releases with the sign-off's parasitics, the tables and manifests
+step_bg "signoff/bbc_top_eco1" signoff run signoff/bbc_top_eco1.toml -j "$THREADS"
+step "eco1-paths" make eco1-paths
+step "eco1-checks" make eco1-checks
 step "strip-nets" make strip-nets
+wait_group
 step "handoff" make handoff
 
 summary signoff

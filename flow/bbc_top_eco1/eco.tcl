@@ -1,0 +1,536 @@
+# ==============================================================================
+# eco.tcl : one round of ECO 1 on the routed top
+# ==============================================================================
+
+# Round 1 reads release 1.0's final database and parasitics and applies the
+# edit list (cones.tcl). Later rounds read the round before and its own
+# extraction, and repair only the ECO's cones. Every round ends routed.
+source $::env(PROJECT)/flow/scripts/read_views.tcl
+
+set round    $::env(ECO_ROUND)
+set build    $::env(BUILD)
+set previous $::env(PREVIOUS)
+
+read_db $previous/[expr {$round == 1 ? "final.odb" : "eco.odb"}]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*}
+set ::clock_tree_built 1
+read_sdc $project/constraints/bbc_top.flow.sdc
+source $platform/setRC.tcl
+
+foreach corner $corners {
+  read_spef -corner $corner $previous/[expr {$round == 1 ? "final.spef" : "eco.spef"}]
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+# As release 1.0's route stage: the global router's range reaches M8 with
+# M8's capacity taken away, and the detailed router stops at M7. The new
+# nets lie in the north region, so the channel and margin blockages of the
+# route stage, which kept the output bus off the channels, are not set.
+set_routing_layers -signal M2-M8 -clock M5-M7
+foreach {layer adjustment} {M2 0.40 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15 M8 1.00} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------------------
+# Starting state
+# ------------------------------------------------------------------------------
+
+if {$round == 1} {
+  remove_fillers
+}
+
+# Each net's pins, with their cells and places, show at the end which nets
+# lose their wires.
+proc net_pins {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      lappend pins [list [$inst getName] [[$pin getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+set pins_before [net_pins]
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# A cell is dead when no output of it reaches a pin
+proc dead {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} { return 0 }
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+# ==============================================================================
+# Round 1: the edit list
+# ==============================================================================
+
+if {$round == 1} {
+  source $::env(CONES)
+
+  set new_nets [dict create]
+  proc eco_net {name} {
+    global block new_nets
+    if {![dict exists $new_nets $name]} {
+      dict set new_nets $name [odb::dbNet_create $block $name]
+    }
+    dict get $new_nets $name
+  }
+
+  # A reference names a net of the cones or a pin of the database
+  proc reference_net {reference} {
+    global block
+    lassign [split $reference :] kind path
+    switch $kind {
+      net {
+        return [eco_net $path]
+      }
+      port {
+        set port [$block findBTerm $path]
+        if {$port eq "NULL"} { error "eco: no port $path" }
+        return [$port getNet]
+      }
+      reg - macro {
+        set split [string last / $path]
+        set inst_name [string range $path 0 [expr {$split - 1}]]
+        set pin_name  [string range $path [expr {$split + 1}] end]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
+        set iterm [$inst findITerm $pin_name]
+        if {[$iterm getNet] eq "NULL"} {
+          $iterm connect [eco_net "eco1_[regsub -all {[^A-Za-z0-9_]} $path _]"]
+        }
+        return [$iterm getNet]
+      }
+    }
+    error "eco: reference $reference not understood"
+  }
+
+  # ----------------------------------------------------------------------------
+  # New registers
+  # ----------------------------------------------------------------------------
+
+  # Scan twins of the synthesized flops, as the release's scan swap made
+  set new_cells {}
+  set is_new [dict create]
+  set new_registers {}
+  foreach {name master d_reference clock_source} $eco_registers_added {
+    regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> size flavour
+    set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$flavour] $name]
+    [$flop findITerm QN] connect [eco_net "eco1_[regsub -all {[^A-Za-z0-9_]} $name _]_qn"]
+    lappend new_cells $flop
+    dict set is_new $flop 1
+    lappend new_registers $flop $d_reference $clock_source
+  }
+
+  # ----------------------------------------------------------------------------
+  # Gates of the new cones
+  # ----------------------------------------------------------------------------
+
+  foreach {name master pins} $eco_gates {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "eco: no cell $master" }
+    set inst [odb::dbInst_create $block $cell $name]
+    foreach {pin reference} $pins {
+      [$inst findITerm $pin] connect [reference_net $reference]
+    }
+    lappend new_cells $inst
+    dict set is_new $inst 1
+  }
+
+  foreach {flop d_reference clock_source} $new_registers {
+    [$flop findITerm D] connect [reference_net $d_reference]
+  }
+
+  # ----------------------------------------------------------------------------
+  # Changed registers and dead logic
+  # ----------------------------------------------------------------------------
+
+  set old_d_nets {}
+  foreach {name d_reference} $eco_registers_changed {
+    set flop [$block findInst $name]
+    if {$flop eq "NULL"} { error "eco: no register $name" }
+    set d [$flop findITerm D]
+    lappend old_d_nets [[$d getNet] getName]
+    $d disconnect
+    $d connect [reference_net $d_reference]
+  }
+
+  # From the old D nets back, every cell left without a load goes. The
+  # queue holds names, as a net can be queued twice and destroyed between.
+  set removed_cells {}
+  set queue $old_d_nets
+  while {[llength $queue]} {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    if {$driver ne "" && ![[$driver getMaster] isBlock]
+        && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$driver getMaster] getName]] && [dead $driver]} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend queue [[$iterm getNet] getName]
+        }
+      }
+      lappend removed_cells [$driver getName]
+      odb::dbInst_destroy $driver
+    }
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "eco: [llength $new_cells] cells added ([expr {[llength $eco_gates] / 3}] gates, [expr {[llength $new_registers] / 3}] registers), [llength $removed_cells] dead cells removed"
+
+  # ----------------------------------------------------------------------------
+  # Placement of the new cells
+  # ----------------------------------------------------------------------------
+
+  # Each new cell starts at the mean place of the placed cells that share a
+  # net with it, in passes until every new cell has a place, so that cells
+  # between new cells follow their neighbours. Nets of more than 24 pins
+  # (resets, enables, decoded selects) count only for a cell that has no
+  # other neighbour.
+  set location [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      dict set location $inst [$inst getLocation]
+    }
+  }
+  proc mean_place {inst fanout_limit} {
+    global location
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[llength [$net getITerms]] > $fanout_limit} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || ![dict exists $location $neighbour]} continue
+        lassign [dict get $location $neighbour] x y
+        incr xs $x
+        incr ys $y
+        incr count
+      }
+    }
+    if {!$count} { return "" }
+    list [expr {$xs / $count}] [expr {$ys / $count}]
+  }
+  for {set pass 1} {$pass <= 40} {incr pass} {
+    set missing 0
+    foreach inst $new_cells {
+      set place [mean_place $inst 24]
+      if {$place eq "" && ![dict exists $location $inst]} {
+        set place [mean_place $inst 100000]
+      }
+      if {$place eq ""} {
+        incr missing
+      } else {
+        dict set location $inst $place
+      }
+    }
+    if {!$missing && $pass >= 6} break
+  }
+  set north [[[$block findInst u_channel0] getBBox] yMax]
+  foreach inst $new_cells {
+    if {![dict exists $location $inst]} {
+      error "eco: [$inst getName] shares no net with a placed cell"
+    }
+    $inst setLocation {*}[dict get $location $inst]
+    $inst setPlacementStatus PLACED
+  }
+
+  # Only the new cells move when they are legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set south_of_north 0
+  foreach inst $new_cells {
+    if {[lindex [$inst getLocation] 1] < $north} {
+      incr south_of_north
+    }
+  }
+  puts "eco: new cells placed, $south_of_north of them south of the north region's edge"
+
+  # ----------------------------------------------------------------------------
+  # Clock and scan of the new registers
+  # ----------------------------------------------------------------------------
+
+  # The cell that a flop's clock comes from, up through the tree's buffers
+  proc clock_source {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq ""} { return "" }
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        return "[$inst getName]/[[$driver getMTerm] getName]"
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    return ""
+  }
+
+  set chain_of [dict create]
+  set chain_lines {}
+  set channel [open $previous/scan_chains.txt]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    lassign $line chain name
+    dict set chain_of $name $chain
+    lappend chain_lines [list $chain $name]
+  }
+  close $channel
+
+  # Each new register takes the clock leaf of the nearest flop on its clock
+  # source and enters that flop's chain just ahead of it. Synchronizer
+  # stages are passed over, so that a first stage still feeds only its
+  # second stage, as the release's stitch kept them.
+  set sinks [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![dict exists $is_new $inst]} {
+      dict lappend sinks [clock_source $inst] $inst
+    }
+  }
+  set record {}
+  foreach {flop d_reference source} $new_registers {
+    lassign [$flop getLocation] x y
+    set nearest ""
+    set best 0
+    foreach candidate [dict get $sinks $source] {
+      if {![dict exists $chain_of [$candidate getName]]} continue
+      if {[string match *stage* [$candidate getName]]} continue
+      lassign [$candidate getLocation] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $candidate
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} { error "eco: no chained flop on $source for [$flop getName]" }
+
+    set leaf [[$nearest findITerm CLK] getNet]
+    [$flop findITerm CLK] connect $leaf
+    [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
+    set scan_in [$nearest findITerm SI]
+    [$flop findITerm SI] connect [$scan_in getNet]
+    $scan_in disconnect
+    $scan_in connect [[$flop findITerm QN] getNet]
+
+    set chain [dict get $chain_of [$nearest getName]]
+    set index [lsearch -exact -index 1 $chain_lines [$nearest getName]]
+    set chain_lines [linsert $chain_lines $index [list $chain [$flop getName]]]
+    dict set chain_of [$flop getName] $chain
+    lappend record [format "%-50s chain %s ahead of %s, clock leaf %s (%d sinks), %.1f um away" \
+      [$flop getName] $chain [$nearest getName] [$leaf getName] [llength [$leaf getITerms]] \
+      [expr {double($best) / $dbu}]]
+  }
+  puts [join $record "\n"]
+
+  set channel [open $build/scan_chains.txt w]
+  foreach entry $chain_lines {
+    puts $channel [join $entry " "]
+  }
+  close $channel
+
+  set channel [open $build/edits.txt w]
+  puts $channel "# cells added\n[join [lmap inst $new_cells {$inst getName}] \n]"
+  puts $channel "# cells removed\n[join $removed_cells \n]"
+  puts $channel "# new registers\n[join $record \n]"
+  close $channel
+  global_connect
+}
+
+# ==============================================================================
+# Later rounds: repair of the ECO's cones
+# ==============================================================================
+
+# The ECO's cells are those that round 1 added; repair may change them and
+# the nets on their pins, and nothing else. Everything else is held with
+# dont_touch for the repair, and released after it.
+if {$round > 1} {
+  file copy -force $previous/scan_chains.txt $build/scan_chains.txt
+  file copy -force $previous/edits.txt $build/edits.txt
+  set channel [open $build/edits.txt]
+  set section ""
+  set eco_cells [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "# *" $line]} {
+      set section $line
+    } elseif {$section eq "# cells added" && $line ne ""} {
+      dict set eco_cells $line 1
+    }
+  }
+  close $channel
+
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $eco_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial]} continue
+    set eco_pin 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $eco_cells [[$iterm getInst] getName]]} {
+        set eco_pin 1
+        break
+      }
+    }
+    if {$eco_pin} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+  puts "eco: [dict size $eco_cells] cells of the ECO free for repair, [llength $held_cells] cells and [llength $held_nets] nets held"
+
+  # The resizer legalizes with the detailed placer, which needs its grid
+  detailed_placement
+
+  # The AXI and 1PPS inputs are timed on scan_clk for hold as well, as the
+  # sign-off's shift mode times them (0 to 1 ns at the port).
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay \
+    [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
+                s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready pps_in}]
+
+  repair_design -slew_margin 10
+  repair_timing -setup -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 8 -verbose
+
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $eco_cells [$inst getName]]
+        && [dict exists $start_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  # Repair buffers join the ECO's cells for the next round
+  set channel [open $build/edits.txt a]
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+      puts $channel "# cells added\n[$inst getName]"
+    }
+  }
+  close $channel
+}
+
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Routing of the changed nets
+# ------------------------------------------------------------------------------
+
+set moved 0
+dict for {name cell} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne [lindex $cell 1]} {
+    incr moved
+  }
+}
+
+set rerouted {}
+dict for {name pins} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  lappend rerouted $name
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: round $round, [llength $rerouted] nets to route, $moved cells of the start moved"
+
+global_route -end_incremental -verbose
+
+# The detailed router stops at M7. In a new session it can find no access
+# point on some untouched pins while their own wires stand (DRT-1231); those
+# nets lose their wires and the router runs again, as in release 1.0's ECO.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set report $build/logs/eco_drc.rpt
+set routed 0
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter 16 -verbose 1}]
+  set messages [utl::teeStringEnd]
+  if {!$failed && [drt::detailed_route_num_drvs] == 0} {
+    set routed 1
+    break
+  }
+  set nets {}
+  foreach {line inst_name pin_name} \
+      [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $messages] {
+    lappend nets [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  }
+  if {![llength $nets]} {
+    error "eco: detailed route failed or left [drt::detailed_route_num_drvs] violations"
+  }
+  foreach net [lsort -unique $nets] {
+    puts "eco: [$net getName] loses its wires"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {!$routed} {
+  error "eco: detailed route left [drt::detailed_route_num_drvs] violations"
+}
+
+write_db $build/eco.odb
