@@ -359,8 +359,9 @@ STATUS         [1]      pps_phase_error    W1C     sticky, set when a later PPS 
                                                    off frame phase 0, cleared by writing 1
 STATUS         [7:4]    channel_hold       RO      bit 4 + c is channel c's ``sts_hold``
 STATUS         [8]      core_reset         RO      the core domain is in reset
-INTEGRATION    [7:0]    intervals          RW      PPS intervals N per integration, where 0
-                                                   reads back 0 and acts as 1
+INTEGRATION    [15:0]   intervals          RW      PPS intervals N per integration, where 0
+                                                   reads back 0 and acts as 1, with bits
+                                                   [7:0] only in release 1.0
 SEQUENCE       [15:0]   sequence           RO      integrations completed since the frame
                                                    was aligned, wrapping at 2^16
 LOOP           [4:0]    block_log2         RW      K, with 2^K counted beats per loop
@@ -385,11 +386,27 @@ HIST_HI        [31:16]  sequence           RO      SEQUENCE at the acceptance of
                                                    read, latched with it
 =============  =======  =================  ======  =========================================
 
+INTEGRATION is 8 bits wide in release 1.0 and 16 bits wide from release
+1.1, so that one integration can cover a total-power or single-dish scan of
+more than 255 s. The two widths are listed in this table. In both releases
+the reset value is 1, the bits above the field read as 0, and the count and
+the swap behave alike for N up to 255.
+
+=======  ======  ===========  =========================  ===================
+release  bits    N            strobes honoured           longest integration
+=======  ======  ===========  =========================  ===================
+1.0      [7:0]   0 to 255     byte 0 to bits [7:0]       255 PPS intervals
+1.1      [15:0]  0 to 65,535  byte 0 to bits [7:0],      65,535 PPS intervals
+                              byte 1 to bits [15:8]
+=======  ======  ===========  =========================  ===================
+
 A bin b holds the 8 lane values whose bits [7:3] equal b. Bins 0 to 15 hold
 0 to 127 and bins 16 to 31 hold -128 to -1. Each bin counts both the I and
 the Q lane of its sideband, so the 32 bins of one sideband add up to twice
 the number of valid beats of the integration. A count saturates at
-2^40 - 1.
+2^40 - 1. Release 1.1 allows integrations long enough to reach it, beyond
+the bound derived in the specification, section 3.2, so a count that reads
+2^40 - 1 must be taken as possibly clipped.
 
 Before the first integration has completed, the finished bank reads 0 in
 every bin, and the power registers read 0.
@@ -466,14 +483,30 @@ unless stated otherwise, and S is the swap edge of section 3.
      - The bit stays set.
    * - W1C write of STATUS while the core domain is in reset
      - OKAY with no effect.
-   * - Write of NCO_FREQ, CONTROL, LOOP or INTEGRATION
+   * - Write of NCO_FREQ, CONTROL or LOOP
      - The cfg register changes at the handshake edge and reaches the core
        domain as a level. The sample or loop block at which it takes effect
        is free.
    * - Write of INTEGRATION during an integration
-     - The current integration ends at the first PPS at which its count of
-       intervals reaches the new N, or at once at the next PPS if it is
-       already past it.
+     - The register changes at the handshake edge H, which is also a
+       core_clk edge, and the integration counter uses the new N from core
+       edge H + 1. The running integration
+       keeps its count c of the PPS intervals completed since it began.
+       At each later PPS edge T it ends when c + 1 >= N, with N taken from
+       the register in cycle T and 0 taken as 1. A new N at or below the
+       count reached therefore ends it at the next PPS edge, and a larger N
+       extends it to N intervals counted from its start. The swap follows
+       at S as in section 3.
+   * - Write of INTEGRATION with its handshake near the edge T of a PPS
+       (section 3)
+     - A handshake at edge T or earlier decides the end at T, because the
+       decision is registered at edge T + 1. A handshake at edge T + 1 or
+       later is first used at the next PPS edge.
+   * - Write of one byte of INTEGRATION in release 1.1
+     - The other byte keeps its value. A change of both bytes made by two
+       single-byte writes passes through an intermediate value, which acts
+       as N at any PPS edge between the two handshakes. Software writes
+       both bytes in one transfer to avoid this.
    * - Writes to registers of different channels
      - Independent.
 
@@ -525,7 +558,9 @@ The minimum length of each reset is given in the specification, section 5.2.
        and none is answered. A transfer in flight is dropped and the master
        must be reset with it. A GAIN or PHASE write whose handshake came
        before the reset may still load, and its response is lost. The core
-       domain keeps running with the reset values of the cfg registers.
+       domain keeps running with the reset values of the cfg registers, so
+       INTEGRATION is 1 and a running integration ends at the next PPS
+       edge.
      - The cfg registers hold their reset values, so every loop is frozen,
        every NCO_FREQ is 0 and INTEGRATION is 1. GAIN, PHASE, SEQUENCE and
        the statistics keep their core-domain values. The LO/HI latch is 0.

@@ -294,9 +294,13 @@ frame. Moving it would cut a frame, break the CIC and FIR decimation schedule
 and let a histogram read meet a write of the same word.
 
 An integration is N PPS intervals, with N from the INTEGRATION register.
-Every PPS after the alignment counts as an interval, on time or not, and the
-integration ends at the PPS at which its count reaches N. At the next edge at
-which the top takes a beat from the channels, the swap edge S, the histogram
+The register is 8 bits wide in release 1.0 and 16 bits wide in release 1.1,
+so N is at most 255 and 65,535 respectively. Every PPS after the alignment
+counts as an interval, on time or not, and the integration ends at the PPS
+at which its count reaches N. A write of INTEGRATION during an integration
+keeps the count, as given in the interface specification, section 5. At the
+next edge at which the top takes a beat from the channels, the swap edge S,
+the histogram
 banks swap, the valid bits of the newly active banks are cleared, the power
 sums are captured and cleared, the loop accumulators are cleared and the
 sequence number is incremented, all at the one edge. The exact cycles are
@@ -329,10 +333,34 @@ cycle e + 1 + j and is written at edge e + 4 + j.
 
 The sideband bit changes every two bytes, so a bin can repeat only at
 distance 1 or 3. One forward path from the write register covers distance 1.
-At distance 3 the write has landed before the read. The count saturates at
-2^40 - 1. At the largest integration of 255 s, a bin receives at most
-255 x 5 x 10^8 = 1.28 x 10^11 counts against a ceiling of 1.10 x 10^12, so
-saturation is a guard that normal operation does not reach.
+At distance 3 the write has landed before the read.
+
+The count saturates at 2^40 - 1. A bin grows fastest when both lanes of its
+sideband fall into it in every beat. The bound on the length of an
+integration in which no count can saturate is derived in this table, with
+the PPS interval at its nominal 10^9 core cycles of section 3.1.
+
+=========================================  ==================================
+quantity                                   value
+=========================================  ==================================
+beats per PPS interval                     10^9 / 4 = 2.5 x 10^8
+counts per beat into one bin, at most      2 (I and Q lane of one sideband)
+counts per PPS interval, at most           5 x 10^8
+ceiling                                    2^40 - 1 = 1,099,511,627,775
+intervals to reach the ceiling             2,199.02
+count after 2,199 intervals, at most       1,099,500,000,000, which is
+                                           11,627,775 below the ceiling
+count after 2,200 intervals, at most       1,100,000,000,000, which is
+                                           488,372,225 over the ceiling
+=========================================  ==================================
+
+No count can saturate in an integration of at most 2,199 PPS intervals. The
+255 intervals of release 1.0 stay far below this, at 1.28 x 10^11 counts.
+Release 1.1 allows longer integrations, and in one of N intervals a bin
+clips when it takes more than 2,199.02 / N of the lanes of its sideband.
+That is 3.4% at 65,535 intervals, so the central bins of an ordinary noise
+input can clip. Software must take a count that reads 2^40 - 1 in an
+integration of 2,200 intervals or more as possibly clipped.
 
 Each bank has 64 valid bits, cleared when the bank becomes active, and an
 invalid word reads as zero, so no cycle is spent clearing the SRAM. Each
@@ -363,10 +391,13 @@ The early SRAM clock of section 4.6 adds to the margin of about 390 ps.
 
 ``power`` adds I^2 + Q^2 of each counted output sample of each sideband into
 a 64-bit sum. At the swap edge the sums are captured into snapshot registers
-and cleared. One sample adds at most 2 x 128^2 = 2^15, so 255 s at
-2.5 x 10^8 samples per second reach at most 2^50.9, which leaves 13 bits
-unused in 64. The snapshots read as zero until the first swap after core
-reset.
+and cleared. One sample adds at most 2 x 128^2 = 2^15, with both lanes at
+-128, and a sideband has 2.5 x 10^8 samples per PPS interval of 10^9 core
+cycles. The longest integration of release 1.1, 65,535 intervals, holds
+65,535 x 2.5 x 10^8 = 1.64 x 10^13 samples, so a sum reaches at most
+1.64 x 10^13 x 2^15 = 5.37 x 10^17, or 2^58.9. This leaves 5 bits unused in
+64, and a sum could overflow only in an integration of 2,251,800 intervals
+or more. The snapshots read as zero until the first swap after core reset.
 
 3.4  Image-rejection loop (irr_loop)
 ------------------------------------
@@ -679,7 +710,8 @@ core_rst_n  ``out_valid`` is low and ``out_data`` is zero. The ADC write sides
 cfg_rst_n   The core domain keeps running and sees the reset values of the
             software registers. All loops freeze at their current g and p,
             every NCO stops at frequency 0 and holds its phase, and the
-            integration length returns to one PPS interval. The reset zeroes
+            integration length returns to one PPS interval, which ends a
+            running integration at the next PPS. The reset zeroes
             both sides of the handshakes and starts no load and no histogram
             read. A GAIN or PHASE write whose handshake came before the reset
             may still load, and its response is lost.

@@ -20,6 +20,7 @@ STEP_CLAMP_BITS = 19           # shifted sum is clamped to this width before rou
 BLOCK_LOG2_MIN = 4
 BLOCK_LOG2_MAX = 20
 SHIFT_OFFSET = 4               # step = round(sum / 2^(K + shift - 4))
+INTEGRATION_BITS = {"1.0": 8, "1.1": 16}   # INTEGRATION width by release
 
 # ----------------------------------------------------------------------------
 # Cycle relations of the RTL, in core cycles
@@ -74,7 +75,8 @@ class FrameModel:
     follows the edge.
     """
 
-    def __init__(self):
+    def __init__(self, integration_bits=INTEGRATION_BITS["1.0"]):
+        self.integration_bits = integration_bits
         self.reset()
 
     def reset(self):
@@ -99,7 +101,7 @@ class FrameModel:
         aligned_next = self.aligned or pps_edge
         capture_next = aligned_next and phase_next == CAPTURE_PHASE
         aligned_edge = self.aligned and pps_edge
-        target = integration_length if integration_length else 1
+        target = integration_target(integration_length, self.integration_bits)
         end_request = aligned_edge and self.pps_count + 1 >= target
         pending_next = end_request or (self.pending and not self.swap)
 
@@ -151,10 +153,27 @@ def integration_of_beat(valid_cycle, swap_edges):
     return int(np.searchsorted(np.asarray(swap_edges), valid_cycle, side="left"))
 
 
-def end_pps_edges(pps_edges, integration_length):
+def integration_write(previous, data, strobes, integration_bits=INTEGRATION_BITS["1.0"]):
+    """INTEGRATION after an AXI write. Each byte lane of the field takes the
+    written byte when its strobe is set."""
+    value = previous
+    for lane in range(integration_bits // 8):
+        if (strobes >> lane) & 1:
+            mask = 0xFF << (8 * lane)
+            value = (value & ~mask) | (data & mask)
+    return value
+
+
+def integration_target(integration_length, integration_bits=INTEGRATION_BITS["1.0"]):
+    # the register keeps only its own width, and 0 acts as 1
+    value = integration_length & ((1 << integration_bits) - 1)
+    return value if value else 1
+
+
+def end_pps_edges(pps_edges, integration_length, integration_bits=INTEGRATION_BITS["1.0"]):
     """The PPS edges (after the aligning one) that end integrations, for a
     constant INTEGRATION value."""
-    target = integration_length if integration_length else 1
+    target = integration_target(integration_length, integration_bits)
     return [edge for number, edge in enumerate(pps_edges[1:], start=1) if number % target == 0]
 
 
