@@ -112,6 +112,15 @@ set_output_delay {*}$cfg_outside -min 0    $axi_outputs
 
 # Chain 5K+4 runs on channel K's ADC tree, chain 23 on the cfg tree and the
 # others on the core tree.
+#
+# The scan ports carry nothing in functional mode, but each still meets a
+# register there: scan_in reaches a flop's SI pin, whose arcs hold no
+# condition on SE, and scan_out is the QN of a chain's last flop, which
+# toggles with its functional data. Sign-off fails a port left without a
+# budget in any mode, so each scan port takes the budget of its chain's
+# clock, as the core and ADC interfaces do, and the chip can leave the pins
+# unconnected in functional mode. Release 1.0's worst setup path (scan_out[4]
+# against adc_clk0, +35.4 ps at SS) is one of these and carries no data.
 set core_chains {}
 set adc_chains  {}
 foreach channel {0 1 2 3} {

@@ -115,7 +115,9 @@ reason = "the registers are 32-bit words and address bits [1:0] are ignored (int
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
 
-# scan ports in functional mode carry the core budget of the chains' trees
+# Scan ports in functional mode carry no data, but each meets a register
+# (SI pins, a chain's last QN), so they take the budget of their chain's tree,
+# as the functional SDC gives it, rather than stand unconstrained
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
