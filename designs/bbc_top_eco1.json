@@ -124,10 +124,9 @@
       "+test=hist_swap +cfg_phase=0",
       "+test=loop +cfg_phase=0",
       "+test=loop +cfg_phase=1 +seed=2",
-      "+test=pps +cfg_phase=1",
+      "+test=pps +cfg_phase=1 +integration",
       "+test=tones +cfg_phase=0",
-      "+test=axi +cfg_phase=1 +seed=2",
-      "+test=integration +cfg_phase=0"
+      "+test=axi +cfg_phase=1 +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
