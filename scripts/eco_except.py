@@ -4,8 +4,8 @@
 # ============================================================================
 """usage: eco_except.py EDITS CONFIGURATION
 
-Writes the cells that the ECO removed, the flops that it added and the
-filler cells into the except list of the configuration's [frozen] table,
+Writes the cells that the ECO removed and the flops that it added into the
+except list of the configuration's [frozen] table,
 replacing the list that stands there. The names are taken as the ECO's
 record gives them, with OpenROAD's escapes removed."""
 
@@ -34,7 +34,7 @@ def plain(name):
 
 names = sorted(plain(n) for n in sections["cells removed"])
 flops = sorted(plain(n) for n in sections["new registers"])
-entries = ["FILLER_*"] + names + flops
+entries = names + flops
 
 text = open(config_path).read()
 block = "except = [\n" + "".join("  '%s',\n" % name for name in entries) + "]"
@@ -43,4 +43,4 @@ updated, count = re.subn(r"^except = \[[^\]]*?\]$|^except = \[\n(?:  '.*',\n)*\]
 if count != 1:
     raise SystemExit("eco_except: no except list in the [frozen] table of %s" % config_path)
 open(config_path, "w").write(updated)
-print("eco_except: %d removed cells, %d new flops and the fillers listed" % (len(names), len(flops)))
+print("eco_except: %d removed cells and %d new flops listed" % (len(names), len(flops)))

@@ -14,22 +14,22 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 [vars]
 partition_views = "build/bbc_channel/views"
+eco_build       = "build/bbc_top_eco1"
 eco_source      = "build/bbc_top_eco1/src"
 
 [files]
-synth = "build/bbc_top_eco1/synth.v"
-odb   = "build/bbc_top_eco1/final.odb"
-gds   = "build/bbc_top_eco1/final.gds"
+synth = "$eco_build/synth.v"
+odb   = "$eco_build/final.odb"
+gds   = "$eco_build/final.gds"
 
 # ----------------------------------------------------------------------------
 # What the ECO keeps from release 1.0
 # ----------------------------------------------------------------------------
 
 # The start is release 1.0's final database as make rebuilds it. The ECO
-# removes the dead cells of the replaced cones, adds flops to the clock tree's
-# leaves, and takes out the filler cells, which are placed again after it.
-# The names under except are the ECO's own record (edits.txt of its last
-# round), copied here by scripts/eco_except.py.
+# removes the dead cells of the replaced cones and adds flops to the clock
+# tree's leaves. The names under except are the ECO's own record (edits.txt
+# of its last round), copied here by scripts/eco_except.py.
 [frozen]
 start  = "build/bbc_top/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

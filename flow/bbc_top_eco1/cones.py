@@ -68,6 +68,7 @@ def liberty_functions():
 
 
 MASK = (1 << 64) - 1
+COMPILED = {}
 SIMULATION_ROUNDS = 32
 SKEW = (0, 0, 1, 1, 2, 2, 4, 4)
 
@@ -97,6 +98,11 @@ class Netlist:
                         self.driver[bit] = ("cell", name, pin_name)
                     else:
                         self.loads.setdefault(bit, []).append((name, pin_name))
+        self.names = {}
+        for name, net in top["netnames"].items():
+            for index, bit in enumerate(net["bits"]):
+                if not isinstance(bit, str):
+                    self.names.setdefault(bit, []).append(self.bit_name(name, index, len(net["bits"])))
         self.memo = {}
 
     @staticmethod
@@ -177,13 +183,13 @@ class Netlist:
             stack.pop()
         return self.memo[bit]
 
-    def cone_gates(self, bit, found):
+    def cone_gates(self, bit, found, stop=()):
         """Gates of a bit's cone, added to found with every gate after its
-        inputs' gates."""
+        inputs' gates, not going past the bits in stop."""
         stack = [(bit, False)]
         while stack:
             current, expanded = stack.pop()
-            if self.leaf(current) is not None:
+            if self.leaf(current) is not None or (current in stop and current != bit):
                 continue
             _, cell_name, _ = self.driver[current]
             if cell_name in found:
@@ -226,7 +232,8 @@ class Netlist:
             if expression is None:
                 raise SystemExit("cones: no function for %s/%s" % (cell_type, pin))
             names = {input_pin: values[input_bit] for input_pin, input_bit in inputs}
-            values[current] = eval(expression, {}, names) & MASK
+            values[current] = eval(COMPILED.setdefault(expression, compile(expression.strip(), "f", "eval")),
+                                   {}, names) & MASK
             stack.pop()
         return [values[bit] for bit in bits]
 
@@ -355,10 +362,49 @@ def main():
         raise SystemExit("cones: outputs or macro inputs changed, which the ECO does not handle: "
                          + ", ".join(differing[:20]))
 
+    # Signals of the new cones that release 1.0's netlist already computes
+    # are taken from its nets, found by their values on the same random
+    # leaf values, so that only the logic that differs is copied. A match
+    # is a screen, as above; constant signals are never matched, since a
+    # rarely set decode reads constant on random patterns.
+    all_gates = {}
+    for name in changed + added:
+        patched.cone_gates(patched.cells[name]["connections"]["D"][0], all_gates)
+    cone_bits = [patched.cells[n]["connections"][p][0]
+                 for n in all_gates for p in patched.cells[n]["connections"]
+                 if patched.cells[n]["port_directions"][p] == "output"]
+    release_bits = [release.cells[n]["connections"][p][0]
+                    for n in release.cells if release.kind(n) == "gate"
+                    for p in release.cells[n]["connections"]
+                    if release.cells[n]["port_directions"][p] == "output"]
+    new_words = {bit: [] for bit in cone_bits}
+    old_words = {bit: [] for bit in release_bits}
+    for round_index in range(SIMULATION_ROUNDS):
+        seeds.clear()
+        for bit, value in zip(cone_bits, patched.simulate(leaf_values, functions, cone_bits)):
+            new_words[bit].append(value)
+        for bit, value in zip(release_bits, release.simulate(leaf_values, functions, release_bits)):
+            old_words[bit].append(value)
+    constant = ((0,) * SIMULATION_ROUNDS, (MASK,) * SIMULATION_ROUNDS)
+    release_by_value = {}
+    for bit, words in old_words.items():
+        words = tuple(words)
+        if words not in constant and release.names.get(bit):
+            release_by_value.setdefault(words, []).append(bit)
+    matched = {}
+    for bit, words in new_words.items():
+        words = tuple(words)
+        if words in release_by_value:
+            names = []
+            for old_bit in release_by_value[words]:
+                names += release.names[old_bit]
+            names = sorted(set(names), key=lambda n: (n.count("/"), len(n), n))
+            matched[bit] = [database_name(n) for n in names]
+
     # Gates of the new cones, each once
     gates = {}
     for name in changed + added:
-        patched.cone_gates(patched.cells[name]["connections"]["D"][0], gates)
+        patched.cone_gates(patched.cells[name]["connections"]["D"][0], gates, matched)
 
     # Synthesis buffers are not copied: the ECO's own repair buffers the new
     # nets for their placed loads.
@@ -373,6 +419,8 @@ def main():
     def reference(bit):
         bit = through_buffers(bit)
         leaf = patched.leaf(bit)
+        if leaf is None and bit in matched:
+            return "match:" + "|".join(matched[bit])
         if leaf is None:
             return "net:eco1_net_%s" % bit
         if leaf.startswith("reg:") or leaf.startswith("macro:"):
@@ -427,8 +475,8 @@ def main():
 
     print("cones: %d registers unchanged, %d of them in structure and %d on %d random patterns"
           % (unchanged + len(same_function), unchanged, len(same_function), 64 * SIMULATION_ROUNDS))
-    print("cones: %d changed, %d added, %d removed; %d gates in the new cones"
-          % (len(changed), len(added), len(removed), len(gates)))
+    print("cones: %d changed, %d added, %d removed; %d gates in the new cones, %d copied"
+          % (len(changed), len(added), len(removed), len(all_gates), len(gates)))
     for name in changed:
         print("changed  " + name)
     for name in added:

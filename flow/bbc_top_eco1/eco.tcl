@@ -109,6 +109,18 @@ if {$round == 1} {
       net {
         return [eco_net $path]
       }
+      match {
+        # A port's net keeps its brackets unescaped
+        foreach name [split [string range $reference 6 end] |] {
+          foreach form [list $name [string map {\\[ [ \\] ]} $name]] {
+            set net [$block findNet $form]
+            if {$net ne "NULL"} {
+              return $net
+            }
+          }
+        }
+        error "eco: none of the release's nets [string range $reference 6 end] is in the database"
+      }
       port {
         set port [$block findBTerm $path]
         if {$port eq "NULL"} { error "eco: no port $path" }
@@ -274,7 +286,9 @@ if {$round == 1} {
     $inst setPlacementStatus PLACED
   }
 
-  # Only the new cells move when they are legalized
+  # Only the new cells move when they are legalized, each with a site free
+  # on either side for its pins' access, as they land among placed cells.
+  set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new $inst]} {
@@ -487,9 +501,19 @@ dict for {name cell} $start_cells {
   }
 }
 
+# Nets whose pins the router found without access point in the round
+# before lose their wires from the start, as a new session meets them again.
+set access_nets {}
+if {[file exists $previous/access_nets.txt]} {
+  set channel [open $previous/access_nets.txt]
+  set access_nets [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+
 set rerouted {}
 dict for {name pins} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins
+      && $name ni $access_nets} continue
   lappend rerouted $name
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -501,8 +525,9 @@ puts "eco: round $round, [llength $rerouted] nets to route, $moved cells of the 
 global_route -end_incremental -verbose
 
 # The detailed router stops at M7. In a new session it can find no access
-# point on some untouched pins while their own wires stand (DRT-1231); those
-# nets lose their wires and the router runs again, as in release 1.0's ECO.
+# point on some untouched pins while their own wires stand (DRT-1231), and
+# it can leave markers that it does not clear; the nets named in either lose
+# their wires and the router runs again, as in release 1.0's ECO.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set report $build/logs/eco_drc.rpt
 set routed 0
@@ -517,10 +542,23 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
   set nets {}
   foreach {line inst_name pin_name} \
       [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $messages] {
-    lappend nets [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    lappend nets $net
+    lappend access_nets [$net getName]
+  }
+  if {!$failed} {
+    set channel [open $report]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    close $channel
   }
   if {![llength $nets]} {
-    error "eco: detailed route failed or left [drt::detailed_route_num_drvs] violations"
+    write_db $build/eco_failed.odb
+    error "eco: detailed route failed; the database is written as eco_failed.odb"
   }
   foreach net [lsort -unique $nets] {
     puts "eco: [$net getName] loses its wires"
@@ -530,7 +568,12 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
   }
 }
 if {!$routed} {
-  error "eco: detailed route left [drt::detailed_route_num_drvs] violations"
+  write_db $build/eco_failed.odb
+  error "eco: detailed route left [drt::detailed_route_num_drvs] violations; the database is written as eco_failed.odb"
 }
+
+set channel [open $build/access_nets.txt w]
+puts $channel [join [lsort -unique $access_nets] "\n"]
+close $channel
 
 write_db $build/eco.odb
