@@ -251,6 +251,34 @@ class Netlist:
                 continue
             stack.extend(b for _, b in self.input_bits(self.driver[current][1]))
 
+    def supports(self, bits, leaf_index):
+        """The leaves that each bit depends on, as a bit mask over
+        leaf_index, which grows with every new leaf name."""
+        masks = {}
+        stack = list(bits)
+        while stack:
+            current = stack[-1]
+            if current in masks:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                masks[current] = 0 if leaf.startswith("const:") else \
+                    1 << leaf_index.setdefault(leaf, len(leaf_index))
+                stack.pop()
+                continue
+            inputs = [b for _, b in self.input_bits(self.driver[current][1])]
+            pending = [b for b in inputs if b not in masks]
+            if pending:
+                stack.extend(pending)
+                continue
+            mask = 0
+            for b in inputs:
+                mask |= masks[b]
+            masks[current] = mask
+            stack.pop()
+        return [masks[bit] for bit in bits]
+
     def registers(self):
         return {name: cell for name, cell in self.cells.items()
                 if SEQUENTIAL.match(cell["type"])}
@@ -385,15 +413,22 @@ def main():
             new_words[bit].append(value)
         for bit, value in zip(release_bits, release.simulate(leaf_values, functions, release_bits)):
             old_words[bit].append(value)
+    # A match also needs the same leaves: a signal that is rarely set (a
+    # decode) can agree with another on every pattern while it reads one
+    # more leaf, which the sign-off's equivalence check found in an
+    # earlier version of this list.
+    leaf_index = {}
+    old_support = dict(zip(release_bits, release.supports(release_bits, leaf_index)))
+    new_support = dict(zip(cone_bits, patched.supports(cone_bits, leaf_index)))
     constant = ((0,) * SIMULATION_ROUNDS, (MASK,) * SIMULATION_ROUNDS)
     release_by_value = {}
     for bit, words in old_words.items():
         words = tuple(words)
         if words not in constant and release.names.get(bit):
-            release_by_value.setdefault(words, []).append(bit)
+            release_by_value.setdefault((words, old_support[bit]), []).append(bit)
     matched = {}
     for bit, words in new_words.items():
-        words = tuple(words)
+        words = (tuple(words), new_support[bit])
         if words in release_by_value:
             names = []
             for old_bit in release_by_value[words]:

@@ -396,6 +396,14 @@ if {$round == 1} {
   puts $channel "# cells removed\n[join $removed_cells \n]"
   puts $channel "# new registers\n[join $record \n]"
   close $channel
+
+  # With ECO_LOGIC_ONLY set, the edited and placed database is written
+  # unrouted, for the logic checks (equivalence, frozen cells) ahead of the
+  # rounds.
+  if {[info exists ::env(ECO_LOGIC_ONLY)]} {
+    write_db $build/final.odb
+    exit
+  }
   global_connect
 }
 
