@@ -41,7 +41,8 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
 10    bbc_top      clock tree               +24.2       0      +7.9                      4,187         10_top_closure.rst
 10    bbc_top      detailed route           +60.4       0      +6.9       0         0    4,304         10_top_closure.rst
 10a   bbc_top      ECO, GDS, whole          +60.4       0      +10.3                0    4,307         10_top_closure.rst
-                   sign-off, recorded, FAIL
+                   sign-off, recorded,
+                   FAIL
 10b   bbc_top      ECO, GDS, whole          +60.4       0      +10.3                0    4,330         10_top_closure.rst
                    sign-off, recorded
 11    bbc_top      detailed route (trial    +35.5       0      +3.9       0         0                  11_strip_bus.rst
@@ -54,5 +55,14 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
                    and release run, PASS
 12    bbc_top      clean rebuild (make      +35.4       0      +10.6      0         0    4,313         12_release.rst
                    signoff), ECO in one
-                   round, release run, PASS
+                   round, release run,
+                   PASS
+13    bbc_top      ECO 1, first try:                                                490                13_eco1.rst
+                   detailed route stalled
+13    bbc_top      ECO 1, second try:                                               354                13_eco1.rst
+                   stopped (equiv refused
+                   the edit list)
+13    bbc_top      ECO 1, third try: edit                                                              13_eco1.rst
+                   list placed, equiv and
+                   frozen PASS (unrouted)
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

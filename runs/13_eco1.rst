@@ -1,0 +1,145 @@
+.. ============================================================================
+.. 13_eco1.rst : ECO 1, INTEGRATION widened to 16 bits on release 1.0's top
+.. ============================================================================
+
+=================================================================
+Run 13: ECO 1 on release 1.0's final top (INTEGRATION, 16 bits)
+=================================================================
+
+The change
+==========
+
+INTEGRATION grows from 8 to 16 bits (interface specification, section 4.3),
+so one integration can span up to 65,535 PPS intervals. The RTL change is
+eco/eco1/rtl.patch (axi_regs: the field, its byte-1 strobe and read-back;
+pps_frame: the interval count, its target and end test; bbc_top: the wire
+between them). The bench change is eco/eco1/tb.patch. Make applies both to
+a copy under build/bbc_top_eco1/src; rtl/ and tb/ stay as released, and the
+lock holds them.
+
+The flow (flow/eco1.mk) synthesizes the patched copy with release 1.0's
+settings, compares the two synthesized netlists register by register
+(flow/bbc_top_eco1/cones.py), and applies the resulting edit list to
+release 1.0's final database in rounds (flow/bbc_top_eco1/eco.tcl and
+rounds.sh), each round timed on its own extraction. Fill, GDS, netlist and
+parasitics come from release 1.0's own stage scripts, run on the ECO's
+folder.
+
+The edit list
+=============
+
+The netlists were flattened by Yosys and compared in Python. A register's
+next state is the cone of its D input back to ports, register outputs,
+macro pins and constants. 3,632 of 4,029 common registers have cones of
+the same structure (cells by function, buffers passed through). The other
+397 were simulated on 2,048 random leaf values (fair and skewed words);
+379 agreed on every pattern and count as unchanged, and 18 differ. A cone
+that reads an added register counts as changed whatever the patterns show
+(the read-back of INTEGRATION[15:8] into ``s_axi_rdata[15:8]`` is hit by
+one address in 1,024). The random screen is not a proof: the sign-off's
+equivalence check proves the ECO's netlist against the patched netlist.
+
+==========================  ==============================================
+registers                   names
+==========================  ==============================================
+changed (18)                ``u_axi_regs/s_axi_rdata[15:8]``,
+                            ``u_pps_frame/pps_count[7:0]``, ``pending``,
+                            ``swap``
+added (16)                  ``u_axi_regs/integration_length[15:8]`` (cfg),
+                            ``u_pps_frame/pps_count[15:8]`` (core)
+removed                     none
+==========================  ==============================================
+
+The new cones hold 1,090 gates in the patched netlist. A gate whose output
+takes, on the same random leaf values, the values of a net of release 1.0's
+netlist, and reads the same leaves, is not copied: the cone reads that net
+in the database, by its name there. Constants are never matched. 536 gates
+are copied, synthesis buffers left out.
+
+First try, stopped
+==================
+
+The first try copied every gate of the new cones (874 without buffers)
+and removed 438 dead cells; 1,422 nets were routed again. Detailed routing
+stopped twice on DRT-1231 (no access point on
+``gen_channel[2].u_power/usb_power[18]$_DFFE_PP_/SE`` and one more pin,
+neither touched), and after their nets lost their wires it ended its 16
+iterations with 490 violations, the same number for the last 14 of them:
+
+==========================  ======
+violation type              count
+==========================  ======
+Lef58EolKeepOut             196
+Short                       124
+Metal Spacing               96
+Lef58SpacingEndOfLine       49
+Lef58CutSpacingTable        24
+Cut Short                   1
+==========================  ======
+
+They lay where the new cells had been legalized into the dense north
+region, most of them on M2 beside the read mux of ``u_axi_regs`` and the
+power sums of channel 1. The stage wrote no database (5,702 s).
+
+Second try, stopped
+===================
+
+The second try copied only the logic that release 1.0 did not already
+compute, matched on values alone (441 gates, 72 dead cells removed, 707
+nets routed again), gave each new cell a free site on either side when it
+was legalized, and let the nets named in the router's leftover markers
+lose their wires for another pass, as release 1.0's ECO did. Detailed
+routing met DRT-1231 on ``gen_channel[3].u_hist/valid_bits1[51]$_SDFFE_PP0P_/D``
+again, its net lost its wires, and the second pass went 2,754, 750, 682,
+363, 354 and 354 violations in its first six iterations.
+
+Meanwhile the sign-off's equivalence check was run on the same edit list,
+applied and placed but not routed (``ECO_LOGIC_ONLY``), and failed::
+
+    FAIL  equiv        5 of 6 items passed, 137 s
+        fail registers: 9 of 4045 registers' next states differ from the
+        synthesised netlist: u_axi_regs.s_axi_rdata[10], ... and 4 more
+
+The differing registers were ``s_axi_rdata[15:8]`` and ``pps_count[6]``.
+A decode that is rarely set can agree with another net on all 2,048
+patterns while it reads one more leaf, and such a net had been reused. The
+route was stopped. A match now also needs the same set of leaves, which
+leaves 536 gates to copy.
+
+Third try: logic checks
+=======================
+
+With the leaves compared, the edit list adds 552 cells (536 gates and 16
+flops) and removes 292 dead cells. On the edited and placed database,
+before routing, the sign-off passed both logic checks that compare it with
+its start and with the patched netlist
+(``signoff run signoff/bbc_top_eco1.toml -D eco_build=build/eco1_logic
+--only equiv,frozen``)::
+
+    PASS  equiv        6 of 6 items passed, 98 s
+        note: compared only with scan_en = 0
+    PASS  frozen       7 of 7 items passed, 129 s
+        note: placement: frozen.except allows 292 changes
+        note: clock_tree: frozen.except allows 16 changes
+
+The except list is the ECO's own record of the removed cells and the new
+flops, written into the configuration by scripts/eco_except.py.
+
+The new flops, each with the clock leaf of the nearest flop of its domain
+and a place in that flop's chain just ahead of it (synchronizer stages
+passed over):
+
+==================================  =====  ===================================  ==================================
+flops                               chain  ahead of                             clock leaf (sinks after)
+==================================  =====  ===================================  ==================================
+``integration_length[15:10,8]``     23     ``write_busy``                       ``clknet_leaf_3_cfg_clock`` (15)
+``integration_length[9]``           23     ``read_toggle``                      ``clknet_leaf_7_cfg_clock`` (25)
+``pps_count[15:11,8]``              21     ``pps_sample``, ``phase_error``,     ``clknet_leaf_36_core_leaf1_net``
+                                           ``clear_phase_error``                (30)
+``pps_count[10,9]``                 21     ``pending``                          ``clknet_leaf_0_core_leaf2_net``
+                                                                                (15)
+==================================  =====  ===================================  ==================================
+
+The cfg flops lie 9.8 to 25.5 um from the flop whose leaf they share, the
+core flops 1.0 to 3.1 um. The legalizer moved the new cells by 35.9 um at
+most (2,428 um in all).

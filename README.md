@@ -50,7 +50,7 @@ runs/bbc_channel_paths.txt (run 05, the same database).
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its figures are run 12's
+Release 1.0 is commit b53c2e1. Its figures are run 12's
 (runs/12_release.rst), made from a clean clone of commit e4270bd, whose
 build inputs the release commit keeps unchanged: it adds only records,
 documents, the sign-off figures that run 12 recorded (runs/signoff.csv) and
@@ -72,10 +72,48 @@ The nets from the north region to the port strip run straight down over their pa
 
 Open at the release, each with its figure: no sign-off item. signoff/pending keeps one row of the project's own, the SRAM clock offset at FF (22 to 42 ps against 77 to 96 ps at SS); the known weaknesses are listed below.
 
+Release 1.0's figures come from three commits with equal build inputs, as
+the table shows. A later release takes every figure from one clean `make
+signoff` of the release commit itself, with no commit switched during the
+run.
+
 The hand-off views are listed in the section below. Tools needed: the
 installed `signoff` command, OpenROAD with OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenSTA, Yosys, Verilator, Icarus, KLayout, python3 with
 numpy.
+
+## Release 1.1 (ECO 1), in progress
+
+Release 1.1 widens INTEGRATION from 8 to 16 bits (interface specification,
+section 4.3), so that one integration can span up to 65,535 PPS intervals.
+It is made as an ECO on release 1.0's final top database, as the
+specification asks for a late change: release 1.0's RTL, bench and stage
+scripts stay as they are, and make still rebuilds its databases from them.
+The RTL and bench changes are patches (eco/eco1/rtl.patch, eco/eco1/tb.patch)
+that make applies to a copy under build/bbc_top_eco1/src. The ECO's flow
+(flow/eco1.mk, flow/bbc_top_eco1/) synthesizes the patched copy with release
+1.0's settings, compares the two netlists register by register, copies the
+changed registers' new logic into release 1.0's final database, places only
+the new cells, hangs the new flops on the nearest clock leaf and scan chain
+of their domain, routes the changed nets and repairs the new cones in
+rounds timed on their own extraction. Its sign-off configuration is
+signoff/bbc_top_eco1.toml, with the top's locked limits, a [frozen] table
+and its own goals. The record is runs/13_eco1.rst.
+
+State at this commit: the patches, the ECO flow, its configuration and the
+specification of both widths are in place, and the bench, mutants and
+coverage pass on the patched RTL through the ECO's configuration. The ECO's
+edit list, applied to release 1.0's final database and placed, passes the
+sign-off's equivalence check against the patched netlist and its [frozen]
+check against release 1.0 (run 13, third try). Its routed database is not
+finished: two earlier tries stopped in detailed routing (runs/13_eco1.rst),
+so the ECO has no sign-off run, and release 1.1 is not made. The clean
+`make signoff` of a closing commit that would make it has not been run.
+
+| release | commit | run | state |
+|---|---|---|---|
+| 1.0 | b53c2e1 (its build inputs are those of e4270bd) | run 12 | signed off at both levels |
+| 1.1 | not yet made | run 13 (working tree, not a clean run) | bench, mutants, coverage, equiv and frozen pass; detailed route and sign-off open |
 
 ## Closed and open
 
@@ -96,7 +134,31 @@ port strip kept whole; the top's IR drop (run 10) and flat shift hold
 tables with their check; the measured table of scheduled offsets; the
 hand-off views with their manifests; CI in about 14 minutes.
 
-Open: no sign-off item; signoff/pending keeps one row of the project's own, the SRAM offset at FF. Known weaknesses, each listed where it is measured:
+Closed for ECO 1 (release 1.1): the RTL and bench patches in eco/, applied
+by make to a copy; the specification of both widths, of a write of
+INTEGRATION during an integration, of the longest integration in which no
+histogram count can saturate (2,199 intervals) and of the power sums' range
+at 65,535 intervals (2^58.9); the reference model's width parameter; the
+ECO's configuration with the locked limits, its [frozen] table and goals;
+its flow from synthesis to the edit list, placement, clock and scan of the
+new flops; the bench, mutants and coverage of the patched RTL through the
+ECO's configuration (bench 21 of 21; mutants 96.7% / 85%; coverage 99.0% /
+95.3%), and its equivalence and [frozen] checks on the edited, placed
+database (run 13). CI runs the ECO's lock, design and bench.
+
+Open, each with its figure:
+
+- ECO 1's routed database: two tries stopped in detailed routing, the
+  first with 490 violations left after 16 iterations, the second on a
+  wrong reuse of a net that the equivalence check found (runs/13_eco1.rst);
+  the ECO's rounds, its fill and GDS, its sign-off run, the own checks on
+  its database and its hand-off views have not run to the end
+  (signoff/pending, a row of the project's own);
+- the clean `make signoff` of a closing commit that would make release 1.1;
+- release 1.0: no sign-off item; signoff/pending keeps one row of the
+  project's own, the SRAM offset at FF.
+
+Known weaknesses, each listed where it is measured:
 
 - mutant survivors (runs/03_function.rst): 96, the power sum's high word
   cleared every cycle, which the counter run catches on the RTL but not in
@@ -118,7 +180,30 @@ Open: no sign-off item; signoff/pending keeps one row of the project's own, the 
 - the four-state simulation covers the power-up reset only; scan_clk's pad
   granularity is about 13 ps at FF;
 - the sign-off's DRC runs on 99 of the top's 493 windows, as it samples a
-  die of that size.
+  die of that size;
+- release 1.0's route stage (flow/bbc_top/route.tcl) renames the tool's
+  `global_route` and `detailed_route` and hangs the ECO's steps on the
+  global route, so its stage scripts do not show what runs and in which
+  order; it stays as it is, because release 1.0's databases must rebuild
+  from it, and ECO 1's scripts call the tool's commands directly;
+- ECO 1's edit list rests on a screen on 2,048 random leaf values, both for
+  the 379 registers whose cones differ in structure but count as unchanged
+  and for the nets that the new cones reuse; only the sign-off's
+  equivalence check proves it, and it once refused a list that matched on
+  values alone;
+- the mutant draws on the patched RTL put no mutant on a line that ECO 1
+  changed; the bench's integration checks fail on release 1.0's 8-bit RTL,
+  and that is the evidence for them; the bench does not place an
+  INTEGRATION write in the cycles next to a PPS edge, whose exact rule the
+  interface specification states; the integration sequence reaches 65,535
+  intervals with a PPS every two core cycles, half of them off frame phase
+  0 (test scaffolding);
+- release 1.0's bench drops an ADC clock edge now and then (a half period
+  compared exactly in floating point); the ECO's bench patch corrects it,
+  and the released bench stays as it is;
+- a split byte write of INTEGRATION passes through an intermediate value,
+  and nothing records that a histogram count clipped or how many intervals
+  a finished integration had (interface specification, section 5).
 
 ## Hand-off views
 
@@ -174,15 +259,21 @@ The test command, which CI runs through `.ci/run`:
 It runs bench, coverage and mutants at both levels beside the partition's
 flow through global placement with its early views and the top's
 synthesis, then the size check and `signoff run --early` at both levels
-and the floorplan and scan target check with its bad-input case. A clean-clone trial of commit b53c2e1, the release's build and checks, with an empty HOME passed 10 of 10 steps in 830 s (about 14 minutes), with two sign-off runs on the machine at the same time; one of commit e4270bd passed in 767 s.
+and the floorplan and scan target check with its bad-input case, and ECO
+1's lock, design and bench on the patched RTL. A clean-clone trial of
+commit f9f3031 with an empty HOME passed 11 of 11 steps in 1,334 s (about
+22 minutes), run at a lower priority beside a detailed route; one of
+commit b53c2e1, release 1.0's build and checks, passed 10 of 10 in 830 s.
 
 Other targets:
 
-    make signoff          # both levels to GDS, the sign-off command at each,
-                          # flat timing, level targets, gate-level runs, the
-                          # pin order check, each own check's fault case,
-                          # the strip-net report and the hand-off folders
-    make handoff          # the hand-off folders (after the sign-off runs)
+    make signoff          # both levels of release 1.0 to GDS, then ECO 1 on
+                          # its top; the sign-off command at each, flat
+                          # timing, level targets, gate-level runs, the pin
+                          # order check, each own check's fault case, the
+                          # strip-net report and the hand-off folders
+    make handoff          # the hand-off folders of 1.0 and 1.1 (after the
+                          # sign-off runs)
     make flat-timing      # the top with the four partitions linked in
     make targets LEVEL=bbc_top
     make scan-shift LEVEL=bbc_top
@@ -193,6 +284,12 @@ Other targets:
     make -C flow LEVEL=bbc_channel finish   # one level's stages up to GDS
     make bench            # lock, design and bench at both levels
     make cases            # regenerate the coefficient package and vectors
+    make eco1-source      # ECO 1's patched RTL and bench under build/bbc_top_eco1/src
+    make eco1             # ECO 1 on release 1.0's final top, to GDS
+    make eco1-except      # the ECO's removed cells and new flops into [frozen]
+    make eco1-paths       # slack of the ECO's new paths
+    make eco1-checks      # flat timing, targets, scan shift, four-state and
+                          # pin order on the ECO's database
 
 ## Layout of the repository
 
