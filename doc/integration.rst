@@ -35,6 +35,13 @@ signed off): 28 passed; failed: electrical, record``: its electrical check
 failed only on the pending row that still named run 10b's slew pin, and
 its record check on run 10b's recorded setup slack and wire length.
 
+These notes describe release 1.0. Release 1.1, made by ECO 1 on release
+1.0's final top, widens INTEGRATION to 16 bits and changes nothing at the
+ports, the pins or the clock tree's structure (the ECO's [frozen] check
+holds them). Its hand-off files will stand in ``build/bbc_top_eco1/handoff/``
+beside release 1.0's, made by the same ``make handoff``; until its routed
+database is signed off, release 1.0's files are the ones to integrate.
+
 1.1  Hand-off files
 -------------------
 

@@ -143,3 +143,36 @@ flops                               chain  ahead of                             
 The cfg flops lie 9.8 to 25.5 um from the flop whose leaf they share, the
 core flops 1.0 to 3.1 um. The legalizer moved the new cells by 35.9 um at
 most (2,428 um in all).
+
+The scan shift simulation (``make scan-shift``, scripts/scan_shift.tcl) on
+the netlist of that database, with the chain file that the ECO wrote,
+passed: ``scan shift: 24 chains, 24 pass, 0 fail``. Chain 21 grew from 1,253
+to 1,261 flops and chain 23 from 270 to 278; the other 22 are as in release
+1.0.
+
+==========  ===============  ===============
+chain       release 1.0      ECO 1
+==========  ===============  ===============
+20          1,253 inverted   1,253 inverted
+21          1,253 inverted   1,261 inverted
+22          1,253 inverted   1,253 inverted
+23          270 true         278 true
+==========  ===============  ===============
+
+Not run
+=======
+
+At this record's commit the third try's rounds were running (round 1: 552
+cells added, 292 removed, 934 nets to route, no start cell moved). Its
+detailed route, extraction, repair of the new cones, fill, GDS, the sign-off
+run of signoff/bbc_top_eco1.toml, the slack of the new paths
+(``make eco1-paths``), the own checks on the routed database
+(``make eco1-checks``) and the hand-off of release 1.1 have not run to the
+end, and no figure of them is given. The clean ``make signoff`` of a
+closing commit, which would build release 1.0 and the ECO from an empty
+build folder, has not been run; release 1.0's part alone took 2 h 48 min.
+
+The ECO's own scripts were seen to refuse bad input: the extraction reader
+(flow/bbc_top_eco1/violations.py) exits 2 with ``unparsed: 0 slack lines``
+on a log that holds none, and the edit list's reuse of nets was refused by
+the sign-off's equivalence check, as above.

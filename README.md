@@ -105,7 +105,8 @@ specification of both widths are in place, and the bench, mutants and
 coverage pass on the patched RTL through the ECO's configuration. The ECO's
 edit list, applied to release 1.0's final database and placed, passes the
 sign-off's equivalence check against the patched netlist and its [frozen]
-check against release 1.0 (run 13, third try). Its routed database is not
+check against release 1.0, and the scan shift simulation through all 24
+chains with the ECO's chain file (run 13, third try). Its routed database is not
 finished: two earlier tries stopped in detailed routing (runs/13_eco1.rst),
 so the ECO has no sign-off run, and release 1.1 is not made. The clean
 `make signoff` of a closing commit that would make it has not been run.
