@@ -144,6 +144,24 @@ The cfg flops lie 9.8 to 25.5 um from the flop whose leaf they share, the
 core flops 1.0 to 3.1 um. The legalizer moved the new cells by 35.9 um at
 most (2,428 um in all).
 
+The other checks of the sign-off that need no routing passed on the same
+database (``--only structure,crossings,gatesim,rtl`` and ``--only size``)::
+
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  crossings    6 of 6 items passed, 77 s
+    PASS  rtl          6 of 6 items passed, 100 s
+    PASS  gatesim      24 of 24 items passed, 322 s
+    PASS  size         2 of 2 items passed, 46 s
+    figures: synth_cells=31424
+
+Gatesim ran every bench run, the pps run with its integration sequence
+among them, on the patched netlist and on the ECO's netlist from three
+random starts and from all ones.
+
+The four-state simulation (``make four-state``) on that netlist passed:
+``four state: 8 control outputs, 0 unknown in the window from 207.5 to
+464.1 ns``.
+
 The scan shift simulation (``make scan-shift``, scripts/scan_shift.tcl) on
 the netlist of that database, with the chain file that the ECO wrote,
 passed: ``scan shift: 24 chains, 24 pass, 0 fail``. Chain 21 grew from 1,253

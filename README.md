@@ -104,9 +104,10 @@ State at this commit: the patches, the ECO flow, its configuration and the
 specification of both widths are in place, and the bench, mutants and
 coverage pass on the patched RTL through the ECO's configuration. The ECO's
 edit list, applied to release 1.0's final database and placed, passes the
-sign-off's equivalence check against the patched netlist and its [frozen]
-check against release 1.0, and the scan shift simulation through all 24
-chains with the ECO's chain file (run 13, third try). Its routed database is not
+sign-off's equivalence check against the patched netlist, its [frozen]
+check against release 1.0, its structure, crossings, rtl, gatesim and size
+checks, the four-state simulation and the scan shift simulation through all
+24 chains with the ECO's chain file (run 13, third try). Its routed database is not
 finished: two earlier tries stopped in detailed routing (runs/13_eco1.rst),
 so the ECO has no sign-off run, and release 1.1 is not made. The clean
 `make signoff` of a closing commit that would make it has not been run.
@@ -144,8 +145,9 @@ ECO's configuration with the locked limits, its [frozen] table and goals;
 its flow from synthesis to the edit list, placement, clock and scan of the
 new flops; the bench, mutants and coverage of the patched RTL through the
 ECO's configuration (bench 21 of 21; mutants 96.7% / 85%; coverage 99.0% /
-95.3%), and its equivalence and [frozen] checks on the edited, placed
-database (run 13). CI runs the ECO's lock, design and bench.
+95.3%), and on the edited, placed database the sign-off's equiv, frozen,
+structure, crossings, rtl, gatesim and size checks, four-state and scan
+shift (run 13). CI runs the ECO's lock, design and bench.
 
 Open, each with its figure:
 
