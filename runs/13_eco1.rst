@@ -25,6 +25,20 @@ rounds.sh), each round timed on its own extraction. Fill, GDS, netlist and
 parasitics come from release 1.0's own stage scripts, run on the ECO's
 folder.
 
+Build
+=====
+
+Run 13 ran in the working tree, not in a clean clone. Its build folder is a
+copy of run 12's clean build (release 1.0's databases, netlists and
+parasitics of both levels, unchanged: the top's final.odb md5 14c9839e...),
+and the ECO's stages were made there by flow/eco1.mk. The first try ran the
+scripts of commit 7b5b150, the second those of commit 7361fa2 without its
+carrying of no-access nets, and the third those of commit 9f64554. The
+bench, mutants and coverage of the patched RTL ran at commit f9f3031
+(bench 21 of 21; mutants 96.7% of all and 85% of control mutants by the
+design's own bench alone, with the survivors of release 1.0, power.sv:91
+and hist.sv:55; coverage 99.0% of lines and 95.3% of branches).
+
 The edit list
 =============
 
@@ -176,6 +190,23 @@ chain       release 1.0      ECO 1
 22          1,253 inverted   1,253 inverted
 23          270 true         278 true
 ==========  ===============  ===============
+
+Where the new cells stand
+=========================
+
+Each new cell started at the mean place of its placed neighbours, and
+those means fall close together, since the new cones read the AXI block,
+the frame counter and the power sums of all four channels. Of the third
+try's 552 cells, 373 stand in four 10 by 10 um bins at x 130 to 150 um and
+y 130 to 160 um, where cell area fills 45 to 59% of the bin, while the bins
+just east of them (x 150 to 160 um) hold 12 to 17%. The first two tries'
+leftover markers lay in the same place. The new nets' demand meets there
+in a region whose rows were already full, which is the likely cause of the
+routes that stalled: the next try should spread the new cells over the
+free bins beside their neighbours, with a density cap when they are
+legalized, rather than a site of padding each. The placement was read from
+the database by query (cell area per bin), and the congestion map of a
+global route of the third try has not been read.
 
 Not run
 =======
