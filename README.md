@@ -107,15 +107,17 @@ edit list, applied to release 1.0's final database and placed, passes the
 sign-off's equivalence check against the patched netlist, its [frozen]
 check against release 1.0, its structure, crossings, rtl, gatesim and size
 checks, the four-state simulation and the scan shift simulation through all
-24 chains with the ECO's chain file (run 13, third try). Its routed database is not
-finished: two earlier tries stopped in detailed routing (runs/13_eco1.rst),
-so the ECO has no sign-off run, and release 1.1 is not made. The clean
-`make signoff` of a closing commit that would make it has not been run.
+24 chains with the ECO's chain file (run 13, third try). Its routed
+database is not finished: two earlier tries stopped in detailed routing
+(runs/13_eco1.rst), so the ECO has no sign-off run, and release 1.1 is not
+made. The clean `make signoff` of a closing commit that would make it has
+not been run. Run 13 ran in the working tree on a copy of run 12's clean
+build, at the commits that its record names.
 
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | b53c2e1 (its build inputs are those of e4270bd) | run 12 | signed off at both levels |
-| 1.1 | not yet made | run 13 (working tree, not a clean run) | bench, mutants, coverage, equiv and frozen pass; detailed route and sign-off open |
+| 1.1 | not yet made | run 13 (working tree, not a clean run) | bench, mutants, coverage and the logic checks pass; detailed route and sign-off open |
 
 ## Closed and open
 
@@ -154,6 +156,8 @@ Open, each with its figure:
 - ECO 1's routed database: two tries stopped in detailed routing, the
   first with 490 violations left after 16 iterations, the second on a
   wrong reuse of a net that the equivalence check found (runs/13_eco1.rst);
+  the new cells stand clumped (373 of 552 in four 10 um bins), the likely
+  cause of the stalled routes, and the next try spreads them;
   the ECO's rounds, its fill and GDS, its sign-off run, the own checks on
   its database and its hand-off views have not run to the end
   (signoff/pending, a row of the project's own);
