@@ -176,6 +176,10 @@ The four-state simulation (``make four-state``) on that netlist passed:
 ``four state: 8 control outputs, 0 unknown in the window from 207.5 to
 464.1 ns``.
 
+The pin order check (scripts/pin_order.tcl) on that database against the
+committed table passed: ``PIN ORDER PASS bbc_top: 363 signal pins and 2
+supply pins as in doc/pin_order_bbc_top.rst``.
+
 The scan shift simulation (``make scan-shift``, scripts/scan_shift.tcl) on
 the netlist of that database, with the chain file that the ECO wrote,
 passed: ``scan shift: 24 chains, 24 pass, 0 fail``. Chain 21 grew from 1,253
@@ -190,6 +194,24 @@ chain       release 1.0      ECO 1
 22          1,253 inverted   1,253 inverted
 23          270 true         278 true
 ==========  ===============  ===============
+
+Mutants and the reference model
+===============================
+
+The sign-off's mutant draw on the patched RTL (96.7% of all, 85% of control
+mutants, by the design's own bench alone) put no mutant on a line that the
+ECO changed, and its two survivors are release 1.0's (power.sv:91,
+hist.sv:55). Two further draws with other seeds, run outside the sign-off
+command's default, left one control survivor in axi_regs: ``write_ready``
+inverted in the condition that loads ``write_value`` (axi_regs.sv, line
+237 of the patched copy). The value it loads is the one the master holds
+stable through its handshake, so no AXI transfer that keeps the protocol
+shows it; no test was added, and it is listed. The bench's integration
+checks use the bench's own register model, written from the interface
+specification; the reference model's width parameter (model/top.py) was
+compared with the patched RTL in a scratch simulation that is not part of
+the project, so the bench does not yet check against the reference model
+for this change.
 
 Where the new cells stand
 =========================

@@ -106,8 +106,9 @@ coverage pass on the patched RTL through the ECO's configuration. The ECO's
 edit list, applied to release 1.0's final database and placed, passes the
 sign-off's equivalence check against the patched netlist, its [frozen]
 check against release 1.0, its structure, crossings, rtl, gatesim and size
-checks, the four-state simulation and the scan shift simulation through all
-24 chains with the ECO's chain file (run 13, third try). Its routed
+checks, the four-state simulation, the pin order check and the scan shift
+simulation through all 24 chains with the ECO's chain file (run 13, third
+try). Its routed
 database is not finished: two earlier tries stopped in detailed routing
 (runs/13_eco1.rst), so the ECO has no sign-off run, and release 1.1 is not
 made. The clean `make signoff` of a closing commit that would make it has
@@ -208,6 +209,10 @@ Known weaknesses, each listed where it is measured:
 - release 1.0's bench drops an ADC clock edge now and then (a half period
   compared exactly in floating point); the ECO's bench patch corrects it,
   and the released bench stays as it is;
+- a mutant draw with another seed left `write_ready` inverted in the load
+  of axi_regs' `write_value` alive, which no AXI transfer that keeps the
+  protocol shows; the bench's integration checks use its own register
+  model, not the reference model's width parameter (runs/13_eco1.rst);
 - a split byte write of INTEGRATION passes through an intermediate value,
   and nothing records that a histogram count clipped or how many intervals
   a finished integration had (interface specification, section 5).
