@@ -230,6 +230,14 @@ legalized, rather than a site of padding each. The placement was read from
 the database by query (cell area per bin), and the congestion map of a
 global route of the third try has not been read.
 
+CI
+==
+
+A clean clone of commit e9bf1ad with an empty HOME ran ``bash .ci/run`` at
+a lower priority beside the third try's detailed route: ``ci: 11 passed, 0
+failed`` in 1,055 s, ECO 1's lock, design and bench among them (156 s). An
+earlier trial of commit f9f3031 passed the same way in 1,334 s.
+
 Not run
 =======
 
