@@ -241,8 +241,10 @@ earlier trial of commit f9f3031 passed the same way in 1,334 s.
 Not run
 =======
 
-At this record's commit the third try's rounds were running (round 1: 552
-cells added, 292 removed, 934 nets to route, no start cell moved). Its
+The third try's rounds were stopped before the session ended, in the
+second iteration of round 1's detailed route (round 1: 552 cells added,
+292 removed, 934 nets to route, no start cell moved; 3,338 violations after
+the first iteration). Its
 detailed route, extraction, repair of the new cones, fill, GDS, the sign-off
 run of signoff/bbc_top_eco1.toml, the slack of the new paths
 (``make eco1-paths``), the own checks on the routed database
