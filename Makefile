@@ -301,9 +301,12 @@ eco1-except:
 
 # Slack of the ECO's new paths and the design's worst paths before and after
 eco1-paths:
-	LEVEL=bbc_top PROJECT=$(CURDIR) BUILD=$(ECO1) RELEASE=build/bbc_top \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/bbc_top_eco1/paths.tcl \
-	  | tee $(ECO1)/logs/paths.log
+	LEVEL=bbc_top PROJECT=$(CURDIR) DB=build/bbc_top/final.odb SPEF=build/bbc_top/final.spef \
+	  CONES=$(ECO1)/cones.tcl openroad -no_init -no_splash -threads $(THREADS) -exit \
+	  flow/bbc_top_eco1/paths.tcl | tee $(ECO1)/logs/paths_release.log; \
+	LEVEL=bbc_top PROJECT=$(CURDIR) DB=$(ECO1)/final.odb SPEF=$(ECO1)/final.spef \
+	  CONES=$(ECO1)/cones.tcl openroad -no_init -no_splash -threads $(THREADS) -exit \
+	  flow/bbc_top_eco1/paths.tcl | tee $(ECO1)/logs/paths.log
 
 eco1-checks:
 	status=0; \

@@ -282,9 +282,144 @@ if {$round == 1} {
     if {![dict exists $location $inst]} {
       error "eco: [$inst getName] shares no net with a placed cell"
     }
-    $inst setLocation {*}[dict get $location $inst]
+  }
+
+  # The north region is about 60 to 70% full of the release's cells, and
+  # the mean places above fall on a few bins, which then run to 86%. So
+  # each new cell goes to the nearest 5 um bin, within 10 um of its mean
+  # place, whose cells, the new ones with their padding included, stay at
+  # or under 75% of its row area; where no bin that near has room, to the
+  # least full of them, and where none lies that near (a mean place off
+  # the north region's rows), to the nearest bin. Going further spreads the cones' nets over the
+  # SRAMs, where the global router found no way through in a trial. The
+  # cells are taken in order of distance from their common centre, so that
+  # they keep their order outwards, and each bin spreads its cells over its
+  # area by a Halton sequence for the legalizer to start from.
+  set bin_size [expr {5 * $dbu}]
+  set fill_limit 0.75
+  set reach [expr {10 * $dbu}]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+  # Area of a box that falls on each bin, added to an array
+  proc add_area {name box} {
+    upvar $name areas
+    global bin_size
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin_size}]} {$bx * $bin_size < $x1} {incr bx} {
+      for {set by [expr {$y0 / $bin_size}]} {$by * $bin_size < $y1} {incr by} {
+        set dx [expr {min($x1, ($bx + 1) * $bin_size) - max($x0, $bx * $bin_size)}]
+        set dy [expr {min($y1, ($by + 1) * $bin_size) - max($y0, $by * $bin_size)}]
+        if {$dx <= 0 || $dy <= 0} continue
+        if {![info exists areas($bx,$by)]} { set areas($bx,$by) 0.0 }
+        set areas($bx,$by) [expr {$areas($bx,$by) + double($dx) * $dy}]
+      }
+    }
+  }
+  array set row_area {}
+  array set used_area {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    add_area row_area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $is_new $inst] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    add_area used_area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set bins {}
+  foreach key [lsort -dictionary [array names row_area]] {
+    lassign [split $key ,] bx by
+    if {($by + 0.5) * $bin_size < $north} continue
+    if {$row_area($key) < 0.5 * $bin_size * $bin_size} continue
+    if {![info exists used_area($key)]} { set used_area($key) 0.0 }
+    lappend bins [list $bx $by]
+  }
+
+  set centre_x 0
+  set centre_y 0
+  foreach inst $new_cells {
+    lassign [dict get $location $inst] x y
+    incr centre_x $x
+    incr centre_y $y
+  }
+  set centre_x [expr {$centre_x / [llength $new_cells]}]
+  set centre_y [expr {$centre_y / [llength $new_cells]}]
+  set order {}
+  foreach inst $new_cells {
+    lassign [dict get $location $inst] x y
+    lappend order [list [expr {hypot($x - $centre_x, $y - $centre_y)}] [$inst getName] $inst]
+  }
+
+  proc halton {index base} {
+    set result 0.0
+    set fraction [expr {1.0 / $base}]
+    while {$index > 0} {
+      set result [expr {$result + $fraction * ($index % $base)}]
+      set index [expr {$index / $base}]
+      set fraction [expr {$fraction / $base}]
+    }
+    return $result
+  }
+
+  array set bin_cells {}
+  set moved_far 0
+  set over_limit 0
+  set displacement 0.0
+  foreach entry [lsort -real -index 0 [lsort -index 1 $order]] {
+    set inst [lindex $entry 2]
+    lassign [dict get $location $inst] x y
+    set box [$inst getBBox]
+    set area [expr {double([$box getDX] + 2 * $site_width) * [$box getDY]}]
+    set best ""
+    set emptiest ""
+    set nearest ""
+    foreach candidate $bins {
+      lassign $candidate bx by
+      set key $bx,$by
+      set distance [expr {hypot(($bx + 0.5) * $bin_size - $x, ($by + 0.5) * $bin_size - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $key
+        set nearest_distance $distance
+      }
+      if {$distance > $reach} continue
+      set fill [expr {($used_area($key) + $area) / $row_area($key)}]
+      if {$emptiest eq "" || $fill < $emptiest_fill} {
+        set emptiest $key
+        set emptiest_fill $fill
+      }
+      if {$fill > $fill_limit} continue
+      if {$best eq "" || $distance < $best_distance} {
+        set best $key
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set best $emptiest
+      incr over_limit
+    }
+    if {$best eq ""} {
+      set best $nearest
+    }
+    set used_area($best) [expr {$used_area($best) + $area}]
+    if {![info exists bin_cells($best)]} { set bin_cells($best) 0 }
+    incr bin_cells($best)
+    lassign [split $best ,] bx by
+    set index $bin_cells($best)
+    set new_x [expr {int(($bx + [halton $index 2]) * $bin_size)}]
+    set new_y [expr {int(($by + [halton $index 3]) * $bin_size)}]
+    set distance [expr {hypot($new_x - $x, $new_y - $y) / $dbu}]
+    set displacement [expr {$displacement + $distance}]
+    if {$distance > 10} { incr moved_far }
+    $inst setLocation $new_x $new_y
     $inst setPlacementStatus PLACED
   }
+  set fullest 0.0
+  foreach key [array names bin_cells] {
+    set fullest [expr {max($fullest, $used_area($key) / $row_area($key))}]
+  }
+  puts [format "eco: new cells spread over %d bins of 5 um, the fullest at %.1f%% with padding (%d cells over %.0f%%); %.1f um from the mean place on average, %d cells more than 10 um" \
+    [array size bin_cells] [expr {100 * $fullest}] $over_limit [expr {100 * $fill_limit}] \
+    [expr {$displacement / [llength $new_cells]}] $moved_far]
 
   # Only the new cells move when they are legalized, each with a site free
   # on either side for its pins' access, as they land among placed cells.
@@ -307,6 +442,21 @@ if {$round == 1} {
     }
   }
   puts "eco: new cells placed, $south_of_north of them south of the north region's edge"
+
+  # The fill of the bins that took new cells, as legalized
+  array unset used_area
+  array set used_area {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    add_area used_area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set fills {}
+  foreach key [array names bin_cells] {
+    lappend fills [expr {100 * $used_area($key) / $row_area($key)}]
+  }
+  set fills [lsort -real -decreasing $fills]
+  puts [format "eco: legalized fill of those bins without padding: highest %.1f%%, median %.1f%%" \
+    [lindex $fills 0] [lindex $fills [expr {[llength $fills] / 2}]]]
 
   # ----------------------------------------------------------------------------
   # Clock and scan of the new registers
@@ -518,10 +668,55 @@ if {[file exists $previous/access_nets.txt]} {
   close $channel
 }
 
+# A new, moved or resized cell can stand on the wires of nets that it does
+# not touch (an M1 landing or a V1 over its pins); in run 13's first try
+# the router left 490 markers of that kind standing through its last
+# iterations. So the router's own rule check runs over those cells' area
+# first, and every net of the release that it names there loses its wires
+# and is routed again with the changed nets.
+set placed_box {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name]
+      && [dict get $start_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  set box [$inst getBBox]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {![llength $placed_box]} {
+    set placed_box $corners
+  } else {
+    lassign $placed_box x0 y0 x1 y1
+    set placed_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+set conflict_nets {}
+if {[llength $placed_box]} {
+  lassign $placed_box x0 y0 x1 y1
+  set margin $dbu
+  drt::check_drc -output_file $build/logs/placed_drc.rpt \
+    -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  set channel [open $build/logs/placed_drc.rpt]
+  set markers [read $channel]
+  close $channel
+  foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\[ [ \\] ]} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: the rule check names net $name, which is not in the database"
+    }
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    lappend conflict_nets [$net getName]
+  }
+  set conflict_nets [lsort -unique $conflict_nets]
+  puts "eco: the rule check over the placed cells' area finds [regexp -all {violation type} $markers] markers; [llength $conflict_nets] nets with wires named in them lose their wires"
+}
+
 set rerouted {}
 dict for {name pins} [net_pins] {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins
-      && $name ni $access_nets} continue
+      && $name ni $access_nets && $name ni $conflict_nets} continue
   lappend rerouted $name
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
