@@ -86,7 +86,7 @@ $(ECO)/cones.tcl: $(call sums,$(RELEASE)/synth.v $(ECO)/synth.v bbc_top_eco1/con
 # ------------------------------------------------------------------------------
 
 ECO_SCRIPTS := bbc_top_eco1/eco.tcl bbc_top_eco1/rounds.sh bbc_top_eco1/violations.py \
-               scripts/extract.tcl
+               bbc_top_eco1/access_nets.txt scripts/extract.tcl
 
 $(ECO)/eco.odb: $(call sums,$(RELEASE)/final.odb $(RELEASE)/final.spef $(RELEASE)/scan_chains.txt \
                              $(ECO)/cones.tcl $(ECO_SCRIPTS) $(STAGE_INPUTS))

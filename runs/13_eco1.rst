@@ -77,8 +77,8 @@ The first try copied every gate of the new cones (874 without buffers)
 and removed 438 dead cells; 1,422 nets were routed again. Detailed routing
 stopped twice on DRT-1231 (no access point on
 ``gen_channel[2].u_power/usb_power[18]$_DFFE_PP_/SE`` and one more pin,
-neither touched), and after their nets lost their wires it ended its 16
-iterations with 490 violations, the same number for the last 14 of them:
+neither touched), and after their nets lost their wires it ended its 17
+iterations with 490 violations, the same number for the last 13 of them:
 
 ==========================  ======
 violation type              count
@@ -220,15 +220,69 @@ Each new cell started at the mean place of its placed neighbours, and
 those means fall close together, since the new cones read the AXI block,
 the frame counter and the power sums of all four channels. Of the third
 try's 552 cells, 373 stand in four 10 by 10 um bins at x 130 to 150 um and
-y 130 to 160 um, where cell area fills 45 to 59% of the bin, while the bins
-just east of them (x 150 to 160 um) hold 12 to 17%. The first two tries'
-leftover markers lay in the same place. The new nets' demand meets there
-in a region whose rows were already full, which is the likely cause of the
-routes that stalled: the next try should spread the new cells over the
-free bins beside their neighbours, with a density cap when they are
-legalized, rather than a site of padding each. The placement was read from
-the database by query (cell area per bin), and the congestion map of a
-global route of the third try has not been read.
+y 130 to 160 um. Measured against the area of the rows in each bin (an
+earlier count against the whole bin's area gave 45 to 59%), the release's
+own cells fill 57% of the north region's rows on average and 60 to 70% of
+most of its 10 um bins; with the new cells the four bins reach 70 to 86%.
+The first two tries' leftover markers lay in the same place.
+
+The router's own rule check (``drt::check_drc``) over the new cells' area
+of the placed, unrouted database also names the release's wires that the
+new cells stand on: 180 shorts and 3 cut shorts in the fifth try's check,
+most of them between an old net's M1 or V1 landing and a new cell's pin or
+obstruction (``net:beat_data[35]`` over ``pps_count[11]``, for one). Such
+a wire belongs to a net that the ECO does not otherwise touch, so nothing
+asked the router to move it; in the first try 490 markers stood unchanged
+through its last 13 iterations, the last 12 of which took no time. The same check
+on release 1.0's final database over the same area, with its fillers,
+gives 158 markers of other kinds (108 Lef58EolKeepOut, 27 Metal Spacing,
+12 Lef58SpacingEndOfLine, 8 Corner Spacing, 3 Min Width) that its own
+detailed route, which ended with none, did not report.
+
+Fourth try, stopped
+===================
+
+The fourth try (commit 69b708f's placement without its reach, a fill
+limit of 70% and no rule check) spread the 552 cells over 59 bins of 5 um,
+the fullest at 70% of row area with padding, 17.6 um on average from their
+mean places and 425 of them more than 10 um away, across the SRAMs of
+channels 1 and 2. Its incremental global route of 936 nets had not ended
+after 25 minutes (four passes over the dirty nets), against a few minutes
+for the third try, and was stopped. Its congestion map was not read: the
+incremental router's report counts only the rerouted nets (1.3% of the
+resources in the third try), and a replay of the edits in a session of its
+own rerouted no net, so the cause is not known.
+
+Fifth try
+=========
+
+The fifth try (commit 69b708f) places each new cell in the nearest 5 um
+bin within 10 um of its mean place that stays at or under 75% of its row
+area with the cells' padding, else in the least full bin within that
+reach: 47 bins, 202 cells over the limit, 7.3 um on average from the mean
+place, 64 cells more than 10 um away; the legalized fill of those bins has
+a median of 72.4%. The rule check over the placed cells' area then found
+933 markers, and the 342 nets with wires named in them lost their wires;
+990 nets were routed (932 of them by the incremental global route, which
+ended in a few minutes). The detailed route went 4,049 and 397 violations
+in its first two iterations, then met DRT-1231 on
+``gen_channel[3].u_hist/valid_bits1[51]$_SDFFE_PP0P_/D`` again, as the
+second try did, 70% of the way through its third iteration with 321
+violations counted, and started over after that net lost its wires.
+
+The second attempt counted 321 violations from the first percent of its
+first iteration, went 4,371, 714, 604, 331 and then 321 for 13 iterations,
+the last 12 of them taking no time. The 228 nets named in its markers lost
+their wires, and the third attempt went 1,956, 423, 353 and then 321 for
+14 iterations. Its report was the same as the second attempt's, marker for
+marker, although the nets under them had been routed again: 123
+Lef58EolKeepOut, 80 Short, 78 Metal Spacing, 24 Lef58SpacingEndOfLine, 15
+Lef58CutSpacingTable and 1 Min Step, 240 of them on M2, in the bins at x
+110 to 160 um and y 130 to 165 um. The router reads the markers that the
+database holds at its start and keeps them, so the 321 were the first
+attempt's, carried into each later attempt. The first try's 490 stood the
+same way after its own DRT-1231. The fourth attempt was stopped. Each
+attempt had taken about 45 minutes.
 
 CI
 ==

@@ -284,17 +284,18 @@ if {$round == 1} {
     }
   }
 
-  # The north region is about 60 to 70% full of the release's cells, and
-  # the mean places above fall on a few bins, which then run to 86%. So
-  # each new cell goes to the nearest 5 um bin, within 10 um of its mean
-  # place, whose cells, the new ones with their padding included, stay at
-  # or under 75% of its row area; where no bin that near has room, to the
-  # least full of them, and where none lies that near (a mean place off
-  # the north region's rows), to the nearest bin. Going further spreads the cones' nets over the
-  # SRAMs, where the global router found no way through in a trial. The
-  # cells are taken in order of distance from their common centre, so that
-  # they keep their order outwards, and each bin spreads its cells over its
-  # area by a Halton sequence for the legalizer to start from.
+  # The north region is about 60 to 70% full of the release's cells (by
+  # row area), and the mean places above fall on a few bins, which then
+  # run to 86%. So each new cell goes to the nearest 5 um bin, within 10 um
+  # of its mean place, whose cells, the new ones with their padding
+  # included, stay at or under 75% of its row area; where no bin that near
+  # has room, to the least full of them, and where none lies that near (a
+  # mean place off the north region's rows), to the nearest bin. A trial
+  # that spread them further, at 70% without a reach, carried the cones'
+  # nets past the SRAMs, and its global route did not end in 25 minutes.
+  # The cells are taken in order of distance from their common centre, so
+  # that they keep their order outwards, and each bin spreads its cells
+  # over its area by a Halton sequence for the legalizer to start from.
   set bin_size [expr {5 * $dbu}]
   set fill_limit 0.75
   set reach [expr {10 * $dbu}]
@@ -661,9 +662,14 @@ dict for {name cell} $start_cells {
 
 # Nets whose pins the router found without access point in the round
 # before lose their wires from the start, as a new session meets them again.
+# Round 1 starts from flow/bbc_top_eco1/access_nets.txt, the nets that met
+# DRT-1231 in run 13's second and fifth tries, each in the third iteration
+# of a detailed route that then had to start over.
 set access_nets {}
-if {[file exists $previous/access_nets.txt]} {
-  set channel [open $previous/access_nets.txt]
+set access_file [expr {$round == 1 ? "$project/flow/bbc_top_eco1/access_nets.txt"
+                                   : "$previous/access_nets.txt"}]
+if {[file exists $access_file]} {
+  set channel [open $access_file]
   set access_nets [split [string trim [read $channel]] "\n"]
   close $channel
 }
@@ -735,6 +741,17 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set report $build/logs/eco_drc.rpt
 set routed 0
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  # The router reads the markers that the database holds, its own from an
+  # attempt before and the rule check's, and keeps them: in run 13's fifth
+  # try 321 markers of an attempt that stopped on DRT-1231 stood through
+  # two more attempts, unchanged, while the nets under them were routed
+  # again. Each attempt starts with none.
+  set stale 0
+  foreach category [$block getMarkerCategories] {
+    incr stale [$category getMarkerCount]
+    odb::dbMarkerCategory_destroy $category
+  }
+  puts "eco: detailed route, attempt $attempt, $stale markers of the database cleared"
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report -droute_end_iter 16 -verbose 1}]
   set messages [utl::teeStringEnd]
