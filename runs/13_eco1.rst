@@ -34,6 +34,11 @@ parasitics of both levels, unchanged: the top's final.odb md5 14c9839e...),
 and the ECO's stages were made there by flow/eco1.mk. The first try ran the
 scripts of commit 7b5b150, the second those of commit 7361fa2 without its
 carrying of no-access nets, and the third those of commit 9f64554. The
+fourth ran a form of commit 69b708f's placement that was never committed
+(a fill limit of 70%, no reach, no rule check), the fifth commit 69b708f
+and the sixth commit b554a11; the scratch trials of the repair ran the
+scripts of the commit after b554a11 in its final or an earlier form, as
+their paragraphs say. The
 bench, mutants and coverage of the patched RTL ran at commit f9f3031
 (bench 21 of 21; mutants 96.7% of all and 85% of control mutants by the
 design's own bench alone, with the survivors of release 1.0, power.sv:91
@@ -242,8 +247,8 @@ detailed route, which ended with none, did not report.
 Fourth try, stopped
 ===================
 
-The fourth try (commit 69b708f's placement without its reach, a fill
-limit of 70% and no rule check) spread the 552 cells over 59 bins of 5 um,
+The fourth try (commit 69b708f's placement in an uncommitted form: no
+reach, a fill limit of 70% and no rule check) spread the 552 cells over 59 bins of 5 um,
 the fullest at 70% of row area with padding, 17.6 um on average from their
 mean places and 425 of them more than 10 um away, across the SRAMs of
 channels 1 and 2. Its incremental global route of 936 nets had not ended
@@ -278,11 +283,74 @@ their wires, and the third attempt went 1,956, 423, 353 and then 321 for
 marker, although the nets under them had been routed again: 123
 Lef58EolKeepOut, 80 Short, 78 Metal Spacing, 24 Lef58SpacingEndOfLine, 15
 Lef58CutSpacingTable and 1 Min Step, 240 of them on M2, in the bins at x
-110 to 160 um and y 130 to 165 um. The router reads the markers that the
-database holds at its start and keeps them, so the 321 were the first
-attempt's, carried into each later attempt. The first try's 490 stood the
-same way after its own DRT-1231. The fourth attempt was stopped. Each
-attempt had taken about 45 minutes.
+110 to 160 um and y 130 to 165 um. The reading of this: the router reads
+the markers that the database holds at its start and keeps them, so the
+321 were the first attempt's, carried into each later attempt; the first
+try's 490 stood the same way after its own DRT-1231. The fourth attempt
+was stopped. Each attempt had taken about 45 minutes.
+
+Sixth try
+=========
+
+The sixth try (commit b554a11) clears the database's markers before each
+detailed-route attempt and starts round 1 with the net of
+``valid_bits1[51]`` already without wires (flow/bbc_top_eco1/access_nets.txt).
+Placement and the rule check are the fifth try's (552 cells added, 292
+removed, 933 markers, 342 nets losing their wires), and 991 nets were
+routed; no cell of the start moved. The first attempt cleared the rule
+check's 933 markers and went 4,055, 394, 288, 5, 1 and 0 violations in six
+iterations (54 min). The reading above holds: with no marker carried in,
+the route ended clean in one attempt.
+
+Round 1's own extraction (flow/scripts/extract.tcl, read by
+flow/bbc_top_eco1/violations.py)::
+
+    eco 1 round 1, extracted: slow setup -523.1 hold -45.8 ps; fast setup
+    191.8 hold -35.7 ps; 277 electrical violators
+
+The setup misses are in the new cones: ``s_axi_rdata[8]``, ``[11]`` and
+``[10]`` at -354.7, -339.6 and -273.9 ps (cfg_clk) and ``pps_count[10]``,
+``[4]`` and ``[6]`` at -70.9, -52.9 and -52.3 ps (core_clk), at SS. The
+electrical violators are inputs of the copied gates, the worst at -549.8 ps
+of slew slack (``eco1_u_axi_regs__3736_/A2``), and four outputs of the
+release's cells whose nets the new cones now also load
+(``u_axi_regs/_3081_/Y`` -43.4 ps of slew slack, ``_3093_``, ``_3076_``,
+``u_pps_frame/_233_``). The edit list copies gates, not synthesis buffers,
+so a decode net of the read mux drives all of its loads from one small
+gate; that is the cause. The hold misses are at the D pins of the new
+``integration_length`` flops (-35.7 ps at FF), whose clock leaf arrives
+later than the register that launches their data. Round 2 repairs the new
+cones on this extraction (repair_design with a slew margin of 10%, then
+setup and hold repair with an 8 ps margin), with every other cell and net
+held.
+
+Round 2 stopped in its first command of repair: ``[ERROR RSZ-3006] Failed
+to insert buffer before loads for net u_axi_regs/_0788_``, after
+``Load pin 'u_axi_regs/_3430_/B' is dont_touch``. The net is one of the
+release's that the new cones read, so it was free while its other loads
+were held. With every net that has a pin on a held cell held too, a trial
+of round 2 in a scratch folder got through repair_design (one slew
+violation seen, two buffers, on the resizer's own wire-load estimate, as
+it had no parasitics estimated) and then stopped in setup repair on
+``[ERROR ODB-0372] Attempt to disconnect iterm eco1_u_axi_regs__3743_/A2 of
+dont_touch net u_axi_regs/_0701_``, a pin swap. With pin swaps, gate clones
+and buffer removal left out, setup repair ran 52 passes and more with the
+worst slack held at -514.3 ps (from -523.1 ps) and 11 cells resized, no
+buffer, and the trial was stopped: on routed parasitics, with the copied
+decode nets unbuffered and every net that touches a release cell held,
+the repair has little left that it may change.
+
+So round 1 now also repairs the new cones on placement parasitics right
+after they are placed and stitched, before any routing, with the same
+holds, where release 1.0's own flow buffered its netlist; the later rounds
+repair on their extraction as before. A trial of that round 1 in a scratch
+folder (the working tree after commit b554a11, stopped in its setup
+repair) showed that the misses are not electrical: on placement
+parasitics repair_design found no slew, capacitance or fanout violation,
+and setup repair started at -374.5 ps on 67 endpoints (worst
+``s_axi_rdata[13]``) and stayed at -374.2 ps through 40 passes, resizing 11
+cells and inserting no buffer. The path itself was not read in this
+session; the cause of the read-back's -374 ps is open.
 
 CI
 ==
@@ -295,17 +363,36 @@ earlier trial of commit f9f3031 passed the same way in 1,334 s.
 Not run
 =======
 
-The third try's rounds were stopped before the session ended, in the
-second iteration of round 1's detailed route (round 1: 552 cells added,
-292 removed, 934 nets to route, no start cell moved; 3,338 violations after
-the first iteration). Its
-detailed route, extraction, repair of the new cones, fill, GDS, the sign-off
-run of signoff/bbc_top_eco1.toml, the slack of the new paths
-(``make eco1-paths``), the own checks on the routed database
-(``make eco1-checks``) and the hand-off of release 1.1 have not run to the
-end, and no figure of them is given. The clean ``make signoff`` of a
-closing commit, which would build release 1.0 and the ECO from an empty
-build folder, has not been run; release 1.0's part alone took 2 h 48 min.
+The sixth try's round 2 did not run to its end (above): its repair,
+detailed route and extraction, any round 3, fill, GDS, the sign-off run of
+signoff/bbc_top_eco1.toml, the slack of the new paths on the ECO's
+database (``make eco1-paths``), the own checks on the routed database
+(``make eco1-checks``) and the hand-off of release 1.1 have not run, and no
+figure of them is given. The script now in the tree (round 1's repair, the
+held nets, the moves left out) has run only in the two scratch trials
+above, up to setup repair. The clean ``make signoff`` of a closing commit,
+which would build release 1.0 and the ECO from an empty build folder, has
+not been run; release 1.0's part alone took 2 h 48 min, and round 1 of the
+ECO about 1 h 40 min (placement and rule check 20 min, global route and
+pin access 20 min, detailed route 54 min, extraction 3 min).
+
+make eco1-paths was run on release 1.0's final database only, at commit
+69b708f (the ECO's registers that are not there show as '-')::
+
+    paths                          corner   setup ps    hold ps
+    D of the changed registers     slow         80.6       83.8
+    D of the changed registers     fast        465.8       25.1
+    worst setup paths at slow (ps):
+          35.4  u_channel0/scan_out[4] -> scan_out[4]
+          70.4  s_axi_araddr[9] -> u_axi_regs/s_axi_rdata[1]$_SDFFE_PN0P_/D
+          80.6  s_axi_araddr[3] -> u_axi_regs/s_axi_rdata[10]$_SDFFE_PN0P_/D
+    worst hold paths at fast (ps):
+          12.0  gen_channel[1].u_irr_loop/imag_sum[8]$_DFFE_PP_/QN ->
+                gen_channel[1].u_hist/write_count[19]$_DFF_P_/SI
+
+An earlier form of the script looked the changed registers up by pattern
+and missed 16 of the 18 through their escaped brackets, with only a
+warning; it now looks each name up whole and stops on a missing one.
 
 The ECO's own scripts were seen to refuse bad input: the extraction reader
 (flow/bbc_top_eco1/violations.py) exits 2 with ``unparsed: 0 slack lines``

@@ -65,4 +65,12 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
 13    bbc_top      ECO 1, third try: edit                                                              13_eco1.rst
                    list placed, equiv and
                    frozen PASS (unrouted)
+13    bbc_top      ECO 1, fourth try:                                                                  13_eco1.rst
+                   global route stopped
+13    bbc_top      ECO 1, fifth try:                                                321                13_eco1.rst
+                   route stopped (markers
+                   carried over)
+13    bbc_top      ECO 1, sixth try:        -523.1             -35.7                0                  13_eco1.rst
+                   round 1 routed, own
+                   extraction
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

@@ -86,6 +86,83 @@ proc dead {inst} {
 }
 
 # ==============================================================================
+# Repair of the ECO's cones
+# ==============================================================================
+
+# Repair may change the ECO's cells and the nets whose every cell is the
+# ECO's, and nothing else. Everything else is held with dont_touch for the
+# repair and released after it, and only the ECO's cells move when they are
+# legalized.
+proc repair_cones {eco_cells} {
+  global block start_cells
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $eco_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+  # A net with a pin on a held cell is held too: the resizer cannot put a
+  # buffer in front of a held load, and stops (RSZ-3006, run 13's sixth
+  # try, on u_axi_regs/_0788_, a release net that the new cones read). So
+  # repair works on the nets whose every cell is the ECO's, and resizes the
+  # ECO's cells on the others.
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial]} continue
+    set held_pin 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $eco_cells [[$iterm getInst] getName]]} {
+        set held_pin 1
+        break
+      }
+    }
+    if {!$held_pin} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+  puts "eco: [dict size $eco_cells] cells of the ECO free for repair, [llength $held_cells] cells and [llength $held_nets] nets held"
+
+  # The resizer legalizes with the detailed placer, which needs its grid
+  detailed_placement
+
+  # The AXI and 1PPS inputs are timed on scan_clk for hold as well, as the
+  # sign-off's shift mode times them (0 to 1 ns at the port).
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay \
+    [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
+                s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready pps_in}]
+
+  # Pin swaps, gate clones and buffer removal reconnect the inputs of a
+  # gate, which are often held nets here, and the database refuses that
+  # (ODB-0372 in run 13's sixth try, on a pin swap of a copied gate that
+  # reads u_axi_regs/_0701_); sizing and buffering change only the ECO's
+  # own cells and nets.
+  repair_design -slew_margin 10
+  repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin 8 -verbose
+
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $eco_cells [$inst getName]]
+        && [dict exists $start_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+}
+
+# ==============================================================================
 # Round 1: the edit list
 # ==============================================================================
 
@@ -555,6 +632,26 @@ if {$round == 1} {
     write_db $build/final.odb
     exit
   }
+
+  # The copied cones come from synthesis, before any buffering, so a decode
+  # net drives all of its loads from one small gate: round 1 of run 13's
+  # sixth try, routed without this, showed 277 electrical violators and
+  # -523.1 ps of setup slack at SS on its own extraction. So they are
+  # repaired here, on placement parasitics and before routing, as release
+  # 1.0's flow buffered its netlist after placement.
+  estimate_parasitics -placement
+  set eco_cells [dict create]
+  foreach inst $new_cells {
+    dict set eco_cells [$inst getName] 1
+  }
+  repair_cones $eco_cells
+  set channel [open $build/edits.txt a]
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && ![dict exists $is_new $inst]} {
+      puts $channel "# cells added\n[$inst getName]"
+    }
+  }
+  close $channel
   global_connect
 }
 
@@ -562,9 +659,8 @@ if {$round == 1} {
 # Later rounds: repair of the ECO's cones
 # ==============================================================================
 
-# The ECO's cells are those that round 1 added; repair may change them and
-# the nets on their pins, and nothing else. Everything else is held with
-# dont_touch for the repair, and released after it.
+# The ECO's cells are those that earlier rounds added, and each round
+# repairs them on the extraction of the round before.
 if {$round > 1} {
   file copy -force $previous/scan_chains.txt $build/scan_chains.txt
   file copy -force $previous/edits.txt $build/edits.txt
@@ -580,61 +676,7 @@ if {$round > 1} {
   }
   close $channel
 
-  set held_cells {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $eco_cells [$inst getName]] || [$inst isDoNotTouch]} continue
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-  set held_nets {}
-  foreach net [$block getNets] {
-    if {[$net isDoNotTouch] || [$net isSpecial]} continue
-    set eco_pin 0
-    foreach iterm [$net getITerms] {
-      if {[dict exists $eco_cells [[$iterm getInst] getName]]} {
-        set eco_pin 1
-        break
-      }
-    }
-    if {$eco_pin} continue
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-  puts "eco: [dict size $eco_cells] cells of the ECO free for repair, [llength $held_cells] cells and [llength $held_nets] nets held"
-
-  # The resizer legalizes with the detailed placer, which needs its grid
-  detailed_placement
-
-  # The AXI and 1PPS inputs are timed on scan_clk for hold as well, as the
-  # sign-off's shift mode times them (0 to 1 ns at the port).
-  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay \
-    [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
-                s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready pps_in}]
-
-  repair_design -slew_margin 10
-  repair_timing -setup -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 8 -verbose
-
-  foreach inst $held_cells {
-    $inst setDoNotTouch 0
-  }
-  foreach net $held_nets {
-    $net setDoNotTouch 0
-  }
-
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $eco_cells [$inst getName]]
-        && [dict exists $start_cells [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
+  repair_cones $eco_cells
 
   # Repair buffers join the ECO's cells for the next round
   set channel [open $build/edits.txt a]

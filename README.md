@@ -108,17 +108,24 @@ sign-off's equivalence check against the patched netlist, its [frozen]
 check against release 1.0, its structure, crossings, rtl, gatesim and size
 checks, the four-state simulation, the pin order check and the scan shift
 simulation through all 24 chains with the ECO's chain file (run 13, third
-try). Its routed
-database is not finished: two earlier tries stopped in detailed routing
-(runs/13_eco1.rst), so the ECO has no sign-off run, and release 1.1 is not
-made. The clean `make signoff` of a closing commit that would make it has
-not been run. Run 13 ran in the working tree on a copy of run 12's clean
-build, at the commits that its record names.
+try). Round 1 of the sixth try (commit b554a11) routed the 991 changed nets
+with no detailed-route violation left and no start cell moved, and its own
+extraction shows the new cones' timing open (setup -523.1 ps at SS on the
+read-back of INTEGRATION, hold -35.7 ps at FF on the new flops, 277
+electrical violators). Its repair round stopped twice (RSZ-3006, then
+ODB-0372) and, with both causes changed, stalled in scratch trials at
+-514.3 ps on routed and -374.2 ps on placement parasitics, where the
+resizer found no slew violation, so the read-back path's miss is not
+electrical and its cause is open. The ECO has no sign-off run, and release
+1.1 is not made. The
+clean `make signoff` of a closing commit that would make it has not been
+run. Run 13 ran in the working tree on a copy of run 12's clean build, at
+the commits that its record names.
 
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | b53c2e1 (its build inputs are those of e4270bd) | run 12 | signed off at both levels |
-| 1.1 | not yet made | run 13 (working tree, not a clean run) | bench, mutants, coverage and the logic checks pass; detailed route and sign-off open |
+| 1.1 | not yet made | run 13 (working tree, not a clean run) | bench, mutants, coverage and the logic checks pass; round 1 routed clean, timing of the new cones, repair and sign-off open |
 
 ## Closed and open
 
@@ -150,18 +157,25 @@ new flops; the bench, mutants and coverage of the patched RTL through the
 ECO's configuration (bench 21 of 21; mutants 96.7% / 85%; coverage 99.0% /
 95.3%), and on the edited, placed database the sign-off's equiv, frozen,
 structure, crossings, rtl, gatesim and size checks, four-state and scan
-shift (run 13). CI runs the ECO's lock, design and bench.
+shift (run 13); round 1 of the ECO's route on release 1.0's database, with
+no detailed-route violation left and no start cell moved (run 13, sixth
+try). CI runs the ECO's lock, design and bench.
 
 Open, each with its figure:
 
-- ECO 1's routed database: two tries stopped in detailed routing, the
-  first with 490 violations left after 16 iterations, the second on a
-  wrong reuse of a net that the equivalence check found (runs/13_eco1.rst);
-  the new cells stand clumped (373 of 552 in four 10 um bins), the likely
-  cause of the stalled routes, and the next try spreads them;
-  the ECO's rounds, its fill and GDS, its sign-off run, the own checks on
-  its database and its hand-off views have not run to the end
-  (signoff/pending, a row of the project's own);
+- ECO 1's timing and sign-off: round 1 of the sixth try routed clean
+  (the first five tries stopped: stalled routes, a refused edit list, a
+  global route that did not end, and markers that the router carried from
+  one attempt into the next; runs/13_eco1.rst), and its extraction shows
+  setup -523.1 ps at SS, hold -45.8 ps at SS and -35.7 ps at FF, and 277
+  electrical violators in the new cones; the repair round stopped on
+  RSZ-3006 (a buffer in front of a held load) and ODB-0372 (a pin swap on a
+  held net), and with both changed its setup repair stalls at -514.3 ps
+  (routed) and -374.2 ps (placed, no slew violation seen) on the read-back
+  of INTEGRATION into `s_axi_rdata`, whose path has not been read; the
+  script in the tree has run only in those scratch trials; fill, GDS, the
+  ECO's sign-off run, the own checks on its database and its hand-off views
+  have not run (signoff/pending, a row of the project's own);
 - the clean `make signoff` of a closing commit that would make release 1.1;
 - release 1.0: no sign-off item; signoff/pending keeps one row of the
   project's own, the SRAM offset at FF.
@@ -213,6 +227,17 @@ Known weaknesses, each listed where it is measured:
   of axi_regs' `write_value` alive, which no AXI transfer that keeps the
   protocol shows; the bench's integration checks use its own register
   model, not the reference model's width parameter (runs/13_eco1.rst);
+- ECO 1's edit list copies the new cones' gates but not their synthesis
+  buffers, so their decode nets are left to the repair round; and the
+  repair holds every net with a pin on a release cell, so the four release
+  drivers whose nets the new cones also load (`u_axi_regs/_3081_`,
+  `_3093_`, `_3076_`, `u_pps_frame/_233_`, up to 43.4 ps over the slew
+  limit in round 1) cannot be repaired by it (runs/13_eco1.rst);
+- ECO 1's round 1 starts with one net without wires that met DRT-1231 in
+  two tries (flow/bbc_top_eco1/access_nets.txt), a list found by running,
+  not by a rule; the router's own rule check reports 158 markers on release
+  1.0's final database over the ECO's area that release 1.0's detailed
+  route did not report and the sign-off's DRC passed;
 - a split byte write of INTEGRATION passes through an intermediate value,
   and nothing records that a histogram count clipped or how many intervals
   a finished integration had (interface specification, section 5).
