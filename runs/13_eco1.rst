@@ -349,8 +349,42 @@ repair) showed that the misses are not electrical: on placement
 parasitics repair_design found no slew, capacitance or fanout violation,
 and setup repair started at -374.5 ps on 67 endpoints (worst
 ``s_axi_rdata[13]``) and stayed at -374.2 ps through 40 passes, resizing 11
-cells and inserting no buffer. The path itself was not read in this
-session; the cause of the read-back's -374 ps is open.
+cells and inserting no buffer. The worst path on round 1's own extraction, read with
+``report_checks`` at SS::
+
+    Fanout    Cap   Slew  Delay   Time   Description
+        18   17.5  195.5   97.3 1634.7 v u_axi_regs/_3058_/Y (INVx1_ASAP7_75t_R)
+        11   11.1   62.2   75.8 1710.5 v u_axi_regs/place3011/Y (BUFx2_ASAP7_75t_L)
+        55   81.2  830.0  321.3 2031.8 ^ u_axi_regs/_3081_/Y (OAI21x1_ASAP7_75t_SL)
+         1    9.1  394.8  474.9 2506.7 v eco1_u_axi_regs__3743_/Y (AOI211x1_ASAP7_75t_R)
+         ...
+                                2802.7   data arrival time (s_axi_rdata[13]/D)
+                                -523.1   slack (VIOLATED)
+
+``u_axi_regs/_3081_`` is an address decode of the release that the new
+cones read by name (the reuse of release nets above), and it now drives
+55 loads from an OAI21x1. Its net has a release cell on it, so the repair
+holds it: that is why neither repair could move the worst slack. Round 1
+now gives every release net that the new cones read (clock, scan enable
+and scan input pins left alone) a buffer of the ECO's that takes the new
+loads, before the repair.
+
+A trial of that round 1 in a scratch folder (the script of the closing
+commit of this session, but for its hold repair, which it still had)
+added 281 such buffers, so 833 cells were free for repair; on placement
+parasitics repair_design found 4 slew violations and fixed them with 9
+buffers and 3 resized cells, and setup repair took the one endpoint left,
+``s_axi_rdata[13]``, from -8.3 ps to +13.6 ps with one Vt swap. Its hold
+repair then found 101 endpoints, the worst -72.8 ps on
+``u_channel0/test_mode``, a release path that placement parasitics
+misjudge and that the repair may not change, and ran without gain; it was
+stopped, and round 1 no longer repairs hold (the rounds on extraction do).
+A second trial with the script as committed reached round 1's route and
+was stopped at the start of its detailed route, when the session's work
+was landed: the same repair figures, then the rule check found 981
+markers and 339 nets lost their wires, 1,281 nets to route (1,222 by the
+incremental global route, which ended in a few minutes), no start cell
+moved.
 
 CI
 ==

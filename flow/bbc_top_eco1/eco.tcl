@@ -93,7 +93,7 @@ proc dead {inst} {
 # ECO's, and nothing else. Everything else is held with dont_touch for the
 # repair and released after it, and only the ECO's cells move when they are
 # legalized.
-proc repair_cones {eco_cells} {
+proc repair_cones {eco_cells with_hold} {
   global block start_cells
   set held_cells {}
   foreach inst [$block getInsts] {
@@ -138,7 +138,9 @@ proc repair_cones {eco_cells} {
   # own cells and nets.
   repair_design -slew_margin 10
   repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin 8 -verbose
+  if {$with_hold} {
+    repair_timing -hold -hold_margin 8 -verbose
+  }
 
   foreach inst $held_cells {
     $inst setDoNotTouch 0
@@ -639,12 +641,68 @@ if {$round == 1} {
   # -523.1 ps of setup slack at SS on its own extraction. So they are
   # repaired here, on placement parasitics and before routing, as release
   # 1.0's flow buffered its netlist after placement.
-  estimate_parasitics -placement
+  #
+  # A net of the release that the new cones read keeps its driver and its
+  # own loads, and the new loads move to a buffer of the ECO's on it: the
+  # repair holds every net with a release cell on it, and in the sixth
+  # try's round 1 the decode net u_axi_regs/_3081_ drove 55 loads (81 fF,
+  # 830 ps of slew at SS) from an OAI21x1 on the worst path. Clock, scan
+  # enable and scan input pins stay where they are.
   set eco_cells [dict create]
   foreach inst $new_cells {
     dict set eco_cells [$inst getName] 1
   }
-  repair_cones $eco_cells
+  set split_buffers {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set eco_loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[dict exists $is_new [$iterm getInst]]
+                && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+        lappend eco_loads $iterm
+      }
+    }
+    if {![llength $eco_loads] || ($driver ne "" && [dict exists $is_new $driver])} continue
+    set name "eco1_split_[llength $split_buffers]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set xs 0
+    set ys 0
+    foreach iterm $eco_loads {
+      $iterm disconnect
+      $iterm connect $branch
+      lassign [[$iterm getInst] getLocation] x y
+      incr xs $x
+      incr ys $y
+    }
+    $buffer setLocation [expr {$xs / [llength $eco_loads]}] [expr {$ys / [llength $eco_loads]}]
+    $buffer setPlacementStatus PLACED
+    dict set eco_cells $name 1
+    lappend split_buffers $buffer
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $eco_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $split_buffers] release nets read by the new cones get a buffer of the ECO's for their new loads"
+
+  # Hold waits for the rounds on extraction: on placement parasitics the
+  # release's own routed paths show hold misses that are not there (a
+  # trial found -72.8 ps on u_channel0/test_mode), and they are held.
+  estimate_parasitics -placement
+  repair_cones $eco_cells 0
   set channel [open $build/edits.txt a]
   foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]] && ![dict exists $is_new $inst]} {
@@ -676,7 +734,7 @@ if {$round > 1} {
   }
   close $channel
 
-  repair_cones $eco_cells
+  repair_cones $eco_cells 1
 
   # Repair buffers join the ECO's cells for the next round
   set channel [open $build/edits.txt a]

@@ -113,11 +113,14 @@ with no detailed-route violation left and no start cell moved, and its own
 extraction shows the new cones' timing open (setup -523.1 ps at SS on the
 read-back of INTEGRATION, hold -35.7 ps at FF on the new flops, 277
 electrical violators). Its repair round stopped twice (RSZ-3006, then
-ODB-0372) and, with both causes changed, stalled in scratch trials at
--514.3 ps on routed and -374.2 ps on placement parasitics, where the
-resizer found no slew violation, so the read-back path's miss is not
-electrical and its cause is open. The ECO has no sign-off run, and release
-1.1 is not made. The
+ODB-0372) and, with both causes changed, stalled at -514.3 ps, because the
+worst path runs through a release decode net (`u_axi_regs/_3081_`) that the
+new cones load to 55 pins and that the repair holds. Round 1 now hangs the
+new loads of every release net on a buffer of the ECO's and repairs the
+new cones on placement parasitics before routing; in a scratch trial that
+took the worst setup slack from -374.5 ps to +13.6 ps on placement
+parasitics (runs/13_eco1.rst). The script in the tree has not routed, so
+the ECO has no sign-off run, and release 1.1 is not made. The
 clean `make signoff` of a closing commit that would make it has not been
 run. Run 13 ran in the working tree on a copy of run 12's clean build, at
 the commits that its record names.
@@ -170,12 +173,12 @@ Open, each with its figure:
   setup -523.1 ps at SS, hold -45.8 ps at SS and -35.7 ps at FF, and 277
   electrical violators in the new cones; the repair round stopped on
   RSZ-3006 (a buffer in front of a held load) and ODB-0372 (a pin swap on a
-  held net), and with both changed its setup repair stalls at -514.3 ps
-  (routed) and -374.2 ps (placed, no slew violation seen) on the read-back
-  of INTEGRATION into `s_axi_rdata`, whose path has not been read; the
-  script in the tree has run only in those scratch trials; fill, GDS, the
-  ECO's sign-off run, the own checks on its database and its hand-off views
-  have not run (signoff/pending, a row of the project's own);
+  held net), and stalled on a held release decode net with 55 loads; the
+  script in the tree (buffers of the ECO's on release nets that the new
+  cones read, 281 in a trial, and repair before routing) has run only in
+  scratch trials up to its repair; its route, rounds, fill, GDS, the ECO's
+  sign-off run, the own checks on its database and its hand-off views have
+  not run (signoff/pending, a row of the project's own);
 - the clean `make signoff` of a closing commit that would make release 1.1;
 - release 1.0: no sign-off item; signoff/pending keeps one row of the
   project's own, the SRAM offset at FF.
@@ -228,11 +231,12 @@ Known weaknesses, each listed where it is measured:
   protocol shows; the bench's integration checks use its own register
   model, not the reference model's width parameter (runs/13_eco1.rst);
 - ECO 1's edit list copies the new cones' gates but not their synthesis
-  buffers, so their decode nets are left to the repair round; and the
-  repair holds every net with a pin on a release cell, so the four release
-  drivers whose nets the new cones also load (`u_axi_regs/_3081_`,
-  `_3093_`, `_3076_`, `u_pps_frame/_233_`, up to 43.4 ps over the slew
-  limit in round 1) cannot be repaired by it (runs/13_eco1.rst);
+  buffers, so their decode nets are left to the repair; the repair holds
+  every net with a pin on a release cell and may not resize a release
+  cell, so the new loads of release nets go to buffers of the ECO's, one on
+  each such net whether it needs one or not (281 in a trial), which adds
+  cells and a stage of delay to paths that may not need them
+  (runs/13_eco1.rst);
 - ECO 1's round 1 starts with one net without wires that met DRT-1231 in
   two tries (flow/bbc_top_eco1/access_nets.txt), a list found by running,
   not by a rule; the router's own rule check reports 158 markers on release
