@@ -34,7 +34,7 @@ foreach {name master d_reference clock_source} $eco_registers_added {
 # Scan inputs that the ECO rewired: the flop after each new one in its chain
 set rewired {}
 foreach name $added {
-  foreach iterm [[[$block findInst $name] findITerm QN] getNet] getITerms] {
+  foreach iterm [[[[$block findInst $name] findITerm QN] getNet] getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend rewired [[$iterm getInst] getName]
     }
