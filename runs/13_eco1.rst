@@ -386,6 +386,92 @@ markers and 339 nets lost their wires, 1,281 nets to route (1,222 by the
 incremental global route, which ended in a few minutes), no start cell
 moved.
 
+Seventh try
+===========
+
+The seventh try ran the script of commit f5c5a8d through ``make -C flow
+-f eco1.mk rounds`` in the working tree (8 threads). Round 1 added 552
+cells and removed 292 as before, put 281 buffers of the ECO's on release
+nets that the new cones read (202 of them with one new load), and repaired
+on placement parasitics: repair_design found 4 slew violations (9 buffers,
+3 cells resized), setup repair went from -8.3 to +13.6 ps. The rule check
+found 981 markers, 339 nets lost their wires, 1,281 nets were routed, and
+no start cell moved; the detailed route went 3,959, 453 and on to 0
+violations. Its own extraction::
+
+    eco 1 round 1, extracted: slow setup -138.3 hold -19.2 ps; fast setup
+    238.4 hold -23.6 ps; 35 electrical violators
+
+``make eco1-paths``' script (flow/bbc_top_eco1/paths.tcl) on that
+database, after the fix of commit e8cb14b (it had failed on the first
+database with added flops)::
+
+    paths                          corner   setup ps    hold ps
+    D of the changed registers     slow       -138.3       71.1
+    D of the changed registers     fast        327.6       24.5
+    D of the added registers       slow        273.1      -19.2
+    D of the added registers       fast        585.4      -23.6
+    from the added registers       slow       1498.7       58.0
+    from the added registers       fast       1718.5       22.5
+    worst setup paths at slow (ps):
+        -138.3  s_axi_araddr[11] -> u_axi_regs/s_axi_rdata[13]$_SDFFE_PN0P_/D
+         -95.4  s_axi_araddr[11] -> u_axi_regs/s_axi_rdata[12]$_SDFFE_PN0P_/D
+         -51.5  s_axi_araddr[11] -> u_axi_regs/s_axi_rdata[8]$_SDFFE_PN0P_/D
+    worst hold paths at fast (ps):
+         -23.6  s_axi_wdata[9] -> u_axi_regs/integration_length[9]$_SDFFE_PN0P_/D
+
+The worst path leaves the release's address decode at
+``u_axi_regs/_3708_/Y`` (AND2x2) at 2,065.4 ps, runs through a one-load
+buffer of the ECO's (``eco1_split_208``, 52.9 ps) and five copied gates
+(AOI211x1, AOI21x1, AOI22x1, AND4x1, OAI22x1) to the D pin at 2,415.8 ps,
+against 2,277.5 ps required. The same database read on placement
+estimates gives +16.9 ps for this path: 82 ps of the difference lie in
+the release's decode nets ahead of ``_3708_`` and 73 ps in the new cones'
+wires (7.4 to 16.0 fF routed against 3.5 to 10.2 fF estimated). Round 2
+(hold repair with an 8 ps margin, setup repair on the extraction) took
+setup to -95.9 ps with 42 cells resized (37 of them Vt swaps) and no
+buffer, and hold to +5.3 ps on the flow's timer with 39 buffers; its
+detailed route ended with 0 violations, and then the round stopped
+(``invalid command name "erbose"`` at line 900 of eco.tcl): the script had
+been edited in the tree while the round ran, and the tool reads its script
+as it goes. The seventh try ends there; later trials run from copies.
+
+Eighth try
+==========
+
+The eighth try (the working tree after commit e8cb14b, run from a copy of
+the tree in a scratch folder, 8 threads) changes two things, both read
+from the seventh try's worst path: a release net keeps new loads of fewer
+than four pins (56 buffers of the ECO's, against 281), and round 1's setup
+repair aims at 150 ps of slack on placement estimates, the gap measured
+above. (Reading the release's parasitics back after the estimate, to mix
+the two, does not work: read_spef dropped the estimate of every net, and
+the new nets were left with their pin loads alone, +130.5 ps on the same
+path.) Round 1: repair_design 4 slew violations (9 buffers, 3 resized),
+setup repair resized 60 cells (57 Vt swaps) and left every new endpoint at
++24.5 ps or more on the estimates, the release's ``scan_out[4]`` being the
+worst; the rule check found 946 markers, 338 nets lost their wires, 1,056
+nets were routed, no start cell moved. Own extraction::
+
+    eco 1 round 1, extracted: slow setup -77.0 hold -45.3 ps; fast setup
+    238.9 hold -35.4 ps; 33 electrical violators
+
+The worst path is the same, now without the buffer: ``_3708_/Y`` at
+2,068.3 ps, five copied gates, D at 2,357.8 ps against 2,280.7 ps; the next
+are ``s_axi_rdata[12]`` (-24.1 ps), ``[8]`` (+24.2 ps) and ``[10]``
+(+36.2 ps). The electrical violators are slew misses of 2.7 to 6.7 ps on
+inputs of the copied gates of ``u_pps_frame``. The gates of the worst path
+stand at x 192.5, 160.9, 143.1, 137.5 and 122.5 um, after ``_3708_`` at
+161.5 um: the first copied gate (AOI211x1) stands 31 um east of its
+driver, pulled by its other input, a loop gain of channel 3 at 218 um, and
+the path runs back west through the next. Four of the five copied gates are
+x1 cells, the largest size of their function in the kit once xp cells are
+left out (the flow's dont_use list), and the AND4x1 has one size above it,
+so resizing can do little beyond Vt swaps: round 2 on round 1's
+extraction resized one cell, setup -77.0 to -67.7 ps, and its hold repair
+took the 13 hold misses (-79.4 ps at the start of repair, the new
+``integration_length`` flops) to +5.4 ps with 48 buffers.
+
 CI
 ==
 

@@ -92,8 +92,9 @@ proc dead {inst} {
 # Repair may change the ECO's cells and the nets whose every cell is the
 # ECO's, and nothing else. Everything else is held with dont_touch for the
 # repair and released after it, and only the ECO's cells move when they are
-# legalized.
-proc repair_cones {eco_cells with_hold} {
+# legalized. Setup repair aims at setup_margin (ps) of slack, and hold
+# repair runs only with with_hold set.
+proc repair_cones {eco_cells with_hold setup_margin} {
   global block start_cells
   set held_cells {}
   foreach inst [$block getInsts] {
@@ -137,7 +138,8 @@ proc repair_cones {eco_cells with_hold} {
   # reads u_axi_regs/_0701_); sizing and buffering change only the ECO's
   # own cells and nets.
   repair_design -slew_margin 10
-  repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -verbose
   if {$with_hold} {
     repair_timing -hold -hold_margin 8 -verbose
   }
@@ -320,26 +322,28 @@ if {$round == 1} {
       dict set location $inst [$inst getLocation]
     }
   }
+  set net_weight [dict create]
   proc mean_place {inst fanout_limit} {
-    global location
-    set xs 0
-    set ys 0
-    set count 0
+    global location net_weight
+    set xs 0.0
+    set ys 0.0
+    set count 0.0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       if {[llength [$net getITerms]] > $fanout_limit} continue
+      set weight [expr {[dict exists $net_weight $net] ? [dict get $net_weight $net] : 1.0}]
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst || ![dict exists $location $neighbour]} continue
         lassign [dict get $location $neighbour] x y
-        incr xs $x
-        incr ys $y
-        incr count
+        set xs [expr {$xs + $weight * $x}]
+        set ys [expr {$ys + $weight * $y}]
+        set count [expr {$count + $weight}]
       }
     }
-    if {!$count} { return "" }
-    list [expr {$xs / $count}] [expr {$ys / $count}]
+    if {$count == 0} { return "" }
+    list [expr {int($xs / $count)}] [expr {int($ys / $count)}]
   }
   for {set pass 1} {$pass <= 40} {incr pass} {
     set missing 0
@@ -356,6 +360,50 @@ if {$round == 1} {
     }
     if {!$missing && $pass >= 6} break
   }
+
+  # A cell's mean place counts each neighbour alike, so a gate on a
+  # critical path stands between that path and its other inputs: in the
+  # seventh try, the AOI211 after u_axi_regs/_3708_ on the worst path to
+  # s_axi_rdata[13] stood 31 um east of it, pulled by a loop gain of
+  # channel 3 on its other input, and the path ran back west through the
+  # next gate. So the mean places are timed once (placement parasitics,
+  # at SS, the new cells unlegalized at their mean places) and the passes
+  # run again with each net weighted by its driver's setup slack: 1 at
+  # 300 ps and more, rising to 9 at 0 ps and below. 300 ps covers the
+  # gap of about 150 ps between these estimates and extraction.
+  foreach inst $new_cells {
+    $inst setLocation {*}[dict get $location $inst]
+    $inst setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+  set weighted 0
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $net_weight $net]} continue
+      set slack ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set slack [get_property [sta::find_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"] slack_max]
+        }
+      }
+      if {$slack eq "" || $slack eq "INF" || $slack >= 300} continue
+      dict set net_weight $net [expr {1.0 + 8.0 * min(1.0, (300.0 - $slack) / 300.0)}]
+      incr weighted
+    }
+  }
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    foreach inst $new_cells {
+      set place [mean_place $inst 24]
+      if {$place eq ""} {
+        set place [mean_place $inst 100000]
+      }
+      if {$place ne ""} {
+        dict set location $inst $place
+      }
+    }
+  }
+  puts "eco: $weighted nets of the new cells weighted by setup slack for their places"
   set north [[[$block findInst u_channel0] getBBox] yMax]
   foreach inst $new_cells {
     if {![dict exists $location $inst]} {
@@ -648,6 +696,13 @@ if {$round == 1} {
   # try's round 1 the decode net u_axi_regs/_3081_ drove 55 loads (81 fF,
   # 830 ps of slew at SS) from an OAI21x1 on the worst path. Clock, scan
   # enable and scan input pins stay where they are.
+  #
+  # A net with fewer than four new loads keeps them: the buffer stands at
+  # the loads' mean place, so the release driver's wire to it is as long as
+  # to the loads themselves, and the buffer saves only their input pins
+  # (under 1 fF each) for a stage of its own. In the seventh try, 202 of
+  # its 281 buffers had one load, and on the worst path such a buffer took
+  # 46.5 ps of the 138.3 ps that setup missed by at SS.
   set eco_cells [dict create]
   foreach inst $new_cells {
     dict set eco_cells [$inst getName] 1
@@ -665,7 +720,7 @@ if {$round == 1} {
         lappend eco_loads $iterm
       }
     }
-    if {![llength $eco_loads] || ($driver ne "" && [dict exists $is_new $driver])} continue
+    if {[llength $eco_loads] < 4 || ($driver ne "" && [dict exists $is_new $driver])} continue
     set name "eco1_split_[llength $split_buffers]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
     set branch [odb::dbNet_create $block "${name}_net"]
@@ -698,11 +753,21 @@ if {$round == 1} {
   }
   puts "eco: [llength $split_buffers] release nets read by the new cones get a buffer of the ECO's for their new loads"
 
+  # Placement estimates read too well here: the seventh try's worst path
+  # (s_axi_araddr[11] to s_axi_rdata[13]) read +16.9 ps on them before
+  # routing and -138.3 ps on its own extraction, 82 ps of it in the
+  # release's decode nets ahead of the new cones and 73 ps in the new
+  # cones' wires, which routed about 1.4 times as long as estimated. The
+  # round's setup margin of 150 ps covers that gap. (Reading the release's
+  # parasitics back after the estimate does not mix the two: read_spef
+  # drops the estimate of every net, and the new nets were left with their
+  # pin loads alone.)
+  #
   # Hold waits for the rounds on extraction: on placement parasitics the
   # release's own routed paths show hold misses that are not there (a
   # trial found -72.8 ps on u_channel0/test_mode), and they are held.
   estimate_parasitics -placement
-  repair_cones $eco_cells 0
+  repair_cones $eco_cells 0 150
   set channel [open $build/edits.txt a]
   foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]] && ![dict exists $is_new $inst]} {
@@ -734,7 +799,9 @@ if {$round > 1} {
   }
   close $channel
 
-  repair_cones $eco_cells 1
+  # Each round's legalization and route move the repaired cells' wires a
+  # little; 10 ps of setup margin leaves room for that.
+  repair_cones $eco_cells 1 10
 
   # Repair buffers join the ECO's cells for the next round
   set channel [open $build/edits.txt a]
