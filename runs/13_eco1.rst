@@ -470,7 +470,115 @@ left out (the flow's dont_use list), and the AND4x1 has one size above it,
 so resizing can do little beyond Vt swaps: round 2 on round 1's
 extraction resized one cell, setup -77.0 to -67.7 ps, and its hold repair
 took the 13 hold misses (-79.4 ps at the start of repair, the new
-``integration_length`` flops) to +5.4 ps with 48 buffers.
+``integration_length`` flops) to +5.4 ps with 48 buffers. Round 2's
+detailed route ended with 0 violations, and its own extraction::
+
+    eco 1 round 2, extracted: slow setup -68.0 hold 34.7 ps; fast setup
+    238.9 hold 8.3 ps; 1 electrical violators
+
+The one electrical violator is a slew miss of 4.7 ps at
+``eco1_u_axi_regs__3852_/C``. With setup left to placement, round 3 was
+stopped as it began.
+
+Ninth try
+=========
+
+The ninth try (commit 41f15ae, from a copy of the tree in a scratch
+folder, 8 threads) adds one change to the eighth, read from its worst
+path: before the bins, the new cells' mean places are timed once (placement
+estimates at SS, cells unlegalized) and the passes run again with each net
+weighted by its driver's setup slack, 1 at 300 ps and more, up to 9 at 0 ps
+and below (328 nets weighted). The cells spread over 39 bins, 6.7 um from
+their weighted mean places on average; 56 buffers of the ECO's; round 1's
+setup repair resized 22 cells and left no new endpoint under +24.5 ps on
+the estimates; the rule check found 887 markers, 321 nets lost their
+wires, 1,049 nets were routed, no start cell moved, and the detailed route
+ended with 0 violations. Own extraction::
+
+    eco 1 round 1, extracted: slow setup 34.4 hold -47.0 ps; fast setup
+    239.5 hold -36.7 ps; 5 electrical violators
+
+    paths                          corner   setup ps    hold ps
+    D of the changed registers     slow         48.5       73.6
+    D of the changed registers     fast        428.9       30.1
+    D of the added registers       slow        252.0      -47.0
+    D of the added registers       fast        570.6      -36.7
+    from the added registers       slow       1530.9       65.8
+    from the added registers       fast       1733.3       27.8
+    worst setup paths at slow (ps):
+          34.4  u_channel0/scan_out[4] -> scan_out[4]
+          48.5  s_axi_araddr[11] -> u_axi_regs/s_axi_rdata[8]$_SDFFE_PN0P_/D
+          53.1  s_axi_araddr[11] -> u_axi_regs/s_axi_rdata[12]$_SDFFE_PN0P_/D
+          61.8  s_axi_araddr[11] -> u_axi_regs/s_axi_rdata[13]$_SDFFE_PN0P_/D
+    worst hold paths at fast (ps):
+         -36.7  s_axi_wdata[9] -> u_axi_regs/integration_length[9]$_SDFFE_PN0P_/D
+
+Setup is met; the worst setup path is release 1.0's own (``scan_out[4]``,
++35.4 ps in run 12). A sign-off run of signoff/bbc_top_eco1.toml on this
+round's database (fill, GDS, netlist and extraction by release 1.0's stage
+scripts in a scratch build folder; ``make eco1-except`` changed nothing)
+was stopped after 908 s, before its DRC, LVS and record groups, to free
+the cores for the next trial. What it had reported:
+
+==============  ======  ====================================================
+group           result  reason
+==============  ======  ====================================================
+lock, size,     PASS
+structure,
+design,
+placement,
+parasitics
+electrical      FAIL    slew at SS in both modes: 5 pins over 320 ps, worst
+                        ``eco1_u_axi_regs__3852_/C`` 344.4 ps and
+                        ``gen_channel[0].u_irr_loop/_2647_/Y`` 329.0 ps;
+                        port_buffers: 12 ports meet logic with no buffer
+                        between (``s_axi_araddr[7]``, ``s_axi_awaddr[11]``,
+                        ``[5]``, ``[6]``, ``s_axi_wdata[15:8]``)
+slack           FAIL    hold in both modes at SS, TT and FF, 8 endpoints,
+                        worst ``s_axi_wdata[9]`` to the new
+                        ``integration_length[9]``: -42.4 ps (func, SS),
+                        -33.3 ps (func, FF), -79.4 ps (shift, SS); setup
+                        passed
+corners, grid,  PASS    frozen: 292 changes allowed under placement and 16
+equiv,                  under clock_tree by the except list
+crossings,
+frozen,
+exceptions,
+constrained,
+clocks, sdc,
+bench
+routing         FAIL    top_layer: 71 nets above M7 (``core_reset_n`` and
+                        new nets on M8, 88 to 129 um of M8 in the detailed
+                        route's iterations)
+macros, power,  PASS
+coverage,
+gatesim, rtl,
+ir
+==============  ======  ====================================================
+
+Causes, each read from the database, and the changes of the tree:
+
+- port_buffers and the hold misses: the edit list names input ports, and
+  round 1 hung the new loads on the port's own net. The release reads
+  each AXI input through a chain of buffers (``s_axi_wdata[9]``: four hold
+  buffers, then ``input3257``; ``s_axi_araddr[11]``: ``wire1066``), and
+  the new ``integration_length`` flops missed those hold buffers. A new
+  load of a port now goes to the net at the end of the chain, where the
+  release's own loads are.
+- slew: ``gain[10]`` of channel 0 (``_2647_``, INVx1 at x 48.9 um) now
+  also runs to a copied read-mux gate at x 145.5 um, 19.7 fF; it has one
+  new load, so round 1 gave it no buffer, and the later rounds hold every
+  net with a release pin. Each later round now hands the loads of the
+  ECO's that lie more than 30 um from a release driver to a BUFx4 of the
+  ECO's by that driver.
+- top_layer: the router's rule check, run before the detailed route,
+  loaded the design for the detailed router while the global router's
+  range (to M8) was set, and the router keeps the range of its first
+  load. The range is now M7 for the check and the route.
+
+The round-2 change (far loads) was tried from this round's database with
+the eighth try's scratch driver, before the other two changes; the round-1
+changes start a tenth try from release 1.0's database.
 
 CI
 ==

@@ -73,4 +73,13 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
 13    bbc_top      ECO 1, sixth try:        -523.1             -35.7                0                  13_eco1.rst
                    round 1 routed, own
                    extraction
+13    bbc_top      ECO 1, seventh try:      -138.3             -23.6                0                  13_eco1.rst
+                   round 1 routed, own
+                   extraction
+13    bbc_top      ECO 1, eighth try:       -68.0              +8.3                 0                  13_eco1.rst
+                   round 2 routed, own
+                   extraction
+13    bbc_top      ECO 1, ninth try:        +34.4              -36.7                0                  13_eco1.rst
+                   round 1 routed, own
+                   extraction
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

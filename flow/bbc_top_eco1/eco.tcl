@@ -203,9 +203,27 @@ if {$round == 1} {
         error "eco: none of the release's nets [string range $reference 6 end] is in the database"
       }
       port {
+        # The release reads each input port through a chain of buffers
+        # (hold buffers, then the port's input buffer). A new load goes
+        # where the release's own loads are, at the chain's end: on the
+        # port's net itself it met the port with no buffer between (the
+        # sign-off's port_buffers, 12 ports in the ninth try) and missed
+        # the hold buffers (s_axi_wdata[9] to the new integration_length[9],
+        # -42.4 ps of hold at SS in func mode).
         set port [$block findBTerm $path]
         if {$port eq "NULL"} { error "eco: no port $path" }
-        return [$port getNet]
+        set net [$port getNet]
+        while {1} {
+          set loads [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+          }]
+          if {[llength $loads] != 1} break
+          set inst [[lindex $loads 0] getInst]
+          if {![string match BUF* [[$inst getMaster] getName]]} break
+          set net [[$inst findITerm Y] getNet]
+        }
+        if {[llength [$net getBTerms]]} { error "eco: port $path reaches no buffer" }
+        return $net
       }
       reg - macro {
         set split [string last / $path]
@@ -799,6 +817,68 @@ if {$round > 1} {
   }
   close $channel
 
+  # A release net whose new loads lie far from its driver makes the
+  # release cell drive the long wire: in the ninth try's round 1,
+  # gen_channel[0].u_irr_loop/_2647_ (INVx1) drove gain[10] 97 um east to a
+  # copied read-mux gate, 19.7 fF, 344.4 ps of slew at SS against the
+  # 320 ps limit, and the repair holds every net with a release pin. So a
+  # net driven by a cell that is not the ECO's, with a load of the ECO's
+  # (clock, scan enable and scan input pins aside) more than 30 um from the
+  # driver pin, hands those far loads to a BUFx4 of the ECO's that stands
+  # by the driver; the long wire is then the ECO's, free for repair.
+  set far_buffers {}
+  set reach_far [expr {30 * $dbu}]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set far_loads {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[dict exists $eco_cells [[$iterm getInst] getName]]
+                && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [dict exists $eco_cells [[$driver getInst] getName]]} continue
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach_far} {
+        lappend far_loads $iterm
+      }
+    }
+    if {![llength $far_loads]} continue
+    set name "eco1_round${round}_far_[llength $far_buffers]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $far_loads {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    dict set eco_cells $name 1
+    lappend far_buffers $name
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $eco_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $far_buffers] release nets with loads of the ECO's more than 30 um from their driver get a buffer by the driver"
+
   # Each round's legalization and route move the repaired cells' wires a
   # little; 10 ps of setup margin leaves room for that.
   repair_cones $eco_cells 1 10
@@ -847,14 +927,19 @@ if {[file exists $access_file]} {
 # iterations. So the router's own rule check runs over those cells' area
 # first, and every net of the release that it names there loses its wires
 # and is routed again with the changed nets.
+# A buffer that a later round stands by a far driver gets a box of its
+# own, so that the check does not span the region between.
 set placed_box {}
+set own_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_cells $name]
       && [dict get $start_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   set box [$inst getBBox]
   set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {![llength $placed_box]} {
+  if {[string match "eco1_round*_far_*" $name]} {
+    lappend own_boxes $corners
+  } elseif {![llength $placed_box]} {
     set placed_box $corners
   } else {
     lassign $placed_box x0 y0 x1 y1
@@ -862,15 +947,24 @@ foreach inst [$block getInsts] {
       [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
   }
 }
+# The detailed router takes its layer range once, when its first command
+# loads the design, and the rule check is that command here: loaded under
+# the global router's range, it routed 71 nets on M8 in the ninth try's
+# round 1 (the sign-off's top_layer). So the range is M7 for the check and
+# the route, and M8 (without capacity) for the global route between.
+set_routing_layers -signal M2-M7 -clock M5-M7
 set conflict_nets {}
-if {[llength $placed_box]} {
-  lassign $placed_box x0 y0 x1 y1
+set marker_count 0
+foreach box [concat [list $placed_box] $own_boxes] {
+  if {![llength $box]} continue
+  lassign $box x0 y0 x1 y1
   set margin $dbu
   drt::check_drc -output_file $build/logs/placed_drc.rpt \
     -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
   set channel [open $build/logs/placed_drc.rpt]
   set markers [read $channel]
   close $channel
+  incr marker_count [regexp -all {violation type} $markers]
   foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -882,9 +976,9 @@ if {[llength $placed_box]} {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     lappend conflict_nets [$net getName]
   }
-  set conflict_nets [lsort -unique $conflict_nets]
-  puts "eco: the rule check over the placed cells' area finds [regexp -all {violation type} $markers] markers; [llength $conflict_nets] nets with wires named in them lose their wires"
 }
+set conflict_nets [lsort -unique $conflict_nets]
+puts "eco: the rule check over the placed cells' area finds $marker_count markers; [llength $conflict_nets] nets with wires named in them lose their wires"
 
 set rerouted {}
 dict for {name pins} [net_pins] {
@@ -898,6 +992,7 @@ dict for {name pins} [net_pins] {
 }
 puts "eco: round $round, [llength $rerouted] nets to route, $moved cells of the start moved"
 
+set_routing_layers -signal M2-M8 -clock M5-M7
 global_route -end_incremental -verbose
 
 # The detailed router stops at M7. In a new session it can find no access
