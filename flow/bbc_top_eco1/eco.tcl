@@ -85,6 +85,23 @@ proc dead {inst} {
   return [expr {$outputs > 0}]
 }
 
+# Legalizes the cells named in the dict free with the detailed placer,
+# every other placed cell locked where it stands
+proc legalize {free} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # ==============================================================================
 # Repair of the ECO's cones
 # ==============================================================================
@@ -151,18 +168,14 @@ proc repair_cones {eco_cells with_hold setup_margin} {
     $net setDoNotTouch 0
   }
 
-  set locked {}
+  # The repair's own buffers move too
+  set free $eco_cells
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $eco_cells [$inst getName]]
-        && [dict exists $start_cells [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {![dict exists $start_cells [$inst getName]]} {
+      dict set free [$inst getName] 1
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize $free
   global_connect
 }
 
@@ -570,17 +583,11 @@ if {$round == 1} {
   # Only the new cells move when they are legalized, each with a site free
   # on either side for its pins' access, as they land among placed cells.
   set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  set free [dict create]
+  foreach inst $new_cells {
+    dict set free [$inst getName] 1
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize $free
   set south_of_north 0
   foreach inst $new_cells {
     if {[lindex [$inst getLocation] 1] < $north} {
@@ -758,17 +765,7 @@ if {$round == 1} {
     dict set eco_cells $name 1
     lappend split_buffers $buffer
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $eco_cells [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize $eco_cells
   puts "eco: [llength $split_buffers] release nets read by the new cones get a buffer of the ECO's for their new loads"
 
   # Placement estimates read too well here: the seventh try's worst path
@@ -866,17 +863,7 @@ if {$round > 1} {
     dict set eco_cells $name 1
     lappend far_buffers $name
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $eco_cells [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize $eco_cells
   puts "eco: [llength $far_buffers] release nets with loads of the ECO's more than 30 um from their driver get a buffer by the driver"
 
   # Each round's legalization and route move the repaired cells' wires a

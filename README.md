@@ -108,27 +108,34 @@ sign-off's equivalence check against the patched netlist, its [frozen]
 check against release 1.0, its structure, crossings, rtl, gatesim and size
 checks, the four-state simulation, the pin order check and the scan shift
 simulation through all 24 chains with the ECO's chain file (run 13, third
-try). Round 1 of the sixth try (commit b554a11) routed the 991 changed nets
-with no detailed-route violation left and no start cell moved, and its own
-extraction shows the new cones' timing open (setup -523.1 ps at SS on the
-read-back of INTEGRATION, hold -35.7 ps at FF on the new flops, 277
-electrical violators). Its repair round stopped twice (RSZ-3006, then
-ODB-0372) and, with both causes changed, stalled at -514.3 ps, because the
-worst path runs through a release decode net (`u_axi_regs/_3081_`) that the
-new cones load to 55 pins and that the repair holds. Round 1 now hangs the
-new loads of every release net on a buffer of the ECO's and repairs the
-new cones on placement parasitics before routing; in a scratch trial that
-took the worst setup slack from -374.5 ps to +13.6 ps on placement
-parasitics (runs/13_eco1.rst). The script in the tree has not routed, so
-the ECO has no sign-off run, and release 1.1 is not made. The
-clean `make signoff` of a closing commit that would make it has not been
-run. Run 13 ran in the working tree on a copy of run 12's clean build, at
-the commits that its record names.
+try). Round 1 of the ninth try (commit 41f15ae, in a scratch copy of the
+tree) routed the 1,049 changed nets with no detailed-route violation left
+and no start cell moved, and its own extraction shows setup met (+34.4 ps
+at SS; the new read-back paths +48.5 ps, against -523.1 ps in the sixth
+try), hold -36.7 ps at FF on the new flops and 5 electrical violators. The
+gains came from reading the worst paths: release nets keep fewer than four
+new loads (a one-load buffer cost 46.5 ps on the worst path), round 1's
+setup repair aims at 150 ps on placement estimates (the gap measured
+between those and extraction), and the new cells' mean places are weighted
+by slack (the worst path's first copied gate had stood 31 um off its
+path). A sign-off run on that round's database, stopped before DRC, LVS
+and the records, passed equiv, frozen, bench, gatesim, rtl, clocks, sdc,
+power, IR and the others that it reached, and failed on three causes now
+changed in the tree: new loads on input ports' own nets (port_buffers,
+and hold -42.4 ps at SS on the new flops), a release INVx1 driving a new
+load 97 um away (slew 344.4 ps), and 71 nets on M8 (the router's layer
+range, taken at its first load by the rule check). The script in the tree
+has not run to its end: a tenth try from release 1.0's database was
+running when this commit was made. So the ECO has no whole sign-off run,
+and release 1.1 is not made. The clean `make signoff` of a closing commit
+that would make it has not been run. Run 13 ran in the working tree and in
+scratch copies of it on a copy of run 12's clean build, at the commits
+that its record names.
 
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | b53c2e1 (its build inputs are those of e4270bd) | run 12 | signed off at both levels |
-| 1.1 | not yet made | run 13 (working tree, not a clean run) | bench, mutants, coverage and the logic checks pass; round 1 routed clean, timing of the new cones, repair and sign-off open |
+| 1.1 | not yet made | run 13 (working tree and scratch copies, not a clean run) | bench, mutants, coverage and the logic checks pass; the ninth try's round 1 routed clean with setup met; hold, slew, port buffers and the top layer changed in the tree and not yet run to the end; sign-off open |
 
 ## Closed and open
 
@@ -166,19 +173,15 @@ try). CI runs the ECO's lock, design and bench.
 
 Open, each with its figure:
 
-- ECO 1's timing and sign-off: round 1 of the sixth try routed clean
-  (the first five tries stopped: stalled routes, a refused edit list, a
-  global route that did not end, and markers that the router carried from
-  one attempt into the next; runs/13_eco1.rst), and its extraction shows
-  setup -523.1 ps at SS, hold -45.8 ps at SS and -35.7 ps at FF, and 277
-  electrical violators in the new cones; the repair round stopped on
-  RSZ-3006 (a buffer in front of a held load) and ODB-0372 (a pin swap on a
-  held net), and stalled on a held release decode net with 55 loads; the
-  script in the tree (buffers of the ECO's on release nets that the new
-  cones read, 281 in a trial, and repair before routing) has run only in
-  scratch trials up to its repair; its route, rounds, fill, GDS, the ECO's
-  sign-off run, the own checks on its database and its hand-off views have
-  not run (signoff/pending, a row of the project's own);
+- ECO 1's timing and sign-off: the ninth try's round 1 routed clean with
+  setup met (+34.4 ps at SS) and hold -36.7 ps at FF on the new flops, 5
+  electrical violators; a sign-off run on it (stopped before DRC, LVS and
+  the records) failed electrical (slew 344.4 ps at SS, 5 pins; port_buffers,
+  12 ports), slack (hold, 8 endpoints, -42.4 ps func at SS) and routing
+  (71 nets on M8); the script in the tree changes all three causes and has
+  not run to its end; the rounds after it, fill, GDS, the ECO's whole
+  sign-off run, the own checks on its database and its hand-off views are
+  open (signoff/pending, a row of the project's own; runs/13_eco1.rst);
 - the clean `make signoff` of a closing commit that would make release 1.1;
 - release 1.0: no sign-off item; signoff/pending keeps one row of the
   project's own, the SRAM offset at FF.
@@ -237,6 +240,12 @@ Known weaknesses, each listed where it is measured:
   each such net whether it needs one or not (281 in a trial), which adds
   cells and a stage of delay to paths that may not need them
   (runs/13_eco1.rst);
+- ECO 1's round 1 places the new cells by mean places weighted with slack
+  read on placement estimates, and its setup repair aims at 150 ps on
+  those estimates; both figures (300 ps for the weights, 150 ps for the
+  margin) come from the seventh try's worst path, one path of one try; the
+  later rounds' buffers for far loads (30 um) and the chain rule for port
+  loads have had one trial each;
 - ECO 1's round 1 starts with one net without wires that met DRT-1231 in
   two tries (flow/bbc_top_eco1/access_nets.txt), a list found by running,
   not by a rule; the router's own rule check reports 158 markers on release
