@@ -82,4 +82,7 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
 13    bbc_top      ECO 1, ninth try:        +34.4              -36.7                0                  13_eco1.rst
                    round 1 routed, own
                    extraction
+13    bbc_top      ECO 1, ninth try,        +34.3              +9.7                 0                  13_eco1.rst
+                   round 2 (far loads,
+                   hold), own extraction
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

@@ -897,8 +897,10 @@ dict for {name cell} $start_cells {
 # Nets whose pins the router found without access point in the round
 # before lose their wires from the start, as a new session meets them again.
 # Round 1 starts from flow/bbc_top_eco1/access_nets.txt, the nets that met
-# DRT-1231 in run 13's second and fifth tries, each in the third iteration
-# of a detailed route that then had to start over.
+# DRT-1231 in run 13's tries, each in the third iteration of a detailed
+# route that then had to start over: gen_channel[3].u_hist/_0363_ (second
+# and fifth tries, on valid_bits1[51]/D) and net3068 (tenth try, the scan
+# enable of gen_channel[2].u_irr_loop/phase[9]).
 set access_nets {}
 set access_file [expr {$round == 1 ? "$project/flow/bbc_top_eco1/access_nets.txt"
                                    : "$previous/access_nets.txt"}]
