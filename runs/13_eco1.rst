@@ -576,9 +576,82 @@ Causes, each read from the database, and the changes of the tree:
   range (to M8) was set, and the router keeps the range of its first
   load. The range is now M7 for the check and the route.
 
-The round-2 change (far loads) was tried from this round's database with
-the eighth try's scratch driver, before the other two changes; the round-1
-changes start a tenth try from release 1.0's database.
+The round-2 change (far loads) was tried from this round's database by a
+scratch driver of rounds 2 and 3 (the tree at commit cc4c483 but for its
+round-1 changes, which this database predates). Round 2 gave 37 release
+nets a BUFx4 by their driver for their far loads of the ECO's, repaired one
+slew violation, found no setup endpoint under its 10 ps margin, and took
+13 hold misses (-80.8 ps at the start, the new ``integration_length``
+flops) to within margin with 46 hold buffers; the rule check found 75
+markers, 27 nets lost their wires, 146 nets were routed, 6 cells of round
+1's database moved (cells of the ECO, legalized), and the detailed route
+ended with 0 violations. Its own extraction::
+
+    eco 1 round 2, extracted: slow setup 34.3 hold 34.6 ps; fast setup
+    239.4 hold 9.7 ps; 0 electrical violators
+
+so the rounds stop there, clean on their own extraction. That database
+still carries round 1's M8 wires and its new loads on port nets, so it is
+not the ECO's result; the round-1 changes start a tenth try from release
+1.0's database.
+
+Tenth try
+=========
+
+The tenth try runs the script of commit cc4c483 (the three changes above;
+commit 7cba161 only gathers its four lock-and-legalize steps into one
+procedure) through flow/bbc_top_eco1/rounds.sh from release 1.0's
+database, from a copy of the tree in a scratch folder (8 threads). A first
+start, before the layer-range change, was stopped in its detailed route.
+Round 1: 552 cells added and 292 removed, 328 nets weighted by slack, the
+cells spread over 35 bins (6.4 um from their weighted mean places on
+average), 56 buffers of the ECO's on release nets; repair_design 4 slew
+violations (8 buffers, 3 resized), setup repair 18 cells resized (13 Vt
+swaps), every new endpoint at +24.5 ps or more on the estimates; the rule
+check found 957 markers, 322 nets lost their wires, 1,044 nets were
+routed, no start cell moved. The detailed route went 4,086 and 462
+violations, then met DRT-1231 in its third iteration on
+``gen_channel[2].u_irr_loop/phase[9]$_SDFFE_PN0P_/SE``; its net
+(``net3068``, a scan enable of the release) lost its wires and the second
+attempt started over (4,540, 904, 755 and 455 violations after its first
+four iterations). The try was stopped there when the session's work was
+landed; ``net3068`` is
+now in flow/bbc_top_eco1/access_nets.txt, so round 1 starts with it
+without wires.
+
+A sign-off run of signoff/bbc_top_eco1.toml on the ninth try's round 2
+(above; fill, GDS, netlist and extraction by release 1.0's stage scripts
+in a scratch build folder) gave, before it was stopped:
+==============  ======  ====================================================
+group           result  reason
+==============  ======  ====================================================
+lock, size,     PASS    slack: setup and hold in both modes at SS, TT and
+structure,              FF (36 of 36 items); frozen: no start cell moved
+parasitics,             outside the except list
+grid, slack,
+corners,
+crossings,
+design,
+placement,
+frozen, equiv,
+bench, clocks,
+constrained,
+exceptions,
+sdc, coverage,
+macros, power,
+gatesim, lvs,
+rtl, ir,
+mutants
+electrical      FAIL    port_buffers only: the 12 ports above (this
+                        database predates the chain rule); slew passed
+routing         FAIL    top_layer only: 70 nets on M8 (this database
+                        predates the layer-range change)
+drc, records    not     the run was stopped after 1,932 s, in its DRC, when
+                reached the session's work was landed
+==============  ======  ====================================================
+
+So on a database that is the ECO in all but the two causes that the tree
+now changes, every group that the run reached passed but those two.
 
 CI
 ==
@@ -591,18 +664,21 @@ earlier trial of commit f9f3031 passed the same way in 1,334 s.
 Not run
 =======
 
-The sixth try's round 2 did not run to its end (above): its repair,
-detailed route and extraction, any round 3, fill, GDS, the sign-off run of
-signoff/bbc_top_eco1.toml, the slack of the new paths on the ECO's
-database (``make eco1-paths``), the own checks on the routed database
-(``make eco1-checks``) and the hand-off of release 1.1 have not run, and no
-figure of them is given. The script now in the tree (round 1's repair, the
-held nets, the moves left out) has run only in the two scratch trials
-above, up to setup repair. The clean ``make signoff`` of a closing commit,
-which would build release 1.0 and the ECO from an empty build folder, has
-not been run; release 1.0's part alone took 2 h 48 min, and round 1 of the
-ECO about 1 h 40 min (placement and rule check 20 min, global route and
-pin access 20 min, detailed route 54 min, extraction 3 min).
+The script in the tree has not run to its end from release 1.0's
+database: the tenth try (above) was stopped in its round 1's second
+detailed-route attempt when this record was written. So no database of the
+script in the tree has been filled, streamed, signed off as a whole
+(signoff/bbc_top_eco1.toml), read by ``make eco1-paths`` or checked by
+``make eco1-checks``, and the hand-off of release 1.1 has not been written;
+no figure of them is given. The sign-off runs above ran on scratch
+databases of earlier scripts. The clean ``make signoff`` of a closing
+commit, which would build release 1.0 and the ECO from an empty build
+folder, has not been run; release 1.0's part alone took 2 h 48 min. A
+clean clone of commit f5c5a8d ran ``make signoff`` for 50 minutes at the
+start of this session, pinned to seven cores at a lower priority, and
+rebuilt the partition (``flow/bbc_channel: pass (3076 s)``, final.odb
+equal byte for byte to run 12's); it was stopped in the top's flow to free
+the cores for the tries above.
 
 make eco1-paths was run on release 1.0's final database only, at commit
 69b708f (the ECO's registers that are not there show as '-')::

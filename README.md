@@ -124,10 +124,17 @@ power, IR and the others that it reached, and failed on three causes now
 changed in the tree: new loads on input ports' own nets (port_buffers,
 and hold -42.4 ps at SS on the new flops), a release INVx1 driving a new
 load 97 um away (slew 344.4 ps), and 71 nets on M8 (the router's layer
-range, taken at its first load by the rule check). The script in the tree
-has not run to its end: a tenth try from release 1.0's database was
-running when this commit was made. So the ECO has no whole sign-off run,
-and release 1.1 is not made. The clean `make signoff` of a closing commit
+range, taken at its first load by the rule check). With the far-load change alone, a
+second round from that database ended clean on its own extraction (setup
++34.3 ps at SS, hold +9.7 ps at FF, no electrical violator), and a
+sign-off run on it passed 25 groups, slack (setup and hold, both modes,
+SS, TT and FF), LVS, frozen, equiv and electrical's slew among them, and
+failed only port_buffers and top_layer, the two causes that the database
+predates; it was stopped in its DRC. The script in the tree has not run
+to its end: a tenth try from release 1.0's database met DRT-1231 in round
+1's detailed route and was stopped in its second attempt when this commit
+was made (the net is now routed afresh from the start). So the ECO has no
+whole sign-off run, and release 1.1 is not made. The clean `make signoff` of a closing commit
 that would make it has not been run. Run 13 ran in the working tree and in
 scratch copies of it on a copy of run 12's clean build, at the commits
 that its record names.
@@ -135,7 +142,7 @@ that its record names.
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | b53c2e1 (its build inputs are those of e4270bd) | run 12 | signed off at both levels |
-| 1.1 | not yet made | run 13 (working tree and scratch copies, not a clean run) | bench, mutants, coverage and the logic checks pass; the ninth try's round 1 routed clean with setup met; hold, slew, port buffers and the top layer changed in the tree and not yet run to the end; sign-off open |
+| 1.1 | not yet made | run 13 (working tree and scratch copies, not a clean run) | bench, mutants, coverage and the logic checks pass; the ninth try clean on its own extraction after two rounds, its sign-off run failing only on the two causes that the tree now changes; the script in the tree not yet run to its end; sign-off open |
 
 ## Closed and open
 
@@ -173,15 +180,16 @@ try). CI runs the ECO's lock, design and bench.
 
 Open, each with its figure:
 
-- ECO 1's timing and sign-off: the ninth try's round 1 routed clean with
-  setup met (+34.4 ps at SS) and hold -36.7 ps at FF on the new flops, 5
-  electrical violators; a sign-off run on it (stopped before DRC, LVS and
-  the records) failed electrical (slew 344.4 ps at SS, 5 pins; port_buffers,
-  12 ports), slack (hold, 8 endpoints, -42.4 ps func at SS) and routing
-  (71 nets on M8); the script in the tree changes all three causes and has
-  not run to its end; the rounds after it, fill, GDS, the ECO's whole
-  sign-off run, the own checks on its database and its hand-off views are
-  open (signoff/pending, a row of the project's own; runs/13_eco1.rst);
+- ECO 1's database and sign-off: the script in the tree has not run to
+  its end (the tenth try was stopped in round 1's second detailed-route
+  attempt after DRT-1231); the ninth try, which predates its port-chain and
+  layer-range changes, ended clean on its own extraction after two rounds
+  (setup +34.3 ps at SS, hold +9.7 ps at FF, no electrical violator), and
+  a sign-off run on it failed only port_buffers (12 ports) and top_layer
+  (70 nets on M8) of the groups that it reached before its DRC; fill, GDS,
+  the ECO's whole sign-off run, the own checks on its database and its
+  hand-off views are open (signoff/pending, a row of the project's own;
+  runs/13_eco1.rst);
 - the clean `make signoff` of a closing commit that would make release 1.1;
 - release 1.0: no sign-off item; signoff/pending keeps one row of the
   project's own, the SRAM offset at FF.
