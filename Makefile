@@ -286,7 +286,7 @@ offsets-table:
 # are and read release 1.0's databases.
 ECO1 := build/bbc_top_eco1
 
-.PHONY: eco1 eco1-source eco1-except eco1-paths eco1-checks
+.PHONY: eco1 eco1-source eco1-except eco1-paths eco1-checks eco1-picture
 
 eco1-source:
 	$(MAKE) -C flow -f eco1.mk source
@@ -307,6 +307,12 @@ eco1-paths:
 	LEVEL=bbc_top PROJECT=$(CURDIR) DB=$(ECO1)/final.odb SPEF=$(ECO1)/final.spef \
 	  CONES=$(ECO1)/cones.tcl openroad -no_init -no_splash -threads $(THREADS) -exit \
 	  flow/bbc_top_eco1/paths.tcl | tee $(ECO1)/logs/paths.log
+
+# The layout picture of the record: the ECO's final database around its
+# new cells (instances named eco1_*), highlighted
+eco1-picture:
+	QT_QPA_PLATFORM=offscreen DATABASE=$(ECO1)/final.odb PICTURE=runs/top_eco1.png \
+	  HIGHLIGHT='eco1_*' WIDTH_PX=900 openroad -no_init -no_splash -exit scripts/picture.tcl
 
 eco1-checks:
 	status=0; \

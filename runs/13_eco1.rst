@@ -661,27 +661,177 @@ a lower priority beside the third try's detailed route: ``ci: 11 passed, 0
 failed`` in 1,055 s, ECO 1's lock, design and bench among them (156 s). An
 earlier trial of commit f9f3031 passed the same way in 1,334 s.
 
+Eleventh try: the script in the tree, signed off
+================================================
+
+The eleventh try runs the script of commit 4a01f51 (the tenth try's, with
+``net3068`` in flow/bbc_top_eco1/access_nets.txt) through
+flow/bbc_top_eco1/rounds.sh from release 1.0's final database, from a
+clone of that commit in a scratch folder (8 threads, pinned to eight
+cores), into the working tree's build folder (the copy of run 12's clean
+build). Rounds 1 and 2 took 6,129 s together. Fill, GDS, netlist and
+parasitics were then made in the working tree by ``make eco1``, which found
+its rounds current and ran only release 1.0's finish (44 s), extraction
+(217 s) and netlist stages on the ECO's folder.
+
+Round 1 is the tenth try's up to the route: 552 cells added (536 gates, 16
+registers), 292 removed, 328 nets weighted by slack, 35 bins, 6.4 um from
+the weighted mean places on average, 56 buffers of the ECO's on release
+nets; repair_design 4 slew violations (8 buffers, 3 resized), setup repair
+18 cells resized (13 Vt swaps); 957 markers, 322 nets without their wires,
+1,045 nets routed, no start cell moved. The detailed route needed one
+attempt: 4,099, 454, 315, 16, 5, 5 and 0 violations. Round 1's own
+extraction: setup +35.5 ps at SS and +240.5 ps at FF, hold +34.7 ps at SS
+and +8.9 ps at FF, and 8 slew violators, the worst 29.3 ps over the limit
+at ``eco1_u_axi_regs__3852_/C``.
+
+Round 2 gave 38 release nets with ECO loads more than 30 um away a buffer
+by their driver; repair_design found 1 slew violation (2 buffers), and the
+hold repair found 8 endpoints under its margin on the estimates and
+inserted nothing (RSZ-0064; the worst 5.5 ps, ``s_axi_awready``). The rule
+check found 38 markers, 11 nets lost their wires, 86 nets were routed, and
+2 of the round's start cells moved (cells of the ECO's own, free for
+repair; the sign-off's frozen check below finds no release cell moved).
+Detailed route: 782, 59, 51 and 0 violations. Round 2's own extraction:
+setup +35.5 ps at SS, hold +34.7 ps at SS and +9.3 ps at FF, no electrical
+violator. The rounds stopped there (``round 2 is clean on its own
+extraction``).
+
+``signoff run signoff/bbc_top_eco1.toml -j 8 --record`` on that database
+(the except list from ``make eco1-except``, unchanged from the commit's)::
+
+    SIGNOFF PASS bbc_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+==================  ========================================================
+item                figure
+==================  ========================================================
+frozen              ports, pins, pin order, outline, placement and clock
+                    tree: 0 changes outside the except list (292 removed
+                    cells, 16 new flops)
+goals               cells added 656 (at most 1,100), removed 292 (600),
+                    moved 0 (0), nets rerouted 1,539 (2,000); cells resized 0
+slack, setup        func SS +35.5 ps (``u_channel0/scan_out[4]`` to its
+                    port, release 1.0's path); registers +78.1 ps at SS
+                    (``s_axi_araddr[11]`` to ``s_axi_rdata[13]``)
+slack, hold         func FF +10.0 ps (``read_result[3]`` to
+                    ``read_result[18]``/SI); shift FF +5.6 ps
+                    (``s_axi_awvalid`` to ``s_axi_awready``); shift SS +22.8
+                    ps (``s_axi_wdata[7]``)
+electrical          no pin over a limit; worst slew 308.4 ps at SS on
+                    ``eco1_u_axi_regs__3774_/A1`` (320 ps); port_buffers
+                    pass
+routing             6 of 6, top_layer among them (no net above M7)
+ir, power           1.16% (VDD), 1.09% (VSS); 152.9 mW
+equiv, rtl,         pass; bench 21 of 21, mutants 96.7% of all and 85% of
+bench, mutants,     control mutants by the design's own bench alone (the
+coverage            survivors of release 1.0, power.sv:91 and hist.sv:55),
+                    coverage 99.0% of lines and 95.3% of branches
+drc, lvs            pass; the deck on 99 of the die's 493 windows (as for
+                    release 1.0), the run's end at 2,140 s
+figures             cell area 4,356.9 um2 (4,312.5 in run 12), wire length
+                    219,719 um (208,520), 18,147 timed endpoints (18,083),
+                    synthesized cells 31,424 (31,230)
+==================  ========================================================
+
+The 15 figures went into runs/signoff.csv as the ECO's first record. The
+worst setup path (func, SS) and hold paths (func and shift, FF) of the run
+are excerpted in runs/bbc_top_eco1_paths.txt (scripts/path_excerpt.py).
+
+``signoff run signoff/bbc_top_eco1.toml --release -j 8`` on the same
+database, with its own output folder, after that record::
+
+    SIGNOFF PASS bbc_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its record check passed 17 of 17 items against the figures just written.
+Its mutants, judged by the design's own bench alone as a release is: 96.7%
+of all (29 of 30) and 85% of control mutants (17 of 20), with survivors
+13 and 93 (the histogram count's bit 38 and its saturation, which the
+counter run of release 1.0 catches and a release run does not count), 95
+and 101 (release 1.0's, above).
+
+``make eco1-paths`` (flow/bbc_top_eco1/paths.tcl on the flow's own
+extraction of each database), release 1.0 and then the ECO::
+
+    database build/bbc_top/final.odb
+    paths                          corner   setup ps    hold ps
+    D of the changed registers     slow         80.6       83.8
+    D of the changed registers     fast        465.8       25.1
+    worst setup paths at slow (ps):
+          35.4  u_channel0/scan_out[4] -> scan_out[4]
+          70.4  s_axi_araddr[9] -> u_axi_regs/s_axi_rdata[1]$_SDFFE_PN0P_/D
+          80.6  s_axi_araddr[3] -> u_axi_regs/s_axi_rdata[10]$_SDFFE_PN0P_/D
+    worst hold paths at fast (ps):
+          12.0  gen_channel[1].u_irr_loop/imag_sum[8]$_DFFE_PP_/QN -> gen_channel[1].u_hist/write_count[19]$_DFF_P_/SI
+          12.0  gen_channel[1].u_power/lsb_low[6]$_SDFFE_PP0P_/QN -> gen_channel[1].u_power/lsb_low[8]$_SDFFE_PP0P_/SI
+
+    database build/bbc_top_eco1/final.odb
+    paths                          corner   setup ps    hold ps
+    D of the changed registers     slow         84.8       89.4
+    D of the changed registers     fast        452.7       27.8
+    D of the added registers       slow        231.6       96.2
+    D of the added registers       fast        562.9       32.5
+    from the added registers       slow       1535.9       53.0
+    from the added registers       fast       1729.8       20.8
+    SI of the added registers      slow       9777.6       53.0
+    SI of the added registers      fast       9872.9       20.8
+    SI after the added registers   slow       9763.8       53.0
+    SI after the added registers   fast       9863.9       20.8
+    worst setup paths at slow (ps):
+          35.5  u_channel0/scan_out[4] -> scan_out[4]
+          82.6  u_channel3/scan_out[4] -> scan_out[19]
+          83.7  u_packer/beat_new$_SDFF_PN0_/QN -> gen_channel[2].u_irr_loop/block_count[9]$_SDFFE_PP0P_/D
+    worst hold paths at fast (ps):
+           9.3  u_axi_regs/read_channel[1]$_DFFE_PP_/QN -> u_core_access/fetch_channel[1]$_DFFE_PP_/D
+          10.0  u_core_access/read_result[3]$_SDFFE_PP0P_/QN -> u_core_access/read_result[18]$_SDFFE_PP0P_/SI
+
+``make eco1-checks`` on the ECO's final database and netlist, beside the
+sign-off run:
+
+- flat timing (scripts/flat_timing.sh, both netlists with the flow's
+  parasitics), both modes at SS, TT and FF: 0 failed; func setup +78.1 ps
+  at SS, func hold +10.0 ps at FF, shift hold +10.0 ps at FF, core_clk skew
+  across the hierarchy 37.9 ps at SS;
+- level targets: 24 passed, 0 failed (SLVT 20.1% of 33,763 cells,
+  hold-buffer area 3.15%, core_clk insertion 439.1 ps and skew 37.9 ps at
+  SS, the SRAM offsets);
+- scan shift: 24 chains, 24 pass, with the ECO's chain file; the top's
+  core_clk chain 21 grew from 1,253 to 1,261 flops (``pps_count[15:8]``)
+  and its cfg_clk chain 23 from 270 to 278 (``integration_length[15:8]``);
+  chains 20 and 22 (1,253) and the partitions' chains (929/930 and 154)
+  are unchanged;
+- four-state: pass (8 control outputs, none unknown);
+- pin order: pass (363 signal and 2 supply pins as in the pin order table).
+
+``make handoff`` then wrote the hand-off folders of both releases, release
+1.1's top in build/bbc_top_eco1/handoff/ (16 files in its MANIFEST.txt:
+GDS, netlist, LEF, Liberty at SS, TT and FF, the SDC of both modes, the
+flow's SPEF and the sign-off's for each corner, the pin order and offsets
+tables). Its LEF has the SHA-256 of release 1.0's, and its pin order table
+differs from release 1.0's only in the header line that names the
+database.
+
+The layout picture runs/top_eco1.png (``make eco1-picture``,
+scripts/picture.tcl) shows the north region around the ECO's cells, which
+are highlighted: most stand in the column between the two middle SRAMs,
+the rest scattered over the north region.
+
 Not run
 =======
 
-The script in the tree has not run to its end from release 1.0's
-database: the tenth try (above) was stopped in its round 1's second
-detailed-route attempt when this record was written. So no database of the
-script in the tree has been filled, streamed, signed off as a whole
-(signoff/bbc_top_eco1.toml), read by ``make eco1-paths`` or checked by
-``make eco1-checks``, and the hand-off of release 1.1 has not been written;
-no figure of them is given. The sign-off runs above ran on scratch
-databases of earlier scripts. The clean ``make signoff`` of a closing
-commit, which would build release 1.0 and the ECO from an empty build
-folder, has not been run; release 1.0's part alone took 2 h 48 min. A
-clean clone of commit f5c5a8d ran ``make signoff`` for 50 minutes at the
-start of this session, pinned to seven cores at a lower priority, and
+The clean ``make signoff`` of a closing commit, which would build release
+1.0 and the ECO from an empty build folder and give release 1.1's figures,
+has not been run; the eleventh try ran in a scratch clone and the working
+tree on a copy of run 12's build, so its figures are those of a working
+build, not of a release. Release 1.0's part of a clean run took 2 h 48
+min; the eleventh try's rounds 1 h 42 min and its sign-off 36 min. A clean
+clone of commit f5c5a8d ran ``make signoff`` for 50 minutes at the start
+of an earlier session, pinned to seven cores at a lower priority, and
 rebuilt the partition (``flow/bbc_channel: pass (3076 s)``, final.odb
 equal byte for byte to run 12's); it was stopped in the top's flow to free
 the cores for the tries above.
 
-make eco1-paths was run on release 1.0's final database only, at commit
-69b708f (the ECO's registers that are not there show as '-')::
+Before the tries, make eco1-paths was run on release 1.0's final database
+only, at commit 69b708f (the ECO's registers that are not there show as '-')::
 
     paths                          corner   setup ps    hold ps
     D of the changed registers     slow         80.6       83.8

@@ -85,4 +85,14 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
 13    bbc_top      ECO 1, ninth try,        +34.3              +9.7                 0                  13_eco1.rst
                    round 2 (far loads,
                    hold), own extraction
+13    bbc_top      ECO 1, eleventh try:     +35.5              +8.9                 0                  13_eco1.rst
+                   round 1 routed, own
+                   extraction
+13    bbc_top      ECO 1, eleventh try:     +35.5              +9.3                 0                  13_eco1.rst
+                   round 2 (far loads),
+                   own extraction
+13    bbc_top      ECO 1, eleventh try:     +35.5       0      +10.0                0    4,357         13_eco1.rst
+                   fill, GDS, whole
+                   sign-off, recorded,
+                   PASS (working tree)
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

@@ -29,3 +29,18 @@ bbc_top,setup_slack_ns,0.035425
 bbc_top,synth_cells,31230
 bbc_top,timed_endpoints,18083
 bbc_top,wire_length_um,208521
+bbc_top_eco1,bench_cycles,6980
+bbc_top_eco1,bench_sideband_msps,250
+bbc_top_eco1,cell_area_um2,4356.93
+bbc_top_eco1,core_area_um2,46264.6
+bbc_top_eco1,die_area_um2,47245.3
+bbc_top_eco1,excepted_endpoints,24
+bbc_top_eco1,exceptions,10
+bbc_top_eco1,hold_slack_ns,0.005586
+bbc_top_eco1,max_delays_ns,1
+bbc_top_eco1,period_ns,1
+bbc_top_eco1,power_mw,152.915
+bbc_top_eco1,setup_slack_ns,0.035535
+bbc_top_eco1,synth_cells,31424
+bbc_top_eco1,timed_endpoints,18147
+bbc_top_eco1,wire_length_um,219719

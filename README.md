@@ -100,49 +100,39 @@ rounds timed on their own extraction. Its sign-off configuration is
 signoff/bbc_top_eco1.toml, with the top's locked limits, a [frozen] table
 and its own goals. The record is runs/13_eco1.rst.
 
-State at this commit: the patches, the ECO flow, its configuration and the
-specification of both widths are in place, and the bench, mutants and
-coverage pass on the patched RTL through the ECO's configuration. The ECO's
-edit list, applied to release 1.0's final database and placed, passes the
-sign-off's equivalence check against the patched netlist, its [frozen]
-check against release 1.0, its structure, crossings, rtl, gatesim and size
-checks, the four-state simulation, the pin order check and the scan shift
-simulation through all 24 chains with the ECO's chain file (run 13, third
-try). Round 1 of the ninth try (commit 41f15ae, in a scratch copy of the
-tree) routed the 1,049 changed nets with no detailed-route violation left
-and no start cell moved, and its own extraction shows setup met (+34.4 ps
-at SS; the new read-back paths +48.5 ps, against -523.1 ps in the sixth
-try), hold -36.7 ps at FF on the new flops and 5 electrical violators. The
-gains came from reading the worst paths: release nets keep fewer than four
-new loads (a one-load buffer cost 46.5 ps on the worst path), round 1's
-setup repair aims at 150 ps on placement estimates (the gap measured
-between those and extraction), and the new cells' mean places are weighted
-by slack (the worst path's first copied gate had stood 31 um off its
-path). A sign-off run on that round's database, stopped before DRC, LVS
-and the records, passed equiv, frozen, bench, gatesim, rtl, clocks, sdc,
-power, IR and the others that it reached, and failed on three causes now
-changed in the tree: new loads on input ports' own nets (port_buffers,
-and hold -42.4 ps at SS on the new flops), a release INVx1 driving a new
-load 97 um away (slew 344.4 ps), and 71 nets on M8 (the router's layer
-range, taken at its first load by the rule check). With the far-load change alone, a
-second round from that database ended clean on its own extraction (setup
-+34.3 ps at SS, hold +9.7 ps at FF, no electrical violator), and a
-sign-off run on it passed 25 groups, slack (setup and hold, both modes,
-SS, TT and FF), LVS, frozen, equiv and electrical's slew among them, and
-failed only port_buffers and top_layer, the two causes that the database
-predates; it was stopped in its DRC. The script in the tree has not run
-to its end: a tenth try from release 1.0's database met DRT-1231 in round
-1's detailed route and was stopped in its second attempt when this commit
-was made (the net is now routed afresh from the start). So the ECO has no
-whole sign-off run, and release 1.1 is not made. The clean `make signoff` of a closing commit
-that would make it has not been run. Run 13 ran in the working tree and in
-scratch copies of it on a copy of run 12's clean build, at the commits
-that its record names.
+State at this commit: the ECO's script, run from release 1.0's final
+database, ends clean on its own extraction after two rounds, and the
+sign-off command passes on its database: `SIGNOFF PASS bbc_top_eco1: 30
+passed` (run 13, eleventh try: the script of commit 4a01f51 in a scratch
+clone, its rounds written into the working tree's copy of run 12's build,
+then fill, GDS, netlist and parasitics by `make eco1` and the sign-off run
+with `--record` in the working tree; `signoff run --release` on the same
+database then gave `SIGNOFF PASS bbc_top_eco1: 31 passed`, its record check
+among them). Its figures, from that run: 656 cells
+added, 292 removed, 0 moved, 1,539 nets rerouted; setup +35.5 ps at SS
+(release 1.0's `scan_out[4]` path; the registers +78.1 ps), hold +10.0 ps in
+func mode and +5.6 ps in shift mode at FF; worst slew 308.4 ps; IR drop
+1.16% / 1.09% at 152.9 mW; cell area 4,356.9 um2. The new paths: the changed
+registers +84.8 ps setup at SS and +27.8 ps hold at FF, the added flops
++231.6 ps and +32.5 ps (`make eco1-paths`). The own checks on the ECO's
+database pass (`make eco1-checks`): flat timing in both modes at SS, TT and
+FF, level targets 24 of 24, scan shift through all 24 chains (the top's
+core_clk chain 21 from 1,253 to 1,261 flops, its cfg_clk chain 23 from 270
+to 278), four-state, pin order unchanged. The record is runs/13_eco1.rst;
+runs/top_eco1.png shows the new cells.
+
+These are a working build's figures, not a release's: release 1.1 is the
+commit whose clean `make signoff` gives SIGNOFF PASS at bbc_channel,
+bbc_top and bbc_top_eco1, and that run has not been made. The ECO's figures
+recorded in runs/signoff.csv at this commit are the ones that such a run
+must meet within the record check's 2%.
+
+![bbc_top_eco1 of run 13 (eleventh try): the north region between the SRAMs, with the ECO's new cells highlighted](runs/top_eco1.png)
 
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | b53c2e1 (its build inputs are those of e4270bd) | run 12 | signed off at both levels |
-| 1.1 | not yet made | run 13 (working tree and scratch copies, not a clean run) | bench, mutants, coverage and the logic checks pass; the ninth try clean on its own extraction after two rounds, its sign-off run failing only on the two causes that the tree now changes; the script in the tree not yet run to its end; sign-off open |
+| 1.1 | not yet made | run 13, eleventh try (a scratch clone and the working tree, not a clean run) | `SIGNOFF PASS bbc_top_eco1: 30 passed` on the working build, recorded, and `31 passed` with `--release`; own checks pass; hand-off views written; the clean `make signoff` of a closing commit not yet run |
 
 ## Closed and open
 
@@ -174,23 +164,17 @@ new flops; the bench, mutants and coverage of the patched RTL through the
 ECO's configuration (bench 21 of 21; mutants 96.7% / 85%; coverage 99.0% /
 95.3%), and on the edited, placed database the sign-off's equiv, frozen,
 structure, crossings, rtl, gatesim and size checks, four-state and scan
-shift (run 13); round 1 of the ECO's route on release 1.0's database, with
-no detailed-route violation left and no start cell moved (run 13, sixth
-try). CI runs the ECO's lock, design and bench.
+shift (run 13); the ECO's route in two rounds from release 1.0's database,
+its fill, GDS, netlist and parasitics, and its whole sign-off run, `SIGNOFF
+PASS bbc_top_eco1: 30 passed`, with the own checks on its database (run 13,
+eleventh try, a working build). CI runs the ECO's lock, design and bench.
 
 Open, each with its figure:
 
-- ECO 1's database and sign-off: the script in the tree has not run to
-  its end (the tenth try was stopped in round 1's second detailed-route
-  attempt after DRT-1231); the ninth try, which predates its port-chain and
-  layer-range changes, ended clean on its own extraction after two rounds
-  (setup +34.3 ps at SS, hold +9.7 ps at FF, no electrical violator), and
-  a sign-off run on it failed only port_buffers (12 ports) and top_layer
-  (70 nets on M8) of the groups that it reached before its DRC; fill, GDS,
-  the ECO's whole sign-off run, the own checks on its database and its
-  hand-off views are open (signoff/pending, a row of the project's own;
-  runs/13_eco1.rst);
-- the clean `make signoff` of a closing commit that would make release 1.1;
+- release 1.1: the clean `make signoff` of a closing commit, from which
+  the release's figures must come, has not been run (signoff/pending, a
+  row of the project's own); the eleventh try's figures above come from a
+  scratch clone and the working tree on a copy of run 12's build;
 - release 1.0: no sign-off item; signoff/pending keeps one row of the
   project's own, the SRAM offset at FF.
 
@@ -206,7 +190,10 @@ Known weaknesses, each listed where it is measured:
 - the thinnest margins of run 12: hold +6.8 ps at FF in shift mode on the
   AXI write data inputs, which the ECO repairs with an 8 ps margin on the
   flow's own parasitics; setup +35.4 ps at SS on the partition's
-  `scan_out[4]` to its port;
+  `scan_out[4]` to its port; on ECO 1's working build (run 13, eleventh
+  try), hold +5.6 ps at FF in shift mode on `s_axi_awvalid` to
+  `s_axi_awready`, which round 2's hold repair read at +5.5 ps on its
+  estimates and left (RSZ-0064);
 - the SRAM clocks run 22 to 42 ps early at FF against 77 to 96 ps at SS
   (signoff/pending, a row of the project's own); hold buffers cover the
   rest of the SRAM inputs' hold;
@@ -244,18 +231,20 @@ Known weaknesses, each listed where it is measured:
 - ECO 1's edit list copies the new cones' gates but not their synthesis
   buffers, so their decode nets are left to the repair; the repair holds
   every net with a pin on a release cell and may not resize a release
-  cell, so the new loads of release nets go to buffers of the ECO's, one on
-  each such net whether it needs one or not (281 in a trial), which adds
-  cells and a stage of delay to paths that may not need them
-  (runs/13_eco1.rst);
+  cell, so a release net that gets four or more new loads gives them a
+  buffer of the ECO's (56 in the eleventh try), and one whose new loads
+  stand more than 30 um from its driver gets a buffer by the driver in
+  round 2 (38), each a stage of delay on release paths; nets with fewer
+  new loads carry them on the release driver (runs/13_eco1.rst);
 - ECO 1's round 1 places the new cells by mean places weighted with slack
   read on placement estimates, and its setup repair aims at 150 ps on
   those estimates; both figures (300 ps for the weights, 150 ps for the
   margin) come from the seventh try's worst path, one path of one try; the
-  later rounds' buffers for far loads (30 um) and the chain rule for port
-  loads have had one trial each;
-- ECO 1's round 1 starts with one net without wires that met DRT-1231 in
-  two tries (flow/bbc_top_eco1/access_nets.txt), a list found by running,
+  later rounds' buffers for far loads (30 um) have had two trials (the
+  ninth and eleventh tries), and the chain rule for port loads one that
+  reached sign-off (the eleventh);
+- ECO 1's round 1 starts with two nets without wires that met DRT-1231 in
+  earlier tries (flow/bbc_top_eco1/access_nets.txt), a list found by running,
   not by a rule; the router's own rule check reports 158 markers on release
   1.0's final database over the ECO's area that release 1.0's detailed
   route did not report and the sign-off's DRC passed;
@@ -274,7 +263,11 @@ LEVEL_FF.spef; the kit has one set of extraction rules, so the three hold
 the same parasitics), the pin order table (scripts/pin_order.tcl) and, for
 the top, the measured table of scheduled offsets
 (scripts/offsets_table.sh), with MANIFEST.txt listing each file's size and
-SHA-256. The integration notes for the chip are doc/integration.rst; the
+SHA-256. Release 1.1's top (ECO 1) gets the same set in
+build/bbc_top_eco1/handoff/, beside release 1.0's build/bbc_top/handoff/;
+its LEF and pin order equal release 1.0's (run 13, eleventh try: the LEF's
+SHA-256 is the same, and the pin order tables differ only in their
+header). The integration notes for the chip are doc/integration.rst; the
 pin order tables are doc/pin_order_bbc_top.rst and
 doc/pin_order_bbc_channel.rst, and `make signoff` holds each final
 database to them (`make pin-order-check`, with its fault case
@@ -319,7 +312,7 @@ flow through global placement with its early views and the top's
 synthesis, then the size check and `signoff run --early` at both levels
 and the floorplan and scan target check with its bad-input case, and ECO
 1's lock, design and bench on the patched RTL. A clean-clone trial of
-commit e9bf1ad (later commits change documents only) with an empty HOME
+commit e9bf1ad with an empty HOME
 passed 11 of 11 steps in 1,055 s (about 18 minutes), run at a lower
 priority beside a detailed route; one of commit b53c2e1, release 1.0's
 build and checks, passed 10 of 10 in 830 s.
@@ -349,6 +342,7 @@ Other targets:
     make eco1-paths       # slack of the ECO's new paths
     make eco1-checks      # flat timing, targets, scan shift, four-state and
                           # pin order on the ECO's database
+    make eco1-picture     # runs/top_eco1.png, the ECO's new cells highlighted
 
 ## Layout of the repository
 
