@@ -187,14 +187,14 @@ checksum stamp was refreshed and the ECO rerun from it with make.
 The ECO took 2,355 s (``eco: 300 nets to route again``; detailed route
 567, 97, 2, 2, then 0 violations). Its scan_clk pads, at FF:
 
-=======  ==========  =============  =============  ====
-channel  core_clk    adc_clk before adc_clk after  pads
-=======  ==========  =============  =============  ====
-0        199.9 ps    146.6 ps       216.4 ps       5
-1        200.3 ps    146.1 ps       215.9 ps       5
-2        201.6 ps    128.7 ps       226.4 ps       7
-3        199.7 ps    128.3 ps       226.0 ps       7
-=======  ==========  =============  =============  ====
+=======  ==========  ==============  =============  ====
+channel  core_clk    adc_clk before  adc_clk after  pads
+=======  ==========  ==============  =============  ====
+0        199.9 ps    146.6 ps        216.4 ps       5
+1        200.3 ps    146.1 ps        215.9 ps       5
+2        201.6 ps    128.7 ps        226.4 ps       7
+3        199.7 ps    128.3 ps        226.0 ps       7
+=======  ==========  ==============  =============  ====
 
 (at SS the adc_clk pins then run 53 to 63 ps after the core_clk pins).
 

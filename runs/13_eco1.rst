@@ -622,6 +622,7 @@ without wires.
 A sign-off run of signoff/bbc_top_eco1.toml on the ninth try's round 2
 (above; fill, GDS, netlist and extraction by release 1.0's stage scripts
 in a scratch build folder) gave, before it was stopped:
+
 ==============  ======  ====================================================
 group           result  reason
 ==============  ======  ====================================================
@@ -646,20 +647,12 @@ electrical      FAIL    port_buffers only: the 12 ports above (this
                         database predates the chain rule); slew passed
 routing         FAIL    top_layer only: 70 nets on M8 (this database
                         predates the layer-range change)
-drc, records    not     the run was stopped after 1,932 s, in its DRC, when
-                reached the session's work was landed
+drc, records    -       not reached: the run was stopped after 1,932 s, in
+                        its DRC, when the session's work was landed
 ==============  ======  ====================================================
 
 So on a database that is the ECO in all but the two causes that the tree
 now changes, every group that the run reached passed but those two.
-
-CI
-==
-
-A clean clone of commit e9bf1ad with an empty HOME ran ``bash .ci/run`` at
-a lower priority beside the third try's detailed route: ``ci: 11 passed, 0
-failed`` in 1,055 s, ECO 1's lock, design and bench among them (156 s). An
-earlier trial of commit f9f3031 passed the same way in 1,334 s.
 
 Eleventh try: the script in the tree, signed off
 ================================================
@@ -814,6 +807,18 @@ The layout picture runs/top_eco1.png (``make eco1-picture``,
 scripts/picture.tcl) shows the north region around the ECO's cells, which
 are highlighted: most stand in the column between the two middle SRAMs,
 the rest scattered over the north region.
+
+CI
+==
+
+A clean clone of commit 0388026 with an empty HOME ran ``bash .ci/run`` on
+eight cores at a lower priority, beside a repeat of the eleventh try's
+rounds: ``ci: 11 passed, 0 failed`` in 764 s.
+
+A clean clone of commit e9bf1ad with an empty HOME ran ``bash .ci/run`` at
+a lower priority beside the third try's detailed route: ``ci: 11 passed, 0
+failed`` in 1,055 s, ECO 1's lock, design and bench among them (156 s). An
+earlier trial of commit f9f3031 passed the same way in 1,334 s.
 
 Not run
 =======

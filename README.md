@@ -312,10 +312,10 @@ flow through global placement with its early views and the top's
 synthesis, then the size check and `signoff run --early` at both levels
 and the floorplan and scan target check with its bad-input case, and ECO
 1's lock, design and bench on the patched RTL. A clean-clone trial of
-commit e9bf1ad with an empty HOME
-passed 11 of 11 steps in 1,055 s (about 18 minutes), run at a lower
-priority beside a detailed route; one of commit b53c2e1, release 1.0's
-build and checks, passed 10 of 10 in 830 s.
+commit 0388026 with an empty HOME passed 11 of 11 steps in 764 s (about
+13 minutes), on eight cores at a lower priority beside a detailed route;
+one of commit b53c2e1, release 1.0's build and checks, passed 10 of 10 in
+830 s.
 
 Other targets:
 
