@@ -808,6 +808,36 @@ scripts/picture.tcl) shows the north region around the ECO's cells, which
 are highlighted: most stand in the column between the two middle SRAMs,
 the rest scattered over the north region.
 
+Twelfth try: far loads in round 1, stopped
+==========================================
+
+To spare the clean run round 2's 45 minutes, a twelfth try moved the
+far-load buffers into round 1 (a form of the script that was never
+committed: the later rounds' far-load step as a procedure, also called in
+round 1 after the split buffers and ahead of the setup repair), from a
+copy of the tree in a scratch folder (8 threads). Round 1 then gave 38
+release nets a far-load buffer, as round 2 had, and routed 1,083 nets
+(1,071 markers of the rule check, 337 nets without their wires; detailed
+route 3,989, 513, 368, 14, then 2 for six iterations, then 0). Its own
+extraction: setup +35.2 ps at SS, hold +6.4 ps at FF, and 13 slew
+violators, the worst 10.6 ps over the limit at
+``eco1_u_axi_regs__3774_/A1``, and 328.0 ps on the loads of the release's
+``u_axi_regs/place2130`` (its A pin and six B pins of u_axi_regs). So one
+round did not end clean; the cause of the release net's slew was not
+traced. The try was stopped in its round 2, and the script in the tree is
+the eleventh try's.
+
+Repeat of the eleventh try
+==========================
+
+The eleventh try's rounds were run again from a fresh clone of commit
+4a01f51 into a scratch folder, at the same thread count (8) on seven other
+cores, beside the sign-off runs and the twelfth try (7,187 s). Both
+rounds' databases, the edit list and the chain file came out byte for byte
+equal to the eleventh try's (round 1's eco.odb md5 28870644..., round 2's
+5475d14a...; the SPEFs differ only in their date line), so the rounds
+repeat exactly at a thread count of 8.
+
 CI
 ==
 
@@ -827,8 +857,13 @@ The clean ``make signoff`` of a closing commit, which would build release
 1.0 and the ECO from an empty build folder and give release 1.1's figures,
 has not been run; the eleventh try ran in a scratch clone and the working
 tree on a copy of run 12's build, so its figures are those of a working
-build, not of a release. Release 1.0's part of a clean run took 2 h 48
-min; the eleventh try's rounds 1 h 42 min and its sign-off 36 min. A clean
+build, not of a release. By the times that the kept logs give, such a
+run takes about 6.5 to 7 hours at 8 threads: run 12's build logs show 48
+minutes for the partition's flow and 3 h 28 min for the top's (its route
+80 and its ECO 77 minutes; commit c40742d's clean run, of the run 10 flow,
+took 3,260 s and 10,273 s); the top's sign-off runs beside ECO 1, whose
+rounds took 1 h 42 min in the eleventh try; ECO 1's fill, GDS and
+extraction take about 5 minutes and its sign-off 36. A clean
 clone of commit f5c5a8d ran ``make signoff`` for 50 minutes at the start
 of an earlier session, pinned to seven cores at a lower priority, and
 rebuilt the partition (``flow/bbc_channel: pass (3076 s)``, final.odb

@@ -174,7 +174,13 @@ Open, each with its figure:
 - release 1.1: the clean `make signoff` of a closing commit, from which
   the release's figures must come, has not been run (signoff/pending, a
   row of the project's own); the eleventh try's figures above come from a
-  scratch clone and the working tree on a copy of run 12's build;
+  scratch clone and the working tree on a copy of run 12's build. By the
+  stage times in the kept logs, that run takes about 6.5 to 7 hours at 8
+  threads (release 1.0's top flow about 3.5 hours of it), and it must not
+  switch commits, so it needs a session of its own from its first minute
+  (runs/13_eco1.rst, "Not run"); the eleventh try's rounds were repeated
+  byte for byte at 8 threads from release 1.0's database, which run 12
+  rebuilt byte for byte, but that is not yet a clean run's result;
 - release 1.0: no sign-off item; signoff/pending keeps one row of the
   project's own, the SRAM offset at FF.
 
