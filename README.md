@@ -114,7 +114,8 @@ added, 292 removed, 0 moved, 1,539 nets rerouted; setup +35.5 ps at SS
 func mode and +5.6 ps in shift mode at FF; worst slew 308.4 ps; IR drop
 1.16% / 1.09% at 152.9 mW; cell area 4,356.9 um2. The new paths: the changed
 registers +84.8 ps setup at SS and +27.8 ps hold at FF, the added flops
-+231.6 ps and +32.5 ps (`make eco1-paths`). The own checks on the ECO's
++231.6 ps and +32.5 ps (`make eco1-paths`, on the flow's own
+extraction). The own checks on the ECO's
 database pass (`make eco1-checks`): flat timing in both modes at SS, TT and
 FF, level targets 24 of 24, scan shift through all 24 chains (the top's
 core_clk chain 21 from 1,253 to 1,261 flops, its cfg_clk chain 23 from 270
