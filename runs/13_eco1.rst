@@ -853,6 +853,10 @@ earlier trial of commit f9f3031 passed the same way in 1,334 s.
 Not run
 =======
 
+Run 14 (runs/14_release_1_1.rst) later made that clean run, of commit
+7bd21ab, in 5 h 58 min; the paragraph below is the estimate written before
+it.
+
 The clean ``make signoff`` of a closing commit, which would build release
 1.0 and the ECO from an empty build folder and give release 1.1's figures,
 has not been run; the eleventh try ran in a scratch clone and the working

@@ -95,4 +95,17 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
                    fill, GDS, whole
                    sign-off, recorded,
                    PASS (working tree)
+14    bbc_channel  clean make signoff of    +28.9       0      +11.1                0    4,329         14_release_1_1.rst
+                   7bd21ab (release 1.1),
+                   rebuilt byte for byte,
+                   PASS
+14    bbc_top      clean make signoff of    +35.4       0      +10.6      0         0    4,313         14_release_1_1.rst
+                   7bd21ab, release 1.0's
+                   top rebuilt byte for
+                   byte, PASS
+14    bbc_top      ECO 1 (release 1.1) in   +35.5       0      +10.0                0    4,357         14_release_1_1.rst
+                   the clean make signoff,
+                   two rounds, whole
+                   sign-off and release
+                   run, PASS
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

@@ -18,7 +18,10 @@ the top `bbc_top`.
 Every figure in this table comes from run 12 (runs/12_release.rst): a clean
 clone of commit e4270bd with an empty build folder and an empty HOME,
 built and checked by `make signoff`, and the sign-off command's release
-runs on its databases. A row that names another run says so.
+runs on its databases. A row that names another run says so. Run 14, the clean
+`make signoff` of release 1.1, rebuilt these databases byte for byte and
+gave the same sign-off figures; release 1.1's own are in its section
+below.
 
 | target (the specification's) | limit | partition | top | state |
 |---|---|---|---|---|
@@ -82,7 +85,7 @@ installed `signoff` command, OpenROAD with OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenSTA, Yosys, Verilator, Icarus, KLayout, python3 with
 numpy.
 
-## Release 1.1 (ECO 1), in progress
+## Release 1.1 (ECO 1)
 
 Release 1.1 widens INTEGRATION from 8 to 16 bits (interface specification,
 section 4.3), so that one integration can span up to 65,535 PPS intervals.
@@ -98,42 +101,49 @@ the new cells, hangs the new flops on the nearest clock leaf and scan chain
 of their domain, routes the changed nets and repairs the new cones in
 rounds timed on their own extraction. Its sign-off configuration is
 signoff/bbc_top_eco1.toml, with the top's locked limits, a [frozen] table
-and its own goals. The record is runs/13_eco1.rst.
+and its own goals. The ECO's tries are recorded in runs/13_eco1.rst.
 
-State at this commit: the ECO's script, run from release 1.0's final
-database, ends clean on its own extraction after two rounds, and the
-sign-off command passes on its database: `SIGNOFF PASS bbc_top_eco1: 30
-passed` (run 13, eleventh try: the script of commit 4a01f51 in a scratch
-clone, its rounds written into the working tree's copy of run 12's build,
-then fill, GDS, netlist and parasitics by `make eco1` and the sign-off run
-with `--record` in the working tree; `signoff run --release` on the same
-database then gave `SIGNOFF PASS bbc_top_eco1: 31 passed`, its record check
-among them). Its figures, from that run: 656 cells
-added, 292 removed, 0 moved, 1,539 nets rerouted; setup +35.5 ps at SS
-(release 1.0's `scan_out[4]` path; the registers +78.1 ps), hold +10.0 ps in
-func mode and +5.6 ps in shift mode at FF; worst slew 308.4 ps; IR drop
-1.16% / 1.09% at 152.9 mW; cell area 4,356.9 um2. The new paths: the changed
-registers +84.8 ps setup at SS and +27.8 ps hold at FF, the added flops
-+231.6 ps and +32.5 ps (`make eco1-paths`, on the flow's own
-extraction). The own checks on the ECO's
-database pass (`make eco1-checks`): flat timing in both modes at SS, TT and
-FF, level targets 24 of 24, scan shift through all 24 chains (the top's
+Release 1.1 is commit 7bd21ab. Every figure in this section comes from run
+14 (runs/14_release_1_1.rst): one clean `make signoff` of that commit, in
+a fresh clone with an empty build folder and an empty HOME, at 8 threads,
+with no commit switched during the run (5 h 58 min, 25 steps), and the sign-off
+command's release run on its databases. The commits after 7bd21ab add only
+run 14's records and documents; no build input changes.
+
+| level | `make signoff` of 7bd21ab (run 14) | `signoff run --release` (run 14's databases) |
+|---|---|---|
+| bbc_channel | `SIGNOFF PASS bbc_channel: 28 passed` | (release 1.0's, run 12: `28 passed`) |
+| bbc_top (release 1.0) | `SIGNOFF PASS bbc_top: 30 passed` | (release 1.0's, run 12: `30 passed`) |
+| bbc_top_eco1 (release 1.1) | `SIGNOFF PASS bbc_top_eco1: 31 passed` | `SIGNOFF PASS bbc_top_eco1: 31 passed` |
+
+`make signoff` ended `signoff: 25 passed, 0 failed`. Release 1.0's databases
+came out byte for byte equal to run 12's (the partition's final.odb and
+final.v, the top's cts.odb, route.odb and final.odb), and ECO 1's rounds
+equal to the eleventh try of run 13 (round 1's eco.odb md5 28870644...,
+round 2's 5475d14a..., final.odb dd2fbadb...).
+
+ECO 1's figures (run 14): 656 cells added, 292 removed, 0 moved, 1,539
+nets rerouted; two rounds, each timed on its own extraction (round 1: setup
++35.5 ps at SS, hold +8.9 ps at FF, 8 slew violators; round 2: setup +35.5
+ps, hold +9.3 ps, none); sign-off setup +35.5 ps at SS (release 1.0's
+`scan_out[4]` path; the registers +78.1 ps), hold +10.0 ps in func mode and
++5.6 ps in shift mode at FF; worst slew 308.4 ps; IR drop 1.16% / 1.09% at
+152.9 mW; cell area 4,356.9 um2. The new paths: the changed registers
++84.8 ps setup at SS and +27.8 ps hold at FF, the added flops +231.6 ps and
++32.5 ps (`make eco1-paths`, on the flow's own extraction). The own checks
+pass on both top databases: flat timing in both modes at SS, TT and FF,
+level targets 24 of 24, scan shift through all 24 chains (ECO 1: the top's
 core_clk chain 21 from 1,253 to 1,261 flops, its cfg_clk chain 23 from 270
-to 278), four-state, pin order unchanged. The record is runs/13_eco1.rst;
-runs/top_eco1.png shows the new cells.
+to 278), four-state, pin order unchanged. runs/top_eco1.png shows the new
+cells (drawn from run 13's eleventh try, whose final database run 14's
+equals byte for byte).
 
-These are a working build's figures, not a release's: release 1.1 is the
-commit whose clean `make signoff` gives SIGNOFF PASS at bbc_channel,
-bbc_top and bbc_top_eco1, and that run has not been made. The ECO's figures
-recorded in runs/signoff.csv at this commit are the ones that such a run
-must meet within the record check's 2%.
-
-![bbc_top_eco1 of run 13 (eleventh try): the north region between the SRAMs, with the ECO's new cells highlighted](runs/top_eco1.png)
+![bbc_top_eco1 (release 1.1): the north region between the SRAMs, with the ECO's new cells highlighted](runs/top_eco1.png)
 
 | release | commit | run | state |
 |---|---|---|---|
-| 1.0 | b53c2e1 (its build inputs are those of e4270bd) | run 12 | signed off at both levels |
-| 1.1 | not yet made | run 13, eleventh try (a scratch clone and the working tree, not a clean run) | `SIGNOFF PASS bbc_top_eco1: 30 passed` on the working build, recorded, and `31 passed` with `--release`; own checks pass; hand-off views written; the clean `make signoff` of a closing commit not yet run |
+| 1.0 | b53c2e1 (its build inputs are those of e4270bd) | run 12 | signed off at both levels; rebuilt byte for byte in run 14 |
+| 1.1 | 7bd21ab | run 14 (one clean `make signoff` of 7bd21ab) | signed off at bbc_channel, bbc_top and bbc_top_eco1 |
 
 ## Closed and open
 
@@ -161,29 +171,20 @@ histogram count can saturate (2,199 intervals) and of the power sums' range
 at 65,535 intervals (2^58.9); the reference model's width parameter; the
 ECO's configuration with the locked limits, its [frozen] table and goals;
 its flow from synthesis to the edit list, placement, clock and scan of the
-new flops; the bench, mutants and coverage of the patched RTL through the
-ECO's configuration (bench 21 of 21; mutants 96.7% / 85%; coverage 99.0% /
-95.3%), and on the edited, placed database the sign-off's equiv, frozen,
-structure, crossings, rtl, gatesim and size checks, four-state and scan
-shift (run 13); the ECO's route in two rounds from release 1.0's database,
-its fill, GDS, netlist and parasitics, and its whole sign-off run, `SIGNOFF
-PASS bbc_top_eco1: 30 passed`, with the own checks on its database (run 13,
-eleventh try, a working build). CI runs the ECO's lock, design and bench.
+new flops, its route in two rounds from release 1.0's database, fill, GDS,
+netlist and parasitics; the bench, mutants and coverage of the patched RTL
+through the ECO's configuration (bench 21 of 21; mutants 96.7% / 85%;
+coverage 99.0% / 95.3%); and release 1.1 itself: one clean `make signoff`
+of commit 7bd21ab (run 14) gave SIGNOFF PASS at bbc_channel, bbc_top and
+bbc_top_eco1, every own check passed on both top databases, release 1.0's
+databases rebuilt byte for byte, and `signoff run --release` on the ECO's
+configuration passed (runs/14_release_1_1.rst). CI runs the ECO's lock,
+design and bench.
 
-Open, each with its figure:
-
-- release 1.1: the clean `make signoff` of a closing commit, from which
-  the release's figures must come, has not been run (signoff/pending, a
-  row of the project's own); the eleventh try's figures above come from a
-  scratch clone and the working tree on a copy of run 12's build. By the
-  stage times in the kept logs, that run takes about 6.5 to 7 hours at 8
-  threads (release 1.0's top flow about 3.5 hours of it), and it must not
-  switch commits, so it needs a session of its own from its first minute
-  (runs/13_eco1.rst, "Not run"); the eleventh try's rounds were repeated
-  byte for byte at 8 threads from release 1.0's database, which run 12
-  rebuilt byte for byte, but that is not yet a clean run's result;
-- release 1.0: no sign-off item; signoff/pending keeps one row of the
-  project's own, the SRAM offset at FF.
+Open, each with its figure: no sign-off item at either release.
+signoff/pending keeps one row of the project's own, the SRAM clock offset
+at FF (22 to 42 ps against 77 to 96 ps at SS, run 12; the same database in
+run 14).
 
 Known weaknesses, each listed where it is measured:
 
@@ -197,10 +198,9 @@ Known weaknesses, each listed where it is measured:
 - the thinnest margins of run 12: hold +6.8 ps at FF in shift mode on the
   AXI write data inputs, which the ECO repairs with an 8 ps margin on the
   flow's own parasitics; setup +35.4 ps at SS on the partition's
-  `scan_out[4]` to its port; on ECO 1's working build (run 13, eleventh
-  try), hold +5.6 ps at FF in shift mode on `s_axi_awvalid` to
-  `s_axi_awready`, which round 2's hold repair read at +5.5 ps on its
-  estimates and left (RSZ-0064);
+  `scan_out[4]` to its port; in release 1.1 (run 14), hold +5.6 ps at
+  FF in shift mode on `s_axi_awvalid` to `s_axi_awready`, which round 2's
+  hold repair read at +5.5 ps on its estimates and left (RSZ-0064);
 - the SRAM clocks run 22 to 42 ps early at FF against 77 to 96 ps at SS
   (signoff/pending, a row of the project's own); hold buffers cover the
   rest of the SRAM inputs' hold;
@@ -239,7 +239,7 @@ Known weaknesses, each listed where it is measured:
   buffers, so their decode nets are left to the repair; the repair holds
   every net with a pin on a release cell and may not resize a release
   cell, so a release net that gets four or more new loads gives them a
-  buffer of the ECO's (56 in the eleventh try), and one whose new loads
+  buffer of the ECO's (56 in release 1.1, run 14), and one whose new loads
   stand more than 30 um from its driver gets a buffer by the driver in
   round 2 (38), each a stage of delay on release paths; nets with fewer
   new loads carry them on the release driver (runs/13_eco1.rst);
@@ -248,8 +248,9 @@ Known weaknesses, each listed where it is measured:
   those estimates; both figures (300 ps for the weights, 150 ps for the
   margin) come from the seventh try's worst path, one path of one try; the
   later rounds' buffers for far loads (30 um) have had two trials (the
-  ninth and eleventh tries), and the chain rule for port loads one that
-  reached sign-off (the eleventh);
+  ninth and eleventh tries, the eleventh repeated in run 14), and the
+  chain rule for port loads one that reached sign-off (the eleventh, the
+  script of release 1.1);
 - ECO 1's round 1 starts with two nets without wires that met DRT-1231 in
   earlier tries (flow/bbc_top_eco1/access_nets.txt), a list found by running,
   not by a rule; the router's own rule check reports 158 markers on release
@@ -272,9 +273,8 @@ the top, the measured table of scheduled offsets
 (scripts/offsets_table.sh), with MANIFEST.txt listing each file's size and
 SHA-256. Release 1.1's top (ECO 1) gets the same set in
 build/bbc_top_eco1/handoff/, beside release 1.0's build/bbc_top/handoff/;
-its LEF and pin order equal release 1.0's (run 13, eleventh try: the LEF's
-SHA-256 is the same, and the pin order tables differ only in their
-header). The integration notes for the chip are doc/integration.rst; the
+its LEF and pin order equal release 1.0's (run 14: the LEF's SHA-256 is
+the same, and the pin order tables differ only in their header). The integration notes for the chip are doc/integration.rst; the
 pin order tables are doc/pin_order_bbc_top.rst and
 doc/pin_order_bbc_channel.rst, and `make signoff` holds each final
 database to them (`make pin-order-check`, with its fault case
@@ -319,10 +319,10 @@ flow through global placement with its early views and the top's
 synthesis, then the size check and `signoff run --early` at both levels
 and the floorplan and scan target check with its bad-input case, and ECO
 1's lock, design and bench on the patched RTL. A clean-clone trial of
-commit 0388026 with an empty HOME passed 11 of 11 steps in 764 s (about
-13 minutes), on eight cores at a lower priority beside a detailed route;
-one of commit b53c2e1, release 1.0's build and checks, passed 10 of 10 in
-830 s.
+commit 7bd21ab, release 1.1, with an empty HOME passed 11 of 11 steps in
+909 s (about 15 minutes), on seven cores at the lowest priority beside run
+14's top route; one of commit b53c2e1, release 1.0's build and checks,
+passed 10 of 10 in 830 s.
 
 Other targets:
 
