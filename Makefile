@@ -329,6 +329,107 @@ eco1-checks:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Grade 1024: release 1.1's layout with core and ADC clocks at 1.024 GHz
+# ----------------------------------------------------------------------------
+
+# The grade's SDC and design files are written from the 1.0 GHz ones by
+# scripts/grade_sdc.py and committed; the check rewrites them in memory and
+# compares.
+GRADE_FAULT := build/grade_fault
+
+.PHONY: grade-files grade-files-check grade-files-fault grade-checks grade-paths grade-offsets \
+        grade-layout-channel grade-layout-top signoff-channel-1024
+
+grade-files:
+	python3 scripts/grade_sdc.py
+
+grade-files-check:
+	python3 scripts/grade_sdc.py --check
+
+# A grade SDC with its core period left at 1.0 ns must fail the check, on
+# that file alone.
+grade-files-fault:
+	rm -rf $(GRADE_FAULT)
+	mkdir -p $(GRADE_FAULT)
+	cp -r constraints designs $(GRADE_FAULT)/
+	sed -i 's/-period 976.5625 \[get_ports core_clk\]/-period 1000 [get_ports core_clk]/' \
+	  $(GRADE_FAULT)/constraints/bbc_top_1024.func.sdc
+	if python3 scripts/grade_sdc.py --check --root $(GRADE_FAULT) > $(GRADE_FAULT)/check.log; then \
+	  echo "grade-files-fault: the check passed a 1.0 ns core period"; exit 1; \
+	fi
+	grep -q '^FAIL  $(GRADE_FAULT)/constraints/bbc_top_1024.func.sdc: differs from its source' $(GRADE_FAULT)/check.log
+	grep -q '^grade files: 1 differ$$' $(GRADE_FAULT)/check.log
+	@echo "grade-files-fault: the check refused the 1.0 ns period in bbc_top_1024.func.sdc"
+
+# The own checks at the grade, on the partition's and release 1.1's final
+# databases: flat timing of the hierarchy, the level targets and the pin
+# order. The layout is that of releases 1.0 and 1.1, so the gate-level runs
+# of those releases stand for it.
+GRADE_SDC_TOP       := constraints/bbc_top_1024.{mode}.sdc
+GRADE_SDC_PARTITION := constraints/bbc_channel_1024.{mode}.sdc
+
+grade-checks:
+	status=0; \
+	TOP_NETLIST=$(ECO1)/final.v TOP_SPEF=$(ECO1)/final.spef OUT=$(ECO1)/targets_1024/flat \
+	  TOP_SDC='$(GRADE_SDC_TOP)' PARTITION_SDC='$(GRADE_SDC_PARTITION)' \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	  scripts/flat_timing.sh || status=1; \
+	LEVEL=bbc_channel SDC=constraints/bbc_channel_1024.func.sdc OUT=build/bbc_channel/targets_1024 \
+	  scripts/level_targets.sh || status=1; \
+	LEVEL=bbc_top ODB=$(ECO1)/final.odb SPEF=$(ECO1)/final.spef SDC=constraints/bbc_top_1024.func.sdc \
+	  OUT=$(ECO1)/targets_1024 scripts/level_targets.sh || status=1; \
+	LEVEL=bbc_channel ODB=build/bbc_channel/final.odb CHECK=doc/pin_order_bbc_channel.rst \
+	  openroad -no_init -no_splash -exit scripts/pin_order.tcl || status=1; \
+	LEVEL=bbc_top ODB=$(ECO1)/final.odb CHECK=doc/pin_order_bbc_top.rst \
+	  openroad -no_init -no_splash -exit scripts/pin_order.tcl || status=1; \
+	exit $$status
+
+# The grade carries the released layouts unchanged. Each level's grade
+# folder holds a copy of its final database and GDS, which the grade's
+# configuration signs off and its [frozen] check compares with the release.
+grade-layout-channel:
+	mkdir -p build/bbc_channel_1024
+	cp build/bbc_channel/final.odb build/bbc_channel/final.gds build/bbc_channel_1024/
+
+grade-layout-top:
+	mkdir -p build/bbc_top_1024
+	cp $(ECO1)/final.odb $(ECO1)/final.gds build/bbc_top_1024/
+
+# The partition at the grade by a whole run and then a release run, each
+# with its own folder
+signoff-channel-1024: grade-layout-channel | build
+	$(SIGNOFF) run signoff/bbc_channel_1024.toml -j 3
+	$(SIGNOFF) run signoff/bbc_channel_1024.toml -j 3 --release --out $(OUT)/bbc_channel_1024.release
+
+# The worst setup and hold path of each kind (register to register, SRAM,
+# partition pins, crossings, ports, scan ports) at both levels, both modes
+# and every corner, on the parasitics of each level's sign-off run at the
+# grade
+GRADE_PATHS = \
+	mkdir -p $(dir $(3)); \
+	LEVEL=$(1) PROJECT=$(CURDIR) DB=$(2) SPEF='$(OUT)/$(1)_1024/parasitics/{kit_corner}.spef' \
+	  SDC=constraints/$(1)_1024.$$mode.sdc CORNER="slow typical fast" \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/grade_paths.tcl > $(3) 2>&1 \
+	  || { tail -3 $(3); exit 1; }; \
+	grep -E '^(kind|grade_paths|[a-zA-Z].* (slow|typical|fast) )' $(3); \
+	grep -q '^grade_paths $(1): ' $(3) || { echo "grade-paths: $(3) ends before its table"; exit 1; }
+
+grade-paths:
+	for mode in func shift; do \
+	  $(call GRADE_PATHS,bbc_channel,build/bbc_channel/final.odb,build/bbc_channel/targets_1024/paths_$$mode.log); \
+	  $(call GRADE_PATHS,bbc_top,$(ECO1)/final.odb,$(ECO1)/targets_1024/paths_$$mode.log); \
+	done
+
+# The SRAM clock offsets of release 1.1's top at the grade, as built and
+# with each pin moved to the mean register arrival
+grade-offsets:
+	$(require_run)
+	mkdir -p $(ECO1)/targets_1024/offsets
+	ODB=$(ECO1)/final.odb SPEF=$(ECO1)/final.spef SDC=constraints/bbc_top_1024.func.sdc \
+	  OUT=$(ECO1)/targets_1024/offsets RUN="$(RUN)" scripts/offsets_table.sh
+	cp $(ECO1)/targets_1024/offsets/offsets.rst doc/offsets_bbc_top_1024.rst
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -4,11 +4,12 @@
 # ============================================================================
 #
 # Two groups of steps side by side, within the machine's 15 cores: the
-# function checks of both levels and ECO 1's bench (four jobs each) beside
-# the partition's flow through placement (six threads, fixed in
-# flow/Makefile) and the top's synthesis; then the size, early, floorplan
-# and fault checks, which read what the first group built. Each step's output is in
-# build/logs/steps/ and is printed when its group ends.
+# function checks of both levels and ECO 1's bench (four jobs each) and the
+# grade 1024 benches (two jobs each) beside the partition's flow through
+# placement (six threads, fixed in flow/Makefile) and the top's synthesis;
+# then the size, early, floorplan, grade-file and fault checks, which read
+# what the first group built. Each step's output is in build/logs/steps/
+# and is printed when its group ends.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -22,9 +23,13 @@ for level in bbc_channel bbc_top; do
     --only lock,design,bench,mutants,coverage --out build/signoff/$level.function
 done
 
-# ECO 1's bench on the patched RTL
+# ECO 1's bench on the patched RTL, then release 1.1's top at grade 1024;
+# the partition at the grade beside them
 step_bg "function/bbc_top_eco1" bash -c "make eco1-source && signoff run signoff/bbc_top_eco1.toml \
-  -j $JOBS --only lock,design,bench --out build/signoff/bbc_top_eco1.function"
+  -j $JOBS --only lock,design,bench --out build/signoff/bbc_top_eco1.function && \
+  signoff run signoff/bbc_top_1024.toml -j 2 --only lock,design,bench --out build/signoff/bbc_top_1024.function"
+step_bg "function/bbc_channel_1024" signoff run signoff/bbc_channel_1024.toml -j 2 \
+  --only lock,design,bench --out build/signoff/bbc_channel_1024.function
 
 # flow through global placement of the partition, with its early views, and
 # the top's synthesis
@@ -49,6 +54,11 @@ step_bg "early/bbc_top" signoff run signoff/bbc_top.toml -j 2 "${early_views[@]}
 # floorplan and scan targets, and the check itself on a bad floorplan
 step_bg "floorplan/bbc_channel" make check-floorplan
 step_bg "floorplan/fault" make check-floorplan-fault
+
+# the grade's SDC and design files against their sources, and the check on
+# a file that has drifted
+step_bg "grade-files" make grade-files-check
+step_bg "grade-files/fault" make grade-files-fault
 wait_group
 
 summary ci

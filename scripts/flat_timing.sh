@@ -6,7 +6,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The partition's SDC path may hold {mode}. With TOP set to the partition
+# The SDC paths may hold {mode}. With TOP set to the partition
 # and no partition netlist, the partition is timed alone.
 top=${TOP:-bbc_top}
 partition=${PARTITION:-bbc_channel}
@@ -14,6 +14,7 @@ top_netlist=${TOP_NETLIST:-build/$top/final.v}
 top_spef=${TOP_SPEF:-build/$top/final.spef}
 partition_netlist=${PARTITION_NETLIST-build/$partition/final.v}
 partition_spef=${PARTITION_SPEF-build/$partition/final.spef}
+top_sdc=${TOP_SDC:-"constraints/$top.{mode}.sdc"}
 partition_sdc=${PARTITION_SDC:-"constraints/$partition.{mode}.sdc"}
 extra_sdc=${EXTRA_SDC:-}
 modes=${MODES:-func shift}
@@ -47,7 +48,7 @@ for corner in $corners; do
   [ -n "$partition_netlist" ] && inputs+=("$(corner_path "$partition_spef" "$corner")")
 done
 for mode in $modes; do
-  inputs+=("constraints/$top.$mode.sdc")
+  inputs+=("${top_sdc//\{mode\}/$mode}")
   [ -n "$partition_netlist" ] && inputs+=("${partition_sdc//\{mode\}/$mode}")
 done
 [ -n "$extra_sdc" ] && inputs+=($extra_sdc)
@@ -70,7 +71,7 @@ session() {
   TOP=$top MODE=$mode CORNER=$corner OUT=$out PARTITION=$partition \
   TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef \
   PARTITION_NETLIST=$partition_netlist PARTITION_SPEF=$partition_spef \
-  PARTITION_SDC=$partition_sdc SDC="constraints/$top.$mode.sdc $extra_sdc" \
+  PARTITION_SDC=$partition_sdc SDC="${top_sdc//\{mode\}/$mode} $extra_sdc" \
     sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$log" 2>&1
   echo "status $? time $((SECONDS - begin))" > "$out/flat_${mode}_$corner.status"
 }

@@ -15,6 +15,9 @@
 #   pin_order.rst    every pin of the level (scripts/pin_order.tcl)
 #   offsets.rst      the top's scheduled offsets, measured
 #                    (scripts/offsets_table.sh)
+#   LEVEL_1024.func.sdc, LEVEL_1024.shift.sdc, offsets_1024.rst
+#       grade 1024's constraints and offsets, beside the partition's views
+#       and release 1.1's top, which carry the grade
 #   MANIFEST.txt     each file with its size in bytes and its SHA-256
 #
 # RUN names the run that built the databases, for the tables' headers.
@@ -43,6 +46,19 @@ for entry in bbc_channel:bbc_channel bbc_top:bbc_top bbc_top_eco1:bbc_top; do
 
   if [ "$level" = bbc_top ]; then
     ODB=build/$name/final.odb SPEF=build/$name/final.spef OUT=$folder RUN="$RUN" scripts/offsets_table.sh
+  fi
+
+  if [ "$name" != bbc_top ]; then
+    for mode in func shift; do
+      LEVEL=$level PROJECT=$PWD BUILD=build/$name MODE=$mode GRADE=1024 \
+        openroad -no_init -no_splash -exit flow/scripts/handoff_sdc.tcl > build/$name/logs/handoff_1024_$mode.log 2>&1 \
+        || { tail -3 build/$name/logs/handoff_1024_$mode.log; exit 1; }
+    done
+  fi
+  if [ "$name" = bbc_top_eco1 ]; then
+    ODB=build/$name/final.odb SPEF=build/$name/final.spef SDC=constraints/bbc_top_1024.func.sdc \
+      OUT=build/$name/targets_1024/offsets RUN="$RUN" scripts/offsets_table.sh
+    cp build/$name/targets_1024/offsets/offsets.rst "$folder/offsets_1024.rst"
   fi
 
   (

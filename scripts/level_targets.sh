@@ -11,6 +11,7 @@ odb=${ODB:-build/$level/final.odb}
 spef=${SPEF-build/$level/final.spef}
 placed=${PLACED:-build/$level/placed.odb}
 out=${OUT:-build/$level/targets}
+sdc=${SDC:-constraints/$level.func.sdc}
 corners="slow typical fast"
 
 # A path may name its corner as {corner} (slow) or {kit_corner} (SS)
@@ -28,7 +29,7 @@ cannot_run() {
 }
 
 # Inputs
-inputs=("$odb" "$placed")
+inputs=("$odb" "$placed" "$sdc")
 for corner in $corners; do
   [ -n "$spef" ] && inputs+=("$(corner_path "$spef" "$corner")")
   if [ "$level" = bbc_top ]; then
@@ -44,7 +45,7 @@ command -v openroad > /dev/null || cannot_run "openroad is not installed"
 mkdir -p "$out"
 rm -f "$out/targets.rpt" "$out/offsets.txt" "$out/offsets.rst"
 start=$SECONDS
-LEVEL=$level PROJECT=$PWD CORNER=$corners ODB=$odb SPEF=$spef PLACED=$placed OUT=$out \
+LEVEL=$level PROJECT=$PWD CORNER=$corners ODB=$odb SPEF=$spef PLACED=$placed OUT=$out SDC=$sdc \
   openroad -no_init -no_splash -threads 4 -exit scripts/level_targets.tcl > "$out/targets.log" 2>&1
 status=$?
 [ -f "$out/targets.rpt" ] && cat "$out/targets.rpt"

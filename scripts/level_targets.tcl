@@ -57,13 +57,14 @@ if {$parasitics ne ""} {
 }
 
 set ::clock_tree_built 1
-read_sdc $project/constraints/$level.func.sdc
+read_sdc $::env(SDC)
 
 say "level      $level"
 say "database   $::env(ODB)"
 say "wires      $wires"
 say "corners    $corners"
 say "mode       func"
+say "sdc        $::env(SDC)"
 
 # ------------------------------------------------------------------------------
 # SLVT share

@@ -11,6 +11,7 @@ odb=${ODB:-build/$level/final.odb}
 spef=${SPEF:-build/$level/final.spef}
 views=build/bbc_channel/views
 out=${OUT:-build/$level/handoff}
+sdc=${SDC:-constraints/$level.func.sdc}
 run=${RUN:-}
 threads=${THREADS:-2}
 corners="slow fast"
@@ -30,7 +31,7 @@ cannot_run() {
 }
 
 # Inputs
-inputs=("$odb" "$views/bbc_channel.lef")
+inputs=("$odb" "$views/bbc_channel.lef" "$sdc")
 for corner in $corners; do
   inputs+=("$(corner_path "$spef" "$corner")" "$views/bbc_channel_$corner.lib")
 done
@@ -43,7 +44,7 @@ command -v openroad > /dev/null || cannot_run "openroad is not installed"
 mkdir -p "$out"
 rm -f "$out/offsets.rpt" "$out/offsets.rst"
 start=$SECONDS
-LEVEL=$level PROJECT=$PWD CORNER=$corners ODB=$odb SPEF=$spef OUT=$out RUN=$run \
+LEVEL=$level PROJECT=$PWD CORNER=$corners ODB=$odb SPEF=$spef OUT=$out RUN=$run SDC=$sdc \
   openroad -no_init -no_splash -threads "$threads" -exit scripts/offsets_table.tcl > "$out/offsets.log" 2>&1
 status=$?
 [ -f "$out/offsets.rpt" ] && cat "$out/offsets.rpt"

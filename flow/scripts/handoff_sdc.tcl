@@ -11,6 +11,11 @@ read_db $::env(BUILD)/final.odb
 read_spef $::env(BUILD)/final.spef
 set ::clock_tree_built 1
 
+# GRADE names a speed grade's constraints, e.g. bbc_top_1024.func.sdc
 set mode $::env(MODE)
-read_sdc $project/constraints/$level.$mode.sdc
-write_sdc -no_timestamp $::env(BUILD)/handoff/$level.$mode.sdc
+set name $level
+if {[info exists ::env(GRADE)]} {
+  set name ${level}_$::env(GRADE)
+}
+read_sdc $project/constraints/$name.$mode.sdc
+write_sdc -no_timestamp $::env(BUILD)/handoff/$name.$mode.sdc
