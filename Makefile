@@ -338,7 +338,7 @@ eco1-checks:
 GRADE_FAULT := build/grade_fault
 
 .PHONY: grade-files grade-files-check grade-files-fault grade-checks grade-paths grade-offsets \
-        grade-layout-channel grade-layout-top signoff-channel-1024
+        signoff-channel-1024
 
 grade-files:
 	python3 scripts/grade_sdc.py
@@ -384,20 +384,9 @@ grade-checks:
 	  openroad -no_init -no_splash -exit scripts/pin_order.tcl || status=1; \
 	exit $$status
 
-# The grade carries the released layouts unchanged. Each level's grade
-# folder holds a copy of its final database and GDS, which the grade's
-# configuration signs off and its [frozen] check compares with the release.
-grade-layout-channel:
-	mkdir -p build/bbc_channel_1024
-	cp build/bbc_channel/final.odb build/bbc_channel/final.gds build/bbc_channel_1024/
-
-grade-layout-top:
-	mkdir -p build/bbc_top_1024
-	cp $(ECO1)/final.odb $(ECO1)/final.gds build/bbc_top_1024/
-
 # The partition at the grade by a whole run and then a release run, each
 # with its own folder
-signoff-channel-1024: grade-layout-channel | build
+signoff-channel-1024: | build
 	$(SIGNOFF) run signoff/bbc_channel_1024.toml -j 3
 	$(SIGNOFF) run signoff/bbc_channel_1024.toml -j 3 --release --out $(OUT)/bbc_channel_1024.release
 

@@ -59,7 +59,6 @@ wait_group
 # paths; then the nets to the port strip, reported, and the hand-off
 # folders of both releases and the grade with the sign-off's parasitics,
 # the tables and manifests
-step "grade-layout/bbc_top" make grade-layout-top
 step_bg "signoff/bbc_top_eco1" signoff run signoff/bbc_top_eco1.toml -j 5
 step_bg "signoff/bbc_top_1024" signoff run signoff/bbc_top_1024.toml -j 5
 step_bg "release/bbc_top_1024" signoff run signoff/bbc_top_1024.toml -j 5 --release \
