@@ -108,4 +108,16 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
                    two rounds, whole
                    sign-off and release
                    run, PASS
+15    bbc_channel  release 1.1's layout     +5.5        0      +11.1                          4,329         15_grade_1024_timing.rst
+                   timed at grade 1024
+                   (sign-off timing only)
+15    bbc_top      release 1.1's layout     +12.1       0      +10.0                          4,357         15_grade_1024_timing.rst
+                   timed at grade 1024
+                   (sign-off timing only)
+16    bbc_channel  whole sign-off at grade  +5.5        0      +11.1                0    4,329         16_grade_1024_signoff.rst
+                   1024, recorded, OPEN
+                   (bench at the grade)
+16    bbc_top      whole sign-off at grade  +12.1       0      +10.0                0    4,357         16_grade_1024_signoff.rst
+                   1024, recorded, OPEN
+                   (bench at the grade)
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================
