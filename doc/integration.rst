@@ -38,9 +38,24 @@ its record check on run 10b's recorded setup slack and wire length.
 These notes describe release 1.0. Release 1.1, made by ECO 1 on release
 1.0's final top, widens INTEGRATION to 16 bits and changes nothing at the
 ports, the pins or the clock tree's structure (the ECO's [frozen] check
-holds them). Its hand-off files will stand in ``build/bbc_top_eco1/handoff/``
-beside release 1.0's, made by the same ``make handoff``; until its routed
-database is signed off, release 1.0's files are the ones to integrate.
+holds them). Its hand-off files stand in ``build/bbc_top_eco1/handoff/``
+beside release 1.0's, made by the same ``make handoff``. Release 1.1 is
+signed off (run 14, ``SIGNOFF PASS bbc_top_eco1: 31 passed``, and its
+release run), so its files are the ones to integrate, and release 1.0's
+remain for reference.
+
+The block also has a speed grade, grade 1024, for stations that sample their
+IFs at 1024 MS/s. It runs the same RTL, and the same layout unless a later
+timing ECO changes it, with core_clk and the ADC clocks at 1.024 GHz and
+cfg_clk at 512 MHz (section 2.1). A part of the grade must also run at
+1.0 GHz, so a layout that carries the grade stays signed off at 1.0 GHz as
+well. The pins, the outline, the port delays and every target are the same
+at both rates. The grade's constraints are listed in section 1.2. Release
+1.1's layouts meet the grade's timing in both modes at every corner (run
+15), so the grade carries them unchanged, but the grade is not signed off:
+the testbench cannot run at its period, so its function, power and drop
+checks stand open (run 16, section 10). Every power and drop figure in these
+notes is at 1.0 GHz.
 
 1.1  Hand-off files
 -------------------
@@ -75,6 +90,45 @@ The timing views carry the block's clock latency inside their arcs, so a
 chip-level timing run with them sees the effect of a neighbour clocked
 outside the tolerance of section 2.2.
 
+1.2  Constraints of grade 1024
+------------------------------
+
+The constraint files of each level are listed by mode and rate in this
+table.
+
+=============  ======  ==================================  =======================================
+level          mode    1.0 GHz                             grade 1024
+=============  ======  ==================================  =======================================
+bbc_channel    func    constraints/bbc_channel.func.sdc    constraints/bbc_channel_1024.func.sdc
+bbc_channel    shift   constraints/bbc_channel.shift.sdc   constraints/bbc_channel_1024.shift.sdc
+bbc_top        func    constraints/bbc_top.func.sdc        constraints/bbc_top_1024.func.sdc
+bbc_top        shift   constraints/bbc_top.shift.sdc       constraints/bbc_top_1024.shift.sdc
+=============  ======  ==================================  =======================================
+
+``scripts/grade_sdc.py`` writes the grade's files from the 1.0 GHz files,
+which stay as they are. It changes only the clock periods (core_clk and the
+ADC clocks from 1000 to 976.5625 ps, cfg_clk from 2000 to 1953.125 ps with
+the waveform {0 976.5625}) and the ``set_max_delay`` bounds of the crossings
+and the asynchronous resets (from 1000 to 976.5625 ps, in both modes). Every
+port delay stays as it is.
+
+The hand-off SDC of each grade and release is listed in this table. MODE is
+func or shift, as in section 1.1. Each file of grade 1024 stands beside the
+1.0 GHz file of the same level and mode.
+
+==========  ===========  ===========  =====================================================
+rate        release      level        hand-off SDC
+==========  ===========  ===========  =====================================================
+1.0 GHz     1.0          bbc_top      build/bbc_top/handoff/bbc_top.MODE.sdc
+1.0 GHz     1.1 (ECO 1)  bbc_top      build/bbc_top_eco1/handoff/bbc_top.MODE.sdc
+grade 1024  1.1 (ECO 1)  bbc_top      build/bbc_top_eco1/handoff/bbc_top_1024.MODE.sdc
+1.0 GHz     1.0 and 1.1  bbc_channel  build/bbc_channel/handoff/bbc_channel.MODE.sdc
+grade 1024  1.1          bbc_channel  build/bbc_channel/handoff/bbc_channel_1024.MODE.sdc
+==========  ===========  ===========  =====================================================
+
+Release 1.0 has no files of grade 1024, so a part of the grade is integrated
+with release 1.1's top.
+
 
 2  Clocks
 =========
@@ -82,24 +136,25 @@ outside the tolerance of section 2.2.
 2.1  Clocks at the ports
 ------------------------
 
-The block's clocks are listed in this table. Every register of the block is
-clocked on the rising edge. Setup uncertainty is 30 ps (60 ps on cfg_clk),
-hold uncertainty is 10 ps, and between core_clk and cfg_clk 80 ps for setup
-and 30 ps for hold. The constraints derate cells and nets by 5% early and
-late, and the SRAMs by 10%.
+The block's clocks are listed in this table, with their periods at 1.0 GHz
+and at grade 1024. Every register of the block is clocked on the rising
+edge. Setup uncertainty is 30 ps (60 ps on cfg_clk), hold uncertainty is
+10 ps, and between core_clk and cfg_clk 80 ps for setup and 30 ps for hold.
+The constraints derate cells and nets by 5% early and late, and the SRAMs
+by 10%. The uncertainties and derates are the same at both rates.
 
-===========  ======  =====  =====  ==================================================
-clock        period  mode   edge   source and relation
-===========  ======  =====  =====  ==================================================
-core_clk     1.0 ns  func   north  chip PLL, for the top and all partitions
-cfg_clk      2.0 ns  func   north  chip divider on the core root, 1:2, edges aligned
-                                   with core_clk at the ports (section 2.3)
-adc_clk0..3  1.0 ns  func   south  forwarded with ADC bus K, frequency-locked to
-                                   core_clk but of unknown phase, so asynchronous to
-                                   it and to the other ADC clocks
-scan_clk     10 ns   shift  north  test pin; through six clock muxes it replaces all
-                                   six functional clocks while ``test_mode`` is high
-===========  ======  =====  =====  ==================================================
+===========  ======  ============  =====  =====  ==================================================
+clock        period  grade 1024    mode   edge   source and relation
+===========  ======  ============  =====  =====  ==================================================
+core_clk     1.0 ns  0.9765625 ns  func   north  chip PLL, for the top and all partitions
+cfg_clk      2.0 ns  1.953125 ns   func   north  chip divider on the core root, 1:2, edges aligned
+                                                 with core_clk at the ports (section 2.3)
+adc_clk0..3  1.0 ns  0.9765625 ns  func   south  forwarded with ADC bus K, frequency-locked to
+                                                 core_clk but of unknown phase, so asynchronous to
+                                                 it and to the other ADC clocks
+scan_clk     10 ns   10 ns         shift  north  test pin; through six clock muxes it replaces all
+                                                 six functional clocks while ``test_mode`` is high
+===========  ======  ============  =====  =====  ==================================================
 
 2.2  Latency and tolerance
 --------------------------
@@ -172,10 +227,12 @@ its timing view states it (run 05).
 
 The constraints take cfg_clk as a 2.0 ns clock with the same time origin as
 core_clk and a 50% duty cycle, so each rising edge of cfg_clk falls on a
-rising edge of core_clk at the block's ports. The chip's divider must derive
-cfg_clk from the core root and keep that alignment within 20 ps at the
-ports. Either phase serves: the bench runs with cfg_clk rising on the even
-and on the odd core_clk edges. The constraints cover the 20 ps with the
+rising edge of core_clk at the block's ports. At grade 1024 it is a
+1.953125 ns clock with its falling edge at 0.9765625 ns, in the same
+relation to core_clk. The chip's divider must derive cfg_clk from the core
+root and keep that alignment within 20 ps at the ports. Either phase
+serves: the bench runs with cfg_clk rising on the even and on the odd
+core_clk edges. The constraints cover the 20 ps with the
 uncertainty between the two clocks: 80 ps for setup, 20 ps over cfg_clk's
 own 60 ps, and 30 ps for hold, 20 ps over the 10 ps within one clock. Paths
 between the two clocks are timed as synchronous paths, and only levels and
@@ -217,7 +274,9 @@ resets                 ``core_rst_n``, ``cfg_rst_n``,   both   none, asynchronou
 =====================  ===============================  =====  ======================  ===============  ============
 
 A reset path is bounded only from its pin to the first stage of its
-synchronizer, and has no hold check.
+synchronizer, and has no hold check. At grade 1024 every window of the table
+is the same, because each is a figure of the ADC or of a neighbouring block
+in ns, and the reset bound is one core period, 0.9765625 ns, in both modes.
 
 The scan ports carry no data in func mode, but they stay timed, so that no
 path is left unconstrained. The worst setup path of the top in func mode is
@@ -282,17 +341,18 @@ While ``test_mode`` is high the synchronizers hold their domains
 out of reset, so the reset ports have no effect in shift.
 
 The reset domains and the minimum length of each reset, as the specification
-derives them in its section 5.2, are listed in this table.
+derives them in its section 5.2, are listed in this table. The length in
+cycles is the same at both rates, and the grade's column gives it in ns.
 
-==============  ==========  ==========================  ===============================================
-reset           clock       minimum length              clears
-==============  ==========  ==========================  ===============================================
-``adc_rst_nK``  adc_clkK    8 adc_clk cycles, 8 ns      channel K's capture registers and the write
-                                                        side of its FIFO
-``core_rst_n``  core_clk    64 core_clk cycles, 64 ns   the core domain of the top and of all
-                                                        partitions
-``cfg_rst_n``   cfg_clk     4 cfg_clk cycles, 8 ns      the AXI slave and the software registers
-==============  ==========  ==========================  ===============================================
+==============  ==========  ==========================  ==============  ===============================================
+reset           clock       minimum length              grade 1024      clears
+==============  ==========  ==========================  ==============  ===============================================
+``adc_rst_nK``  adc_clkK    8 adc_clk cycles, 8 ns      7.8125 ns       channel K's capture registers and the write
+                                                                        side of its FIFO
+``core_rst_n``  core_clk    64 core_clk cycles, 64 ns   62.5 ns         the core domain of the top and of all
+                                                                        partitions
+``cfg_rst_n``   cfg_clk     4 cfg_clk cycles, 8 ns      7.8125 ns       the AXI slave and the software registers
+==============  ==========  ==========================  ==============  ===============================================
 
 What each of the other domains sees while one reset is asserted is listed in
 this table. Port by port, during and after each reset, it is given in the
@@ -500,6 +560,13 @@ measured setup bought and hold cost agree with the offsets within 1 ps,
 because the move keeps the pin's clock slew and its branch's common-path
 credit.
 
+At grade 1024 the offsets are the same, since the layout is, and the table
+below is written by ``make grade-offsets`` on release 1.1's top with the
+grade's constraints (run 15). The read-data paths keep 357 to 382 ps of
+setup at SS, about 23 ps less than at 1.0 GHz.
+
+.. include:: offsets_bbc_top_1024.rst
+
 
 10  Open items and estimates
 ============================
@@ -542,6 +609,12 @@ flat shift hold                          +11.1 ps at FF, from                   
 SRAM offset at FF                        22 to 42 ps early against 77 to 96 ps at SS;          12
                                          hold buffers cover the rest of the SRAM inputs'
                                          hold
+grade 1024                               timing met at every corner in both modes (setup       15, 16
+                                         +5.5 ps partition, +12.1 ps top, hold +5.6 ps);
+                                         sign-off OPEN, since the testbench drops ADC
+                                         clock edges at any period but 1.0 ns, so bench,
+                                         coverage, mutants, gate-level runs, power and
+                                         drop are not measured at 1.024 GHz
 =======================================  ====================================================  ==========
 
 

@@ -16,6 +16,12 @@ the station's 1PPS strobe aligns its frame and its integrations. Each of its
 four ``bbc_channel`` partitions serves one channel. The units behind the
 ports and their timing are given in the Plankton-BBC specification.
 
+The same block also runs at 1024 MS/s as grade 1024, the speed grade of the
+Plankton-BBC specification, section 1.4, with core_clk and the ADC clocks at
+1.024 GHz and cfg_clk at 512 MHz. Every rule of this document that is
+counted in cycles holds at both rates. The figures in ns, Hz or MS/s that
+depend on the rate are given for both.
+
 Bit 0 of every bus is its least significant bit, and every sample and
 coefficient is two's complement.
 
@@ -77,6 +83,11 @@ last flop of each chain and has no defined value. ``pps_in`` is sampled on
 core_clk and must stay high for at least one core cycle and low for at least
 one core cycle around each rising edge.
 
+At grade 1024 core_clk and every ``adc_clkK`` have a period of 0.9765625 ns
+and cfg_clk 1.953125 ns, and scan_clk keeps its 10 ns. Every port delay of
+the table is the same at both rates, since each is a figure of the ADC or of
+a neighbouring block in ns.
+
 2.2  bbc_channel
 ----------------
 
@@ -136,6 +147,12 @@ The ADC window at the partition pin is the die-pin window of section 2.1
 widened by 40 ps each way, the bound on the top's clock-minus-data delay from
 the die pin to the partition pin.
 
+At grade 1024 adc_clk and core_clk have a period of 0.9765625 ns. Each input
+still arrives by 550 ps, and each output must leave within 226.6 ps, the
+period less the 750 ps of the path that the top holds, as the specification
+derives in section 10. The ADC window at the partition pin stays 0.01 to
+0.44 ns.
+
 The cycle relations at the partition's ports are listed in this table. Cycle 0
 is the cycle in which ``ctl_sync`` is high at the port.
 
@@ -181,7 +198,8 @@ own part of the port budget. The core_clk tolerance is the narrower of the
 formatter's and the 1PPS source's. The figures come from
 ``scripts/port_latency.tcl`` on the top's final database of run 12 with
 extracted parasitics, and the Plankton-BBC integration notes, section 2.2,
-list them by neighbour, with those of scan_clk in shift.
+list them by neighbour, with those of scan_clk in shift. They were measured
+at 1.0 GHz, and none has been measured at grade 1024.
 
 ============  ===================  ==============  ===================  ==============
 corner        core_clk latency     tolerance       cfg_clk latency      tolerance
@@ -193,9 +211,11 @@ FF            237.8 ps             -10 / +63 ps    236.1 ps             -26 / +4
 
 The ADC buses are referenced to ``adc_clkK`` at its die pin (reference A in
 section 2.1), because the clock travels with the data. The data is valid from
-0.40 ns after a rising edge to 0.05 ns after the next one. The asynchronous
-resets are not timed against a clock and are bounded only to 1.0 ns inside
-the block. In shift mode every port is referenced to the mean arrival of
+0.40 ns after a rising edge to 0.05 ns after the next one, which is
+1.0 - 0.40 + 0.05 = 0.65 ns at 1.0 GHz and 0.9765625 - 0.40 + 0.05 =
+0.627 ns at grade 1024. The asynchronous resets are not timed against a
+clock and are bounded only to 1.0 ns inside the block, or 0.9765625 ns at
+grade 1024. In shift mode every port is referenced to the mean arrival of
 scan_clk at the block's registers (reference S).
 
 The reference codes of section 2.1 are listed in this table.
@@ -266,6 +286,21 @@ first beat of an integration                       ``out_valid`` at S + 1, so T 
 The time from an ADC sample at the pin to its beat also includes the FIFO
 residency, which is fixed from one restart to the next and is shown by
 CH_STATUS.fill.
+
+The relations above are counted in core cycles and hold at both rates. The
+times and rates that follow from them are listed in this table, with one
+core cycle of 1 ns at 1.0 GHz and 0.9765625 ns at grade 1024.
+
+==============================================  ===================  ===================
+quantity                                        1.0 GHz              grade 1024
+==============================================  ===================  ===================
+beat period, 4 core cycles                      4 ns                 3.90625 ns
+output rate per sideband per channel            250 MS/s             256 MS/s
+pipeline latency, 24 core cycles                24 ns                23.4375 ns
+filter group delays at NTAPS = 31, 43 cycles    43 ns                41.99 ns
+PPS interval                                    10^9 core cycles     1.024 x 10^9 core
+                                                                     cycles
+==============================================  ===================  ===================
 
 
 4  Registers
@@ -369,7 +404,8 @@ LOOP           [4:0]    block_log2         RW      K, with 2^K counted beats per
 LOOP           [11:8]   step_shift         RW      right shift of the correlation that
                                                    forms a step
 NCO_FREQ       [31:0]   frequency          RW      phase increment per core cycle, giving
-                                                   value x 1 GHz / 2^32
+                                                   value x 1 GHz / 2^32, or value x
+                                                   1.024 GHz / 2^32 at grade 1024
 GAIN           [15:0]   gain               RW      g, signed Q1.15, loaded into the loop by
                                                    a write and read back from the loop
 PHASE          [15:0]   phase              RW      p, signed Q1.15, with the rules of GAIN

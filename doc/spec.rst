@@ -47,24 +47,54 @@ block total                120,000       8
 1.3  Data rates
 ---------------
 
-The rates at each interface follow from the 1.0 GHz sample clock and the
-decimation by 4. They are listed in this table.
+The rates at each interface follow from the sample clock and the decimation
+by 4. They are listed in this table at 1.0 GHz and at grade 1024
+(section 1.4).
 
-=============================  ======================================  ===========
-point                          format                                  rate
-=============================  ======================================  ===========
-ADC bus, per channel           16 bits {Q, I} per cycle at 1 GS/s      16 Gb/s
-ADC buses, block               4 x 16 bits                             64 Gb/s
-sideband before decimation     real                                    1 GS/s
-CIC output                     complex, per sideband                   500 MS/s
-sideband output                complex 8-bit                           250 MS/s
-channel output                 2 sidebands x 16 bits at 250 MS/s       8 Gb/s
-output bus                     128 bits every 4 core cycles            32 Gb/s
-=============================  ======================================  ===========
+=============================  ======================================  ===========  ===========
+point                          format                                  1.0 GHz      grade 1024
+=============================  ======================================  ===========  ===========
+ADC bus, per channel           16 bits {Q, I} per cycle                16 Gb/s      16.384 Gb/s
+ADC buses, block               4 x 16 bits                             64 Gb/s      65.536 Gb/s
+sideband before decimation     real                                    1 GS/s       1.024 GS/s
+CIC output                     complex, per sideband                   500 MS/s     512 MS/s
+sideband output                complex 8-bit                           250 MS/s     256 MS/s
+channel output                 2 sidebands x 16 bits per sample        8 Gb/s       8.192 Gb/s
+output bus                     128 bits every 4 core cycles            32 Gb/s      32.768 Gb/s
+=============================  ======================================  ===========  ===========
 
 The output bus carries 8 streams x 250 MS/s x 16 bits = 32 Gb/s, which equals
 128 bits every 4 ns, so one beat per 4-cycle frame carries the whole output.
+At grade 1024 it carries 8 x 256 MS/s x 16 bits = 32.768 Gb/s, which equals
+128 bits every 4 x 0.9765625 = 3.90625 ns, again one beat per frame.
 Throughput does not depend on the Hilbert tap count.
+
+1.4  Speed grade 1024
+---------------------
+
+VLBI recording works in bandwidths that are powers of two, and many stations
+sample their IFs at 1024 MS/s, which gives 512 MHz per IF. Grade 1024 runs
+the same design at that rate, with the same RTL and the same layout unless a
+later timing ECO changes it. core_clk and the four ADC clocks run at
+1.024 GHz (0.9765625 ns) and cfg_clk at 512 MHz (1.953125 ns), still
+synchronous 1:2 to core_clk. scan_clk stays at 100 MHz for shift only. A
+part of the grade must also run at 1.0 GS/s, so a layout that carries the
+grade stays signed off at 1.0 GHz as well.
+
+The uncertainties, corners, modes, outlines, layers and every other target
+are the same at both rates, and so are the port delays, which are the ADC's
+and the neighbouring blocks' own figures in ns. Every figure counted in
+cycles or samples, such as the latency, the group delays, HOLD_CYCLES, the
+FIFO fill and the reset lengths in cycles, is also the same. A frequency
+scales by 1.024, a time derived from cycles by 0.9765625, and a response or
+rejection in dB does not change, because the filters are the same. The
+sections below give each figure that depends on the rate at both rates.
+Release 1.1's layouts meet the grade in both modes at SS, TT and FF
+(run 15), with setup +5.5 ps at the partition's ``scan_out[3]`` and
++12.1 ps at the top's ``scan_out[4]`` and hold +11.1 and +5.6 ps at FF, so
+the grade carries them unchanged. The testbench cannot run at the grade's
+period (run 16), so no power or drop figure has been measured at 1.024 GHz,
+and every power and drop figure in this specification is at 1.0 GHz.
 
 
 2  Channel partition
@@ -96,7 +126,9 @@ total                FIFO read to ``out_data`` register                  24     
 ===================  ==================================================  ======  =======================
 
 The total of 24 cycles leaves 4 cycles of margin against the specification's
-limit of 28.
+limit of 28. The 24 cycles take 24 ns at 1.0 GHz and 24 x 0.9765625 =
+23.4375 ns at grade 1024, and with the 43 cycles of group delay the 67
+cycles take 67 ns and 65.43 ns.
 
 The sidebands take no cycle of their own, because USB and LSB are formed as
 4I c +- H c on the mixer's partial products. ``adc_capture`` registers
@@ -164,11 +196,13 @@ zero. The planned length is 31. It is chosen after the first synthesis so
 that one partition comes nearest 26,000 cells. The filter uses pre-subtraction
 of the antisymmetric pairs, 15-bit fractional coefficients in CSD form (36
 digits at 31 taps) and a carry-save adder tree. Its coefficients are a
-minimax fit over 50 to 450 MHz.
+minimax fit over 50 to 450 MHz, 0.05 to 0.45 of the sample rate, which is
+51.2 to 460.8 MHz at grade 1024.
 
-Type III filters have zeros at 0 and at 500 MHz, so the image rejection falls
-off towards both ends of the IF band. The image rejection of the Hilbert
-filter alone is listed by length in this table.
+Type III filters have zeros at 0 and at half the sample rate, 500 MHz
+(512 MHz at grade 1024), so the image rejection falls off towards both ends
+of the IF band. The image rejection of the Hilbert filter alone is listed by
+length in this table.
 
 =====  =======  =======  =======  =======  =======  =======  =======
 NTAPS  23       27       31       35       39       43       47
@@ -178,15 +212,18 @@ dB     45.1     51.2     57.3     62.8     68.0     72.5     78.3
 
 With NTAPS = 31 and g = p = 0, a tone anywhere from 50 to 450 MHz is
 rejected in the opposite sideband by 57.5 to 64.9 dB, alike for USB and LSB.
+At grade 1024 the same rejection holds from 51.2 to 460.8 MHz.
 
 2.5  NCO and mixer
 ------------------
 
 The NCO accumulates ``ctl_nco_freq`` every core cycle in a 32-bit phase
 register, so the frequency is ``ctl_nco_freq`` x 1 GHz / 2^32, with a
-resolution of 0.233 Hz. The phase is cleared by ``ctl_sync``, timed so that
-the sample read in the ``ctl_sync`` cycle meets phase 0, which gives every
-channel a known NCO phase against 1PPS. ``ctl_sync`` must therefore be high
+resolution of 0.233 Hz. At grade 1024 the frequency is ``ctl_nco_freq`` x
+1.024 GHz / 2^32 and the resolution 1.024 x 10^9 / 2^32 = 0.238 Hz. The
+phase is cleared by ``ctl_sync``, timed so that the sample read in the
+``ctl_sync`` cycle meets phase 0, which gives every channel a known NCO
+phase against 1PPS. ``ctl_sync`` must therefore be high
 in a cycle in which ``ctl_frame`` reads 0 at the port.
 
 The top 10 bits of the phase address a quarter-wave table of 256 entries of
@@ -202,42 +239,50 @@ estimate of the leakage, which the image-rejection loop uses.
 
 The decimation is split into a CIC decimating by 2 and a compensation FIR
 decimating by 2. An order-4 CIC decimating by 4 in one step would leave the
-alias of -150 MHz only 13.4 dB below the 100 MHz passband edge, and no filter
-after the fold could remove it.
+alias of -150 MHz only 13.4 dB below the 100 MHz passband edge (-153.6 and
+102.4 MHz at grade 1024), and no filter after the fold could remove it.
 
-The order-4 CIC at R = 2 has the response cos^4(pi f / 1 GHz). Its figures
-that set the split are listed in this table.
+The order-4 CIC at R = 2 has the response cos^4(pi f / 1 GHz), and
+cos^4(pi f / 1.024 GHz) at grade 1024. Its figures that set the split are
+listed in this table, with the input frequency at both rates.
 
-===================================  ============  ===================
-frequency at the CIC input           response      role
-===================================  ============  ===================
-100 MHz                              -1.74 dB      passband edge droop
-150 MHz                              -4.0 dB       comp_fir stopband
-250 MHz                              -12.0 dB      comp_fir stopband
-400 MHz                              -40.8 dB      folds onto -100 MHz
-500 MHz                              null          folds onto 0 MHz
-===================================  ============  ===================
+=====================  ============  ============  ============================
+CIC input, 1.0 GHz     grade 1024    response      role
+=====================  ============  ============  ============================
+100 MHz                102.4 MHz     -1.74 dB      passband edge droop
+150 MHz                153.6 MHz     -4.0 dB       comp_fir stopband
+250 MHz                256 MHz       -12.0 dB      comp_fir stopband
+400 MHz                409.6 MHz     -40.8 dB      folds onto the lower
+                                                   passband edge
+500 MHz                512 MHz       null          folds onto 0 Hz
+=====================  ============  ============  ============================
 
 The CIC alone keeps every alias that folds into the +-100 MHz passband at its
 500 MS/s output at least 40.8 - 1.74 = 39.1 dB below the passband edge, and
 this sets the chain's worst alias rejection. ``comp_fir`` corrects the
 1.74 dB droop and rejects 150 to 250 MHz, which would fold into the passband
-at 250 MS/s. It has 27 symmetric taps with 16-bit fractional coefficients in
-CSD form (43 digits), with the CIC's gain of 1/16 folded in, and it is
-time-multiplexed over the four real streams. The figures that the model measures with a
-tone sweep through the whole chain are listed in this table.
+at 250 MS/s. At grade 1024 these are the +-102.4 MHz passband at 512 MS/s
+and the stopband of 153.6 to 256 MHz at 256 MS/s. ``comp_fir`` has 27
+symmetric taps with 16-bit fractional coefficients in CSD form (43 digits),
+with the CIC's gain of 1/16 folded in, and it is time-multiplexed over the
+four real streams. The figures that the model measures with a
+tone sweep through the whole chain are listed in this table. The model
+works in fractions of the sample rate, so the grade's column is the 1.0 GHz
+column with every frequency scaled by 1.024, and not a separate run.
 
-===============================================  ===========================
-quantity                                         value
-===============================================  ===========================
-passband edge at the 250 MS/s output             100 MHz
-passband ripple to +-100 MHz, NTAPS = 31         0.099 dB p-p
-passband ripple, NTAPS = 23 and 47               0.156 and 0.089 dB p-p
-alias rejection at the band edge (worst)         39.1 dB
-alias rejection at 95, 90 and 80 MHz             40.9, 42.9 and 47.2 dB
-alias rejection within +-60 MHz                  at least 56 dB
-comp_fir stopband alone                          55.5 dB
-===============================================  ===========================
+===============================================  ===========================  ================================
+quantity                                         1.0 GHz                      grade 1024
+===============================================  ===========================  ================================
+passband edge at the 250 MS/s output             100 MHz                      102.4 MHz, at 256 MS/s
+passband ripple to +-100 MHz, NTAPS = 31         0.099 dB p-p                 0.099 dB p-p, to +-102.4 MHz
+passband ripple, NTAPS = 23 and 47               0.156 and 0.089 dB p-p       0.156 and 0.089 dB p-p
+alias rejection at the band edge (worst)         39.1 dB                      39.1 dB
+alias rejection at 95, 90 and 80 MHz             40.9, 42.9 and 47.2 dB       the same at 97.3, 92.2 and
+                                                                              81.9 MHz
+alias rejection within +-60 MHz                  at least 56 dB               at least 56 dB, within
+                                                                              +-61.4 MHz
+comp_fir stopband alone                          55.5 dB                      55.5 dB
+===============================================  ===========================  ================================
 
 2.7  Output register and channel hold
 -------------------------------------
@@ -291,7 +336,9 @@ One PPS interval is 10^9 core cycles, which is a whole number of frames, so
 every later PPS of a frequency-locked station falls on the same frame phase.
 A later edge that does not sets a sticky status bit and does not move the
 frame. Moving it would cut a frame, break the CIC and FIR decimation schedule
-and let a histogram read meet a write of the same word.
+and let a histogram read meet a write of the same word. At grade 1024 the
+interval is 1.024 x 10^9 core cycles, or 2.56 x 10^8 frames, again a whole
+number.
 
 An integration is N PPS intervals, with N from the INTEGRATION register.
 The register is 8 bits wide in release 1.0 and 16 bits wide in release 1.1,
@@ -338,29 +385,35 @@ At distance 3 the write has landed before the read.
 The count saturates at 2^40 - 1. A bin grows fastest when both lanes of its
 sideband fall into it in every beat. The bound on the length of an
 integration in which no count can saturate is derived in this table, with
-the PPS interval at its nominal 10^9 core cycles of section 3.1.
+the PPS interval at its nominal 10^9 core cycles of section 3.1, or
+1.024 x 10^9 at grade 1024.
 
-=========================================  ==================================
-quantity                                   value
-=========================================  ==================================
-beats per PPS interval                     10^9 / 4 = 2.5 x 10^8
-counts per beat into one bin, at most      2 (I and Q lane of one sideband)
-counts per PPS interval, at most           5 x 10^8
-ceiling                                    2^40 - 1 = 1,099,511,627,775
-intervals to reach the ceiling             2,199.02
-count after 2,199 intervals, at most       1,099,500,000,000, which is
-                                           11,627,775 below the ceiling
-count after 2,200 intervals, at most       1,100,000,000,000, which is
-                                           488,372,225 over the ceiling
-=========================================  ==================================
+=========================================  ==================================  ==================================
+quantity                                   1.0 GHz                             grade 1024
+=========================================  ==================================  ==================================
+beats per PPS interval                     10^9 / 4 = 2.5 x 10^8               1.024 x 10^9 / 4 = 2.56 x 10^8
+counts per beat into one bin, at most      2 (I and Q lane of one sideband)    2
+counts per PPS interval, at most           5 x 10^8                            5.12 x 10^8
+ceiling                                    2^40 - 1 = 1,099,511,627,775        2^40 - 1 = 1,099,511,627,775
+intervals to reach the ceiling             2,199.02                            2,147.48
+last whole interval below the ceiling      2,199                               2,147
+count after that interval, at most         1,099,500,000,000, which is         1,099,264,000,000, which is
+                                           11,627,775 below the ceiling        247,627,775 below the ceiling
+count after one interval more, at most     1,100,000,000,000, which is         1,099,776,000,000, which is
+                                           488,372,225 over the ceiling        264,372,225 over the ceiling
+=========================================  ==================================  ==================================
 
-No count can saturate in an integration of at most 2,199 PPS intervals. The
-255 intervals of release 1.0 stay far below this, at 1.28 x 10^11 counts.
+No count can saturate in an integration of at most 2,199 PPS intervals, or
+2,147 at grade 1024. The
+255 intervals of release 1.0 stay far below this, at 1.28 x 10^11 counts,
+and 255 intervals at grade 1024 reach 1.31 x 10^11.
 Release 1.1 allows longer integrations, and in one of N intervals a bin
-clips when it takes more than 2,199.02 / N of the lanes of its sideband.
-That is 3.4% at 65,535 intervals, so the central bins of an ordinary noise
-input can clip. Software must take a count that reads 2^40 - 1 in an
-integration of 2,200 intervals or more as possibly clipped.
+clips when it takes more than 2,199.02 / N of the lanes of its sideband,
+or 2,147.48 / N at grade 1024.
+That is 3.4% at 65,535 intervals (3.3% at grade 1024), so the central bins
+of an ordinary noise input can clip. Software must take a count that reads
+2^40 - 1 in an integration of 2,200 intervals or more (2,148 or more at
+grade 1024) as possibly clipped.
 
 Each bank has 64 valid bits, cleared when the bank becomes active, and an
 invalid word reads as zero, so no cycle is spent clearing the SRAM. Each
@@ -372,19 +425,20 @@ presented from cycle S + 3 until the next swap. Core reset clears the valid
 bits of both banks.
 
 The update cycle is the critical loop of the design. Its planned budget at
-SS, 0.63 V, 100 C is listed in this table.
+SS, 0.63 V, 100 C is listed in this table for both rates.
 
-======================================================  ===========
-step                                                    delay
-======================================================  ===========
-SRAM clock to read data                                 218 ps
-forward mux and 40-bit saturating increment (estimate)  about 330 ps
-setup and setup uncertainty                             about 60 ps
-total                                                   about 610 ps
-period                                                  1,000 ps
-======================================================  ===========
+======================================================  ============  ============
+step                                                    1.0 GHz       grade 1024
+======================================================  ============  ============
+SRAM clock to read data                                 218 ps        218 ps
+forward mux and 40-bit saturating increment (estimate)  about 330 ps  about 330 ps
+setup and setup uncertainty                             about 60 ps   about 60 ps
+total                                                   about 610 ps  about 610 ps
+period                                                  1,000 ps      976.6 ps
+======================================================  ============  ============
 
-The early SRAM clock of section 4.6 adds to the margin of about 390 ps.
+The early SRAM clock of section 4.6 adds to the margin of about 390 ps, or
+about 367 ps at grade 1024.
 
 3.3  Total power (power)
 ------------------------
@@ -397,7 +451,13 @@ cycles. The longest integration of release 1.1, 65,535 intervals, holds
 65,535 x 2.5 x 10^8 = 1.64 x 10^13 samples, so a sum reaches at most
 1.64 x 10^13 x 2^15 = 5.37 x 10^17, or 2^58.9. This leaves 5 bits unused in
 64, and a sum could overflow only in an integration of 2,251,800 intervals
-or more. The snapshots read as zero until the first swap after core reset.
+or more. At grade 1024 a sideband has 2.56 x 10^8 samples per PPS interval
+of 1.024 x 10^9 core cycles, and 65,535 intervals hold
+65,535 x 2.56 x 10^8 = 1.68 x 10^13 samples, which sum to at most
+1.68 x 10^13 x 2^15 = 5.50 x 10^17, or 2^58.9. A sum could then overflow
+only in an integration of 2^64 / (2.56 x 10^8 x 2^15) = 2,199,023.3, so
+2,199,024 intervals or more. The snapshots read as zero until the first swap
+after core reset.
 
 3.4  Image-rejection loop (irr_loop)
 ------------------------------------
@@ -440,7 +500,26 @@ USB / LSB, shift 4     29.0 / 29.1                                              
 
 The figures are in dB. With shift 2, g and p end at -1520 and -1734 against
 the ideal -1518 and -1717, which give 67.9 and 58.0 dB, limited by the
-Hilbert filter at 180 MHz. The reset shift of 4 converges more slowly.
+Hilbert filter at 180 MHz. The reset shift of 4 converges more slowly. At
+grade 1024 the same stimulus lies at +51.2 and -71.7 MHz with the NCO at
+256 MHz (``ctl_nco_freq`` = 2^30), the Hilbert filter's limit falls at
+184.3 MHz, and every figure in dB is the same.
+
+A step follows every block of 2^K counted beats of 4 core cycles each, so
+with every beat counted a block lasts 2^K x 4 ns at 1.0 GHz and
+2^K x 3.90625 ns at grade 1024. The block lengths, which set the loop's time
+constant, are listed in this table.
+
+=====  ============  ============
+K      1.0 GHz       grade 1024
+=====  ============  ============
+4      64 ns         62.5 ns
+10     4.096 us      4.0 us
+20     4.194 ms      4.096 ms
+=====  ============  ============
+
+The 47 steps of the convergence table at K = 10 take 47 x 4.096 = 192.5 us
+at 1.0 GHz and 47 x 4.0 = 188.0 us at grade 1024.
 
 3.5  Output packer (packer)
 ---------------------------
@@ -495,17 +574,18 @@ flops and 2,230 buffers, in 3,806 um^2.
 4.1  Clocks
 -----------
 
-The clocks of both modes are listed in this table. Setup uncertainty is 30 ps
-(60 ps on cfg_clk) and hold uncertainty is 10 ps.
+The clocks of both modes are listed in this table, with their periods at
+1.0 GHz and at grade 1024. Setup uncertainty is 30 ps (60 ps on cfg_clk) and
+hold uncertainty is 10 ps at both rates.
 
-============  ======  ======  =============================================
-clock         period  modes   source and relation
-============  ======  ======  =============================================
-core_clk      1.0 ns  func    chip PLL, top and all partitions
-cfg_clk       2.0 ns  func    chip divider from the core root, 1:2, related
-adc_clk0..3   1.0 ns  func    forwarded per channel, asynchronous
-scan_clk      10 ns   shift   test pin, replaces all six clocks in shift
-============  ======  ======  =============================================
+============  ======  ============  ======  =============================================
+clock         period  grade 1024    modes   source and relation
+============  ======  ============  ======  =============================================
+core_clk      1.0 ns  0.9765625 ns  func    chip PLL, top and all partitions
+cfg_clk       2.0 ns  1.953125 ns   func    chip divider from the core root, 1:2, related
+adc_clk0..3   1.0 ns  0.9765625 ns  func    forwarded per channel, asynchronous
+scan_clk      10 ns   10 ns         shift   test pin, replaces all six clocks in shift
+============  ======  ============  ======  =============================================
 
 4.2  core_clk tree
 ------------------
@@ -547,7 +627,9 @@ inter-clock uncertainty, and the pair is listed as related clocks for the
 crossing check. The small cfg tree is balanced to the top's core leaves, so
 that the core and cfg registers of the top differ only by the common trunk.
 The divider aligns the two clocks' edges at the ports within 20 ps, so the
-uncertainty between them is 80 ps for setup and 30 ps for hold.
+uncertainty between them is 80 ps for setup and 30 ps for hold. At grade 1024
+the SDC creates cfg_clk as a 1.953125 ns clock with the waveform
+{0 0.9765625}, which keeps each of its rising edges on a core_clk edge.
 
 4.4  ADC clocks and crossings
 -----------------------------
@@ -557,14 +639,16 @@ capture registers and the FIFO's write side, with less than 150 ps of
 insertion. The ADC clocks are asynchronous to core_clk and to each other. Only
 the FIFO's Gray pointers, the write side's reset state and the qualified data
 words cross. They are bounded by ``set_max_delay -ignore_clock_latency`` of
-1.0 ns with the hold check false.
+1.0 ns with the hold check false. At grade 1024 this bound, like that of the
+asynchronous reset paths in both modes, is one core period, 0.9765625 ns.
 
 The ADC buses are timed against the clock at the die pin, because the clock
 travels with the data. The partition's ADC input budget is the die-pin window
 less a stated bound on the top's clock-minus-data delay. The bound is 40 ps
 each way, so the die-pin window of 0.05 to 0.40 ns becomes 0.01 to 0.44 ns at
 the partition pin. Each ADC test mux sits beside its pin group to keep the
-top within that bound.
+top within that bound. The window is the ADC's own, in ns, so it is the same
+at grade 1024.
 
 4.5  Test clocks, clock muxes and clock gates
 ---------------------------------------------
@@ -622,6 +706,30 @@ the branch's buffers scale unlike the leaf trees'. Hold buffers (187, 0.37%
 of cell area, run 12) cover the rest of the SRAM inputs' hold. The
 table of scheduled offsets, pin by pin, is in the Plankton-BBC integration
 notes, section 9.
+
+4.7  Constraint files
+---------------------
+
+The constraints of each level are kept by mode and by rate, as listed in
+this table.
+
+=============  ======  ==================================  =======================================
+level          mode    1.0 GHz                             grade 1024
+=============  ======  ==================================  =======================================
+bbc_channel    func    constraints/bbc_channel.func.sdc    constraints/bbc_channel_1024.func.sdc
+bbc_channel    shift   constraints/bbc_channel.shift.sdc   constraints/bbc_channel_1024.shift.sdc
+bbc_top        func    constraints/bbc_top.func.sdc        constraints/bbc_top_1024.func.sdc
+bbc_top        shift   constraints/bbc_top.shift.sdc       constraints/bbc_top_1024.shift.sdc
+=============  ======  ==================================  =======================================
+
+The 1.0 GHz files are edited by hand. ``scripts/grade_sdc.py`` writes the
+grade's files from them and changes only the clock periods and the
+one-period max delays. core_clk and the ADC clocks go from 1000 to
+976.5625 ps, cfg_clk from 2000 to 1953.125 ps with the waveform
+{0 976.5625}, and every ``set_max_delay`` bound of 1000 ps, on the crossings
+and the asynchronous resets, goes to 976.5625 ps in both modes. Every port
+delay stays as it is. The flow's own constraint files, which build the
+layout, have no grade version.
 
 
 5  Resets
@@ -682,8 +790,12 @@ cfg_rst_n   sampling 1, two-flop synchronizer 2, AXI slave and registers    4 cf
 
 The ADC and core clocks run at the same frequency, so the minimum of
 ``adc_rst_nK`` is 8 ns, which leaves two cycles over the chain of 6. The
-minimum of ``core_rst_n`` is 64 ns and that of ``cfg_rst_n`` 8 ns. A
-shorter ``cfg_rst_n`` ends before the synchronized reset has cleared the
+minimum of ``core_rst_n`` is 64 ns and that of ``cfg_rst_n`` 8 ns. At
+grade 1024 the ADC and core clocks again share one frequency, and the
+minimums are 8 x 0.9765625 = 7.8125 ns for ``adc_rst_nK``,
+64 x 0.9765625 = 62.5 ns for ``core_rst_n`` and 4 x 1.953125 = 7.8125 ns
+for ``cfg_rst_n``.
+A shorter ``cfg_rst_n`` ends before the synchronized reset has cleared the
 slave, so a request presented in the first cycle after the release would be
 accepted and then lost. The
 testbench applies each reset at exactly its minimum length.
@@ -790,7 +902,7 @@ The true fill is the value measured in simulation of the channel with the
 ADC phase swept across the core period. A start at half full, F = 4, would
 give 6 to 7 entries and only one entry of margin against overrun. The margins
 also absorb slow phase wander between adc_clk and core_clk after the start,
-3 ns each way.
+3 ns each way, or 3 x 0.9765625 = 2.93 ns at grade 1024.
 
 The FIFO residency adds f cycles to the time from the ADC pin to the output
 beat. It is fixed from one restart to the next but may differ by one cycle
@@ -1039,6 +1151,37 @@ Where the requirements give one port delay, it is the maximum, and the minimum
 is 0 ns. Flat timing of the four partitions inside the top is checked by a
 project script at every corner of each mode.
 
+At grade 1024 every budget of the table is the same except the periods and
+the partition's port paths. The periods at SS are 0.9765625 ns on core_clk
+and the ADC clocks, 1.953125 ns on cfg_clk and 10 ns on scan_clk. A
+partition port path is shared between the levels. On an input path the top
+holds the clock-to-output of its register and the wire to the partition pin,
+and on an output path the wire from the partition pin and the setup of its
+register. At 1.0 GHz the partition's inputs arrive by 550 ps and its outputs
+leave within 250 ps, so the top holds 550 ps of each input path and 750 ps
+of each output path, which are the input and output delays of the
+partition's constraints. The top's shares are delays of the top's own
+layout, the same at both rates, so they stay 550 ps and 750 ps, and the
+partition's own share is what is left of the period. The budgets at both
+rates are derived in this table.
+
+=======================================  =======================  ==============================
+quantity                                 1.0 GHz                  grade 1024
+=======================================  =======================  ==============================
+period                                   1,000 ps                 976.5625 ps
+top's share of an input path             550 ps                   550 ps
+partition's share of an input path       1,000 - 550 = 450 ps     976.5625 - 550 = 426.6 ps
+top's share of an output path            750 ps                   750 ps
+partition's share of an output path      1,000 - 750 = 250 ps     976.5625 - 750 = 226.6 ps
+partition input delay, output delay      550 ps, 750 ps           550 ps, 750 ps
+ADC bus at the partition pin             0.01 to 0.44 ns          0.01 to 0.44 ns
+=======================================  =======================  ==============================
+
+At grade 1024 the partition's inputs therefore still arrive by 550 ps, and
+its outputs must leave within 226.6 ps of the core_clk edge. The ADC window
+at the partition pin is the ADC's window widened each way by the top's
+40 ps bound of section 4.4, all in ns, so it does not change.
+
 
 11  Verification plan
 =====================
@@ -1051,7 +1194,8 @@ before the RTL. It defines every width and rounding step and measures the
 passband, the alias rejection, the image rejection of the Hilbert filter and
 the convergence of the loop. It writes the stimulus and the expected output
 beats into ``tests/cases/``. Bit-exact runs use NCO frequencies that are
-multiples of 2^26, so that the NCO phase repeats every 64 samples. The model
+multiples of 2^26 (steps of 15.625 MHz at 1.0 GHz and 16 MHz at grade
+1024), so that the NCO phase repeats every 64 samples. The model
 writes the expected beats for every alignment of sample index and NCO phase,
 and the testbench finds the alignment from the first unflagged beats.
 
@@ -1067,8 +1211,8 @@ this table. The runs shorten the PPS interval to a few thousand cycles.
 run          what it checks
 ===========  ================================================================
 workload     sustained traffic on all channels, bit-exact against the model,
-             printing the throughput figure ``sideband_msps`` (250 expected)
-             and giving the activity for power
+             printing the throughput figure ``sideband_msps`` (250 expected,
+             256 at grade 1024) and giving the activity for power
 reset_adc    each channel's ADC reset alone in mid-traffic at its minimum
              length, at every FIFO phase
 reset_core   core resets at the minimum length in each cycle of a GAIN write
