@@ -68,6 +68,7 @@ step "eco1-checks" make eco1-checks
 step "grade-checks" make grade-checks
 step "strip-nets" make strip-nets
 wait_group
+step "grade-paths" make grade-paths
 step "handoff" make handoff
 
 summary signoff
