@@ -106,11 +106,11 @@ synthesis, then the size check and `signoff run --early` at both levels
 and the floorplan and scan target check with its bad-input case, ECO 1's
 lock, design and bench on the patched RTL, lock, design and bench of both
 grade 1024 configurations (the bench step ends OPEN on its pending row), and
-the grade files against their generator with its bad-input case. A clean-clone trial of
-commit 7bd21ab, release 1.1, with an empty HOME passed 11 of 11 steps in
-909 s (about 15 minutes), on seven cores at the lowest priority beside run
-14's top route; one of commit b53c2e1, release 1.0's build and checks,
-passed 10 of 10 in 830 s.
+the grade files against their generator with its bad-input case. A
+clean-clone trial of commit 4fec367 with an empty HOME passed 14 of 14 steps
+in 643 s, both grade benches ending OPEN on their pending row; one of commit
+7bd21ab, release 1.1, passed 11 of 11 in 909 s, and one of commit b53c2e1,
+release 1.0's build and checks, 10 of 10 in 830 s.
 
 Other targets:
 
