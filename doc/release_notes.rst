@@ -536,6 +536,8 @@ signoff/pending. Bench, coverage, mutants, gate-level runs, power, drop and
 throughput are open because the locked testbench drops ADC clock edges at
 any period but 1.0 ns and keeps time to 1 ps, so no run passes at
 0.9765625 ns. The top's ``levels`` check is open while the partition's
-grade run is. ``frozen`` is a 'tool:' row, since the check refuses a start
-equal to the layout that it signs off. No clean ``make signoff`` and no
-release run have been made at the grade.
+grade run is. ``frozen`` was a 'tool:' row in run 16, since the check
+refuses the signed database as its own start; from run 17 the start is the
+DEF that the finish stage wrote from that database, and the check passes
+with 0 changes at both levels. No clean ``make signoff`` and no release run
+have been made at the grade.

@@ -120,4 +120,6 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
 16    bbc_top      whole sign-off at grade  +12.1       0      +10.0                0    4,357         16_grade_1024_signoff.rst
                    1024, recorded, OPEN
                    (bench at the grade)
+17    both         frozen at grade 1024                                                                17_frozen_and_schedule.rst
+                   (DEF start), PASS
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

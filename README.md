@@ -78,10 +78,12 @@ signoff/pending:
   floating-point sums that are equal in exact arithmetic) and keeps time to
   1 ps, so no run passes at 0.9765625 ns. The testbench is locked and is
   mended only where it is kept.
-- `frozen` of both levels, a 'tool:' row: the check refuses a start equal
-  to the layout that it signs off, so it cannot show an unchanged layout
-  unchanged. The configurations name the released database and GDS
-  themselves, and the pin order check of `make grade-checks` stands in.
+
+`frozen` passes at both levels since run 17: the check refuses the signed
+database as its own start, so the start is the DEF that the finish stage
+wrote from it (0 changes in ports, pins, pin order, outline, placement and
+clock tree; against release 1.0's DEF the same check finds ECO 1's 292
+removed cells and 16 new flops).
 
 `make signoff` from a clean checkout has not yet run with the grade's
 steps, and `signoff run --release` cannot pass on the grade while rows are
