@@ -286,10 +286,15 @@ offsets-table:
 # are and read release 1.0's databases.
 ECO1 := build/bbc_top_eco1
 
-.PHONY: eco1 eco1-source eco1-except eco1-paths eco1-checks eco1-picture
+.PHONY: eco1 eco1-source eco1-cones eco1-except eco1-paths eco1-checks eco1-picture
 
 eco1-source:
 	$(MAKE) -C flow -f eco1.mk source
+
+# The patched RTL synthesized and its changed cones, which need release
+# 1.0's synthesis only (make signoff runs this beside the partition's flow)
+eco1-cones:
+	$(MAKE) -C flow -f eco1.mk cones
 
 eco1:
 	$(MAKE) -C flow -f eco1.mk final netlist
@@ -338,7 +343,7 @@ eco1-checks:
 GRADE_FAULT := build/grade_fault
 
 .PHONY: grade-files grade-files-check grade-files-fault grade-checks grade-paths grade-offsets \
-        signoff-channel-1024
+        signoff-channel-1024 release-top-1024
 
 grade-files:
 	python3 scripts/grade_sdc.py
@@ -389,6 +394,12 @@ grade-checks:
 signoff-channel-1024: | build
 	$(SIGNOFF) run signoff/bbc_channel_1024.toml -j 3
 	$(SIGNOFF) run signoff/bbc_channel_1024.toml -j 3 --release --out $(OUT)/bbc_channel_1024.release
+
+# The top's release run at the grade, in its own folder, on the databases of
+# a make signoff that has ended (it is not part of make signoff, whose last
+# hour it would lengthen)
+release-top-1024: | build
+	$(SIGNOFF) run signoff/bbc_top_1024.toml -j $(THREADS) --release --out $(OUT)/bbc_top_1024.release
 
 # The worst setup and hold path of each kind (register to register, SRAM,
 # partition pins, crossings, ports, scan ports) at both levels, both modes

@@ -23,12 +23,13 @@ LEVEL_TOOLS := $(wildcard $(LEVEL)/clock_tools.tcl)
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route eco finish views netlist handoff
+.PHONY: cts route eco finish extract views netlist handoff
 
 cts:    $(BUILD)/cts.odb
 route:  $(BUILD)/route.odb $(BUILD)/route.spef
 eco:    $(BUILD)/eco.odb $(BUILD)/eco.spef
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
+extract: $(BUILD)/final.spef
 views:  $(VIEW_FILES)
 netlist: $(BUILD)/final.v
 handoff: $(BUILD)/handoff/$(LEVEL).func.sdc

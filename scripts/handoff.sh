@@ -21,6 +21,12 @@
 #   MANIFEST.txt     each file with its size in bytes and its SHA-256
 #
 # RUN names the run that built the databases, for the tables' headers.
+#
+#   scripts/handoff.sh [FOLDER ...]
+#
+# FOLDER is a build folder: bbc_channel, bbc_top (release 1.0) or
+# bbc_top_eco1 (release 1.1); all three when none is named. make signoff
+# completes release 1.0's while ECO 1 is signed off, and release 1.1's last.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -29,9 +35,14 @@ RUN=${RUN:-"the build of commit $(git rev-parse --short HEAD 2>/dev/null || echo
 
 # Each build folder with the level whose views it holds: release 1.0's
 # partition and top, and release 1.1's top after ECO 1
-for entry in bbc_channel:bbc_channel bbc_top:bbc_top bbc_top_eco1:bbc_top; do
-  name=${entry%%:*}
-  level=${entry##*:}
+names=("$@")
+[ ${#names[@]} -gt 0 ] || names=(bbc_channel bbc_top bbc_top_eco1)
+for name in "${names[@]}"; do
+  case $name in
+    bbc_channel) level=bbc_channel ;;
+    bbc_top|bbc_top_eco1) level=bbc_top ;;
+    *) echo "handoff: no build folder $name (bbc_channel, bbc_top or bbc_top_eco1)"; exit 1 ;;
+  esac
   folder=build/$name/handoff
   [ -d "$folder" ] || { echo "handoff: no $folder; run make handoff's flow steps first"; exit 1; }
 

@@ -3,12 +3,25 @@
 # signoff.sh : both levels to GDS, the sign-off command and own checks
 # ============================================================================
 #
-# Steps that read different things run side by side (step_bg, with their
-# output in build/logs/steps/): the partition's sign-off at both grades
-# beside the top's flow, the top's sign-off beside ECO 1's flow and the own
-# checks, which read the flow's own netlists and parasitics, and ECO 1's
-# sign-off beside the top's at grade 1024 and the own checks of both. The
-# steps that read the sign-off's parasitics come after it.
+# The flow's stages are a chain (partition, top, ECO 1 on the top's final
+# database) and set the run's length; every other step runs beside them
+# (step_bg, with its output in build/logs/steps/) as soon as what it reads
+# exists:
+#
+#   - the top's synthesis and ECO 1's synthesis and cones beside the
+#     partition's layout stages, which need none of them;
+#   - the partition's sign-off at both grades beside the top's layout;
+#   - ECO 1's rounds as soon as the top's final database and parasitics
+#     exist, beside the top's views, netlist and hand-off stage, the top's
+#     sign-off and the own checks of release 1.0;
+#   - ECO 1's sign-off and the top's at grade 1024 beside their own checks,
+#     the report of the ECO's new paths, the nets to the port strip and the
+#     hand-off folders of release 1.0.
+#
+# The steps that read a sign-off run's parasitics come after that run. The
+# flow's stages keep their fixed thread counts, so the schedule changes no
+# database. The top's release run at the grade is not part of this script
+# (make release-top-1024 after it).
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -16,20 +29,31 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 source scripts/steps.sh
 
-# partition, then the top on its views, beside the partition's sign-off;
-# at grade 1024 a whole run and then a release run
+# the partition's synthesis, then the partition's layout beside the top's
+# synthesis and ECO 1's patched synthesis and cones, which read only RTL and
+# synthesized netlists (the partition's synthesis first, so that the two
+# never write the same source checksum at once)
+step "flow/bbc_channel_synth" make -C flow LEVEL=bbc_channel synth
+step_bg "flow/bbc_top_synth+eco1_cones" \
+  bash -c 'make -C flow LEVEL=bbc_top synth && make eco1-cones'
 step "flow/bbc_channel" make -C flow LEVEL=bbc_channel finish views netlist handoff
-step_bg "signoff/bbc_channel" signoff run signoff/bbc_channel.toml -j 4
-step_bg "signoff/bbc_channel_1024" make signoff-channel-1024
-step "flow/bbc_top" make -C flow LEVEL=bbc_top finish views netlist handoff
 wait_group
 
-# the top's sign-off and ECO 1's flow on its final database, beside the flat
-# timing of the hierarchy, the targets the command leaves out and the
-# gate-level scan shift and four-state runs on the routed netlists, each
-# with its fault case
-step_bg "signoff/bbc_top" signoff run signoff/bbc_top.toml -j "$THREADS"
+# the top's layout to its final database and parasitics, on the partition's
+# views, beside the partition's sign-off at both grades (a whole run and a
+# release run at grade 1024)
+step_bg "signoff/bbc_channel" signoff run signoff/bbc_channel.toml -j 4
+step_bg "signoff/bbc_channel_1024" make signoff-channel-1024
+step "flow/bbc_top" make -C flow LEVEL=bbc_top finish extract
+wait_group
+
+# ECO 1's rounds on the top's final database, beside the top's views,
+# netlist and hand-off set, the top's sign-off, and the flat timing of the
+# hierarchy, the targets the command leaves out and the gate-level scan
+# shift and four-state runs on the routed netlists, each with its fault case
 step_bg "flow/bbc_top_eco1" make eco1
+step_bg "signoff/bbc_top" signoff run signoff/bbc_top.toml -j 4
+step "flow/bbc_top_views" make -C flow LEVEL=bbc_top views netlist handoff
 step "flat-timing" make flat-timing
 for level in bbc_channel bbc_top; do
   step "targets/$level" make targets LEVEL=$level
@@ -54,21 +78,23 @@ step "pin-order-fault" make pin-order-fault
 step "grade-files-fault" make grade-files-fault
 wait_group
 
-# ECO 1's sign-off, and its layout's at grade 1024 by a whole run and a
-# release run, beside their own checks and the report of the ECO's new
-# paths; then the nets to the port strip, reported, and the hand-off
-# folders of both releases and the grade with the sign-off's parasitics,
-# the tables and manifests
-step_bg "signoff/bbc_top_eco1" signoff run signoff/bbc_top_eco1.toml -j 5
-step_bg "signoff/bbc_top_1024" signoff run signoff/bbc_top_1024.toml -j 5
-step_bg "release/bbc_top_1024" signoff run signoff/bbc_top_1024.toml -j 5 --release \
-  --out build/signoff/bbc_top_1024.release
+# ECO 1's sign-off, and its layout's at grade 1024, beside ECO 1's views and
+# hand-off set, their own checks, the report of the ECO's new paths, the
+# nets to the port strip and release 1.0's hand-off folders with the
+# sign-off's parasitics, the tables and manifests
+step_bg "signoff/bbc_top_eco1" signoff run signoff/bbc_top_eco1.toml -j 7
+step_bg "signoff/bbc_top_1024" signoff run signoff/bbc_top_1024.toml -j 6
+step "flow/bbc_top_eco1_views" make -C flow -f eco1.mk handoff
 step "eco1-paths" make eco1-paths
 step "eco1-checks" make eco1-checks
 step "grade-checks" make grade-checks
 step "strip-nets" make strip-nets
+step "handoff/release_1.0" scripts/handoff.sh bbc_channel bbc_top
 wait_group
+
+# the paths at the grade and release 1.1's hand-off folder, on the
+# parasitics of the runs above
 step "grade-paths" make grade-paths
-step "handoff" make handoff
+step "handoff/release_1.1" scripts/handoff.sh bbc_top_eco1
 
 summary signoff
