@@ -391,10 +391,15 @@ sdc  = ["constraints/bbc_top.shift.sdc"]
 name  = "fakeregfile_64x64"
 model = ["$eco_source/tb/models/fakeregfile_64x64.v"]
 
+# The partition's own whole run at 1.0 GHz stands for it. Named here, since
+# without a report the check takes the newest run of the same layout under
+# build/signoff, which in make signoff is the partition's release run at
+# grade 1024
 [[macro]]
-name = "bbc_channel"
-lef  = "$partition_views/bbc_channel.lef"
-gds  = "build/bbc_channel/final.gds"
+name   = "bbc_channel"
+lef    = "$partition_views/bbc_channel.lef"
+gds    = "build/bbc_channel/final.gds"
+report = "build/signoff/bbc_channel/report.json"
 lib  = { slow = "$partition_views/bbc_channel_slow.lib", typical = "$partition_views/bbc_channel_typical.lib", fast = "$partition_views/bbc_channel_fast.lib" }
 
 # ----------------------------------------------------------------------------
