@@ -541,3 +541,28 @@ refuses the signed database as its own start; from run 17 the start is the
 DEF that the finish stage wrote from that database, and the check passes
 with 0 changes at both levels. No clean ``make signoff`` and no release run
 have been made at the grade.
+
+7.4  ``make signoff`` with the grade
+------------------------------------
+
+``make signoff`` runs the grade's whole sign-off at both levels, the
+partition's release run at the grade, ``make grade-checks``, ``make
+grade-paths`` and the grade's hand-off files beside release 1.0's and 1.1's
+steps, each started as soon as its inputs exist. The top's release run at
+the grade follows it (``make release-top-1024``). Run 17 ran the schedule
+from ECO 1 on, over a copy of run 14's build. Every database came out
+byte for byte equal to run 14's, and every own check passed. Both grade
+configurations ended OPEN (21 and 22 checks passed) on the rows above, and
+the partition's grade release run failed on them.
+
+The top's configurations at 1.0 GHz failed ``levels`` and ``record`` in
+that run. Where a macro names no report, the command reads the newest run
+of the same layout under build/signoff, and in this schedule that is the
+partition's grade release run. The top's power then counted no partition
+power (71.8 against 152.9 mW). Both configurations now name the
+partition's own run at 1.0 GHz. Measured on the working build, ``levels``
+passes and the top draws 152.85 mW.
+
+Added up from run 14's layout stages and run 17's other steps, a clean
+``make signoff`` takes about 6 h, as run 14 did. No clean run has been made
+at the grade, so release 1.2 has no clean-run figures.

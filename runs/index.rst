@@ -121,5 +121,8 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
                    1024, recorded, OPEN
                    (bench at the grade)
 17    both         frozen at grade 1024                                                                17_frozen_and_schedule.rst
-                   (DEF start), PASS
+                   (DEF start), PASS;
+                   make signoff from ECO 1
+                   on, databases equal to
+                   run 14's
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

@@ -17,7 +17,7 @@ at 1.024 GHz, is in progress.
 
 The table gives the specification's targets against each release's
 results, from commit b53c2e1 and run 12 for release 1.0 and commit 7bd21ab
-and run 14 for release 1.1. The grade 1024 column comes from runs 15 and 16
+and run 14 for release 1.1. The grade 1024 column comes from runs 15, 16 and 17
 on release 1.1's databases (equal to run 14's) with the grade's files of
 commit 213d152; it is not released and not signed off. The grade's limits
 are the same but for the periods and a throughput of at least 256. A cell that
@@ -85,9 +85,16 @@ wrote from it (0 changes in ports, pins, pin order, outline, placement and
 clock tree; against release 1.0's DEF the same check finds ECO 1's 292
 removed cells and 16 new flops).
 
-`make signoff` from a clean checkout has not yet run with the grade's
-steps, and `signoff run --release` cannot pass on the grade while rows are
-open.
+`make signoff` now starts each step as soon as its inputs exist. Run 17
+ran it from ECO 1 on, over a copy of run 14's build: every database came
+out byte for byte equal to run 14's, and each own check passed. Two
+failures came from the configurations, not the layouts. Without a named
+report, the top's `levels` check read the partition's grade release run
+(FAIL), and power lost the partitions' 81.1 mW. Both configurations now
+name the partition's own run, and `levels` and `power` pass (152.85 mW).
+A clean run of this schedule adds up to about 6 h, as run 14 did, and has
+not been made. `signoff run --release` cannot pass at the grade while
+rows are open.
 
 ## Building and testing
 
@@ -118,10 +125,13 @@ Other targets:
 
     make signoff          # both levels of release 1.0 to GDS, then ECO 1 on
                           # its top; the sign-off command at each and at
-                          # grade 1024 (whole and release runs), flat
-                          # timing, level targets, gate-level runs, the pin
-                          # order check, each own check's fault case, the
-                          # strip-net report and the hand-off folders
+                          # grade 1024 (whole runs, and the partition's
+                          # release run), flat timing, level targets,
+                          # gate-level runs, the pin order check, each own
+                          # check's fault case, the strip-net report and the
+                          # hand-off folders; every step beside the flow's
+                          # chain as soon as its inputs exist
+    make release-top-1024 # the top's release run at the grade, after it
     make grade-files      # grade 1024's SDC and design files from the 1.0 GHz ones
     make grade-checks     # flat timing, level targets and pin order at the grade
     make grade-paths      # worst path of each kind at the grade
