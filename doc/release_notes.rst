@@ -560,8 +560,9 @@ that run. Where a macro names no report, the command reads the newest run
 of the same layout under build/signoff, and in this schedule that is the
 partition's grade release run. The top's power then counted no partition
 power (71.8 against 152.9 mW). Both configurations now name the
-partition's own run at 1.0 GHz. Measured on the working build, ``levels``
-passes and the top draws 152.85 mW.
+partition's own run at 1.0 GHz. Run again whole on the test's build,
+both configurations gave SIGNOFF PASS (29 and 30 checks), with 152.85 and
+152.91 mW and record 17 of 17.
 
 Added up from run 14's layout stages and run 17's other steps, a clean
 ``make signoff`` takes about 6 h, as run 14 did. No clean run has been made

@@ -119,7 +119,14 @@ Commit d4265d1 names ``build/signoff/bbc_channel/report.json`` as the
 partition's report in both configurations. On the working build,
 ``--only levels`` then passed at both, and ``--only power`` at the top gave
 ``power_mw=152.85`` (``each bbc_channel counts with the 20.27 mW of its own
-run``).
+run``). Both whole runs were then made again from a clone of d4265d1 on the
+test's build, side by side at 7 threads each (41 min each)::
+
+    SIGNOFF PASS bbc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS bbc_top_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+with levels 1 of 1, record 17 of 17, and power 152.85 mW and 152.91 mW,
+the recorded figures. Lock was not applicable in that clone, as above.
 
 Length of a clean run
 ---------------------

@@ -9,7 +9,8 @@ which holds the image-rejection loop, the histograms and total power in
 eight 64x64 two-port SRAMs, and the AXI4-Lite registers. The modes are
 `func` and `shift`. Releases 1.0 and 1.1 (ECO 1, INTEGRATION widened to 16
 bits) run at 1.0 GHz and are signed off. Release 1.2, the speed grade 1024
-at 1.024 GHz, is in progress.
+at 1.024 GHz, meets its timing but is not signed off: its bench, and the
+checks that need it, cannot pass until the locked testbench is mended.
 
 ![bbc_top of run 12: the four partitions in a row, each channel's output slice straight down over its own partition on M7, the SRAM pairs and the top's logic in the north region, the port strip under the partitions](runs/top_routed.png)
 
@@ -91,7 +92,9 @@ out byte for byte equal to run 14's, and each own check passed. Two
 failures came from the configurations, not the layouts. Without a named
 report, the top's `levels` check read the partition's grade release run
 (FAIL), and power lost the partitions' 81.1 mW. Both configurations now
-name the partition's own run, and `levels` and `power` pass (152.85 mW).
+name the partition's own run. Run again on the test's build, both top
+configurations gave SIGNOFF PASS, with 152.85 and 152.91 mW and record
+17 of 17.
 A clean run of this schedule adds up to about 6 h, as run 14 did, and has
 not been made. `signoff run --release` cannot pass at the grade while
 rows are open.
@@ -116,8 +119,9 @@ and the floorplan and scan target check with its bad-input case, ECO 1's
 lock, design and bench on the patched RTL, lock, design and bench of both
 grade 1024 configurations (the bench step ends OPEN on its pending row), and
 the grade files against their generator with its bad-input case. A
-clean-clone trial of commit 4fec367 with an empty HOME passed 14 of 14 steps
-in 643 s, both grade benches ending OPEN on their pending row; one of commit
+clean-clone trial of commit 085ac78 with an empty HOME passed 14 of 14 steps
+in 1,924 s, beside two sign-off runs (4fec367: 643 s alone), both grade
+benches ending OPEN on their pending row; one of commit
 7bd21ab, release 1.1, passed 11 of 11 in 909 s, and one of commit b53c2e1,
 release 1.0's build and checks, 10 of 10 in 830 s.
 
