@@ -343,10 +343,15 @@ eco1-checks:
 GRADE_FAULT := build/grade_fault
 
 .PHONY: grade-files grade-files-check grade-files-fault grade-checks grade-paths grade-offsets \
-        signoff-channel-1024 release-top-1024
+        signoff-channel-1024 release-top-1024 clock-check-fault
 
 grade-files:
 	python3 scripts/grade_sdc.py
+
+# The benches' clock check (tb/bbc_tb_clocks.sv) on release 1.1's clock
+# generation at the grade's period: it must refuse it
+clock-check-fault: | build
+	scripts/clock_check_fault.sh
 
 grade-files-check:
 	python3 scripts/grade_sdc.py --check

@@ -61,6 +61,7 @@
       "rtl/top/pps_frame.sv",
       "rtl/top/bbc_top.sv",
       "tb/bbc_tb_pkg.sv",
+      "tb/bbc_tb_clocks.sv",
       "tb/axi_lite_master.sv",
       "tb/bbc_tb.sv"
     ],

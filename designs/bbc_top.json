@@ -106,6 +106,7 @@
     "top": "bbc_tb",
     "files": [
       "tb/bbc_tb_pkg.sv",
+      "tb/bbc_tb_clocks.sv",
       "tb/axi_lite_master.sv",
       "tb/bbc_tb.sv"
     ],

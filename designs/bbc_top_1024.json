@@ -106,6 +106,7 @@
     "top": "bbc_tb",
     "files": [
       "build/bbc_top_eco1/src/tb/bbc_tb_pkg.sv",
+      "build/bbc_top_eco1/src/tb/bbc_tb_clocks.sv",
       "build/bbc_top_eco1/src/tb/axi_lite_master.sv",
       "build/bbc_top_eco1/src/tb/bbc_tb.sv"
     ],

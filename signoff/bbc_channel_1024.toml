@@ -54,7 +54,7 @@ model = ["tb/models/fakeregfile_64x64.v"]
 
 [[extra_bench]]
 top      = "bbc_channel_tb"
-files    = ["tb/bbc_tb_pkg.sv", "tb/bbc_channel_tb.sv"]
+files    = ["tb/bbc_tb_pkg.sv", "tb/bbc_tb_clocks.sv", "tb/bbc_channel_tb.sv"]
 plusargs = ["+case=work0 +adc_phase_ps=130",
             "+case=work2 +adc_phase_ps=620",
             "+case=work1 +adc_phase_ps=880"]

@@ -60,7 +60,7 @@ lib  = { slow = "$partition_views/bbc_channel_slow.lib", typical = "$partition_v
 # in which only the SRAM preload finds its target.
 [[extra_bench]]
 top      = "bbc_counter_tb"
-files    = ["tb/bbc_tb_pkg.sv", "tb/axi_lite_master.sv", "tb/bbc_scaffold_pkg.sv",
+files    = ["tb/bbc_tb_pkg.sv", "tb/bbc_tb_clocks.sv", "tb/axi_lite_master.sv", "tb/bbc_scaffold_pkg.sv",
             "tb/sram_preload.sv", "tb/power_deposit.sv", "tb/bbc_counter_tb.sv"]
 plusargs = ["+cfg_phase=1"]
 

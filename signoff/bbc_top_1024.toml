@@ -75,7 +75,7 @@ lib  = { slow = "$partition_views/bbc_channel_slow.lib", typical = "$partition_v
 # in which only the SRAM preload finds its target.
 [[extra_bench]]
 top      = "bbc_counter_tb"
-files    = ["$eco_source/tb/bbc_tb_pkg.sv", "$eco_source/tb/axi_lite_master.sv",
+files    = ["$eco_source/tb/bbc_tb_pkg.sv", "$eco_source/tb/bbc_tb_clocks.sv", "$eco_source/tb/axi_lite_master.sv",
             "$eco_source/tb/bbc_scaffold_pkg.sv", "$eco_source/tb/sram_preload.sv",
             "$eco_source/tb/power_deposit.sv", "$eco_source/tb/bbc_counter_tb.sv"]
 plusargs = ["+cfg_phase=1"]

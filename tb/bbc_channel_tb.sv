@@ -7,6 +7,7 @@
 module bbc_channel_tb;
 
   import bbc_tb_pkg::*;
+  import bbc_tb_clock_pkg::*;
 
   // ==========================================================================
   // Figures of the specification
@@ -147,15 +148,22 @@ module bbc_channel_tb;
   // Clocks and ADC drive
   // ==========================================================================
 
+  // clock generation: begin
+  // Every edge stands at an absolute time on the grid of the core period,
+  // rounded once to the 1 ps precision (bbc_tb_clock_pkg), so that rounding
+  // never accumulates at any period.
+
   // core edges at whole multiples of the period, counted from 1
   longint cycle;
 
   initial begin
+    longint half;
     core_clk = 1'b0;
-    #(0.5 * period);
+    half     = 2;
     forever begin
-      #(0.5 * period) core_clk = 1'b1;
-      #(0.5 * period) core_clk = 1'b0;
+      wait_until_ps(grid_ps(period, 0.5 * real'(half)));
+      core_clk = !half[0];
+      half++;
     end
   end
 
@@ -167,16 +175,32 @@ module bbc_channel_tb;
     end
   end
 
-  // adc_clk on the core grid shifted by the phase
+  // adc_clk on the core grid shifted by the phase, from the second point
   initial begin
-    adc_clk = 1'b0;
-    #(0.001 * adc_phase_ps + period);
+    longint index;
+    real    phase_ns;
+    adc_clk  = 1'b0;
+    phase_ns = 0.001 * adc_phase_ps;
+    index    = 1;
     forever begin
+      wait_until_ps(adc_rise_ps(period, phase_ns, index));
       adc_clk = 1'b1;
-      #(0.5 * period) adc_clk = 1'b0;
-      #(0.5 * period);
+      wait_until_ps(adc_rise_ps(period, phase_ns + 0.5 * period, index));
+      adc_clk = 1'b0;
+      index++;
     end
   end
+  // clock generation: end
+
+  // clocks against their periods, checked through the run and at its end
+  bbc_tb_clock_check #(.ADC(1), .CFG(0), .SCAN(0)) u_clock_check (
+    .core_clk     (core_clk),
+    .cfg_clk      (1'b0),
+    .scan_clk     (1'b0),
+    .adc_clk      (adc_clk),
+    .adc_phase_ps (32'(adc_phase_ps)),
+    .period_ns    (period)
+  );
 
   // samples launched a quarter period after the rising edge
   int sample_index;
@@ -410,6 +434,8 @@ module bbc_channel_tb;
     last_fill        = sts_fill;
   endtask
 
+  longint monitor_point;
+
   initial begin
     reset_from       = 0;
     reset_to         = NEVER;
@@ -431,10 +457,12 @@ module bbc_channel_tb;
     beats_checked    = 0;
     loads_checked    = 0;
     residues_seen    = 0;
-    #(0.75 * period);
+    // at 0.75, 1.75, 2.75 ... core periods, on the grid
+    monitor_point = 0;
     forever begin
+      wait_until_ps(grid_ps(period, 0.75 + real'(monitor_point)));
       monitor_cycle();
-      #(period);
+      monitor_point++;
     end
   end
 
@@ -443,6 +471,7 @@ module bbc_channel_tb;
   // ==========================================================================
 
   task automatic finish_run();
+    u_clock_check.final_check();
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");

@@ -7,6 +7,7 @@
 module bbc_counter_tb;
 
   import bbc_tb_pkg::*;
+  import bbc_tb_clock_pkg::*;
 
   // ==========================================================================
   // Figures
@@ -177,35 +178,44 @@ module bbc_counter_tb;
     void'($value$plusargs("cfg_phase=%d", cfg_phase));
   end
 
+  // clock generation: begin
+  // Every edge stands at an absolute time on the grid of the core period,
+  // rounded once to the 1 ps precision (bbc_tb_clock_pkg), so that rounding
+  // never accumulates at any period.
+
   // scan_clk runs at its shift rate while test_mode is low, as in bbc_tb
   initial begin
+    longint number;
     scan_clk = 1'b0;
-    #(2.5 * period);
+    number   = 1;
     forever begin
-      #(5.0 * period) scan_clk = 1'b1;
-      #(5.0 * period) scan_clk = 1'b0;
+      wait_until_ps(grid_ps(period, 2.5 + 5.0 * real'(number)));
+      scan_clk = number[0];
+      number++;
     end
   end
 
+  // core edges at whole multiples of the period, counted from 1; cfg_clk
+  // rises on every other core edge, the odd ones with +cfg_phase=1, in the
+  // same step as its core edge
   initial begin
+    longint half;
     core_clk = 1'b0;
-    #(0.5 * period);
+    cfg_clk  = 1'b0;
+    half     = 2;
     forever begin
-      #(0.5 * period) core_clk = 1'b1;
-      #(0.5 * period) core_clk = 1'b0;
+      wait_until_ps(grid_ps(period, 0.5 * real'(half)));
+      if (half[0])
+        core_clk = 1'b0;
+      else begin
+        core_clk = 1'b1;
+        if (half / 2 >= (cfg_phase != 0 ? 1 : 2))
+          cfg_clk = ~cfg_clk;
+      end
+      half++;
     end
   end
-
-  // cfg_clk rises on every other core edge, the odd ones with +cfg_phase=1
-  initial begin
-    cfg_clk = 1'b0;
-    #((cfg_phase != 0 ? 1.0 : 2.0) * period);
-    forever begin
-      cfg_clk = 1'b1;
-      #(period) cfg_clk = 1'b0;
-      #(period);
-    end
-  end
+  // clock generation: end
 
   initial begin
     cycle = 0;
@@ -248,21 +258,27 @@ module bbc_counter_tb;
     end
   endtask
 
+  // ADC clocks on the core grid shifted by 100 + 230 k ps
   for (genvar k = 0; k < 4; k++) begin : gen_adc
+    // adc clock generation: begin
     initial begin
-      real next_rise;
+      real fall_ns;
+      real rise_ns;
       real phase_ns;
 
       adc_clk[k] = 1'b0;
-      phase_ns = (100 + 230 * k) / 1000.0;
+      phase_ns   = (100 + 230 * k) / 1000.0;
+      fall_ns    = 0.0;
       forever begin
-        next_rise = ($floor(($realtime - phase_ns) / period) + 1.0) * period + phase_ns;
-        if (next_rise < $realtime + 0.5 * period)
-          next_rise = next_rise + period;
-        #(next_rise - $realtime) adc_clk[k] = 1'b1;
-        #(0.5 * period) adc_clk[k] = 1'b0;
+        rise_ns = real'(adc_rise_index(period, phase_ns, fall_ns)) * period + phase_ns;
+        wait_until_ps(longint'(rise_ns * 1000.0));
+        adc_clk[k] = 1'b1;
+        fall_ns = rise_ns + 0.5 * period;
+        wait_until_ps(longint'(fall_ns * 1000.0));
+        adc_clk[k] = 1'b0;
       end
     end
+    // adc clock generation: end
 
     initial begin
       int index = 0;
@@ -275,6 +291,16 @@ module bbc_counter_tb;
       end
     end
   end
+
+  // clocks against their periods, checked through the run and at its end
+  bbc_tb_clock_check #(.ADC(4), .CFG(1), .SCAN(1)) u_clock_check (
+    .core_clk     (core_clk),
+    .cfg_clk      (cfg_clk),
+    .scan_clk     (scan_clk),
+    .adc_clk      ({adc_clk[3], adc_clk[2], adc_clk[1], adc_clk[0]}),
+    .adc_phase_ps ({32'd790, 32'd560, 32'd330, 32'd100}),
+    .period_ns    (period)
+  );
 
   // drive point of the core domain
   task automatic core_step();
@@ -576,6 +602,7 @@ module bbc_counter_tb;
   // ==========================================================================
 
   task automatic finish_run();
+    u_clock_check.final_check();
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");

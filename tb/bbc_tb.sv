@@ -7,6 +7,7 @@
 module bbc_tb;
 
   import bbc_tb_pkg::*;
+  import bbc_tb_clock_pkg::*;
 
   // ==========================================================================
   // Figures of the specification
@@ -219,36 +220,43 @@ module bbc_tb;
   // Clocks
   // ==========================================================================
 
+  // clock generation: begin
+  // Every edge stands at an absolute time on the grid of the core period,
+  // rounded once to the 1 ps precision (bbc_tb_clock_pkg), so that rounding
+  // never accumulates at any period.
+
   // scan_clk runs at its shift rate in every run while test_mode is low, so a
-  // clock mux that lets it through corrupts the functional clocks.
+  // clock mux that lets it through corrupts the functional clocks. Its edges
+  // stand at 7.5, 12.5, 17.5 ... core periods.
   initial begin
+    longint number;
     scan_clk = 1'b0;
-    #(2.5 * period);
+    number   = 1;
     forever begin
-      #(5.0 * period) scan_clk = 1'b1;
-      #(5.0 * period) scan_clk = 1'b0;
+      wait_until_ps(grid_ps(period, 2.5 + 5.0 * real'(number)));
+      scan_clk = number[0];
+      number++;
     end
   end
 
   // Core edges fall at whole multiples of the period, counted from 1. cfg_clk
-  // rises on every other core edge, the odd ones with +cfg_phase=1.
-
+  // rises on every other core edge, the odd ones with +cfg_phase=1; it changes
+  // in the same step as its core edge, at every period.
   initial begin
+    longint half;
     core_clk = 1'b0;
-    #(0.5 * period);
+    cfg_clk  = 1'b0;
+    half     = 2;
     forever begin
-      #(0.5 * period) core_clk = 1'b1;
-      #(0.5 * period) core_clk = 1'b0;
-    end
-  end
-
-  initial begin
-    cfg_clk = 1'b0;
-    #((cfg_phase != 0 ? 1.0 : 2.0) * period);
-    forever begin
-      cfg_clk = 1'b1;
-      #(period) cfg_clk = 1'b0;
-      #(period);
+      wait_until_ps(grid_ps(period, 0.5 * real'(half)));
+      if (half[0])
+        core_clk = 1'b0;
+      else begin
+        core_clk = 1'b1;
+        if (half / 2 >= (cfg_phase != 0 ? 1 : 2))
+          cfg_clk = ~cfg_clk;
+      end
+      half++;
     end
   end
 
@@ -262,23 +270,28 @@ module bbc_tb;
 
   // The ADC clocks run on a grid of the core period shifted by their phase.
   // After a phase change the next edge keeps at least half a period of low
-  // time, so the clock never glitches.
+  // time, so the clock never glitches. The phase is read after each falling
+  // edge, and the next rising edge found from that edge's exact time.
 
   for (genvar k = 0; k < 4; k++) begin : gen_adc
     initial begin
-      real next_rise;
+      real fall_ns;
+      real rise_ns;
       real phase_ns;
 
       adc_clk[k] = 1'b0;
+      fall_ns    = 0.0;
       forever begin
-        phase_ns  = adc_phase_ps[k] / 1000.0;
-        next_rise = ($floor(($realtime - phase_ns) / period) + 1.0) * period + phase_ns;
-        if (next_rise < $realtime + 0.5 * period)
-          next_rise = next_rise + period;
-        #(next_rise - $realtime) adc_clk[k] = 1'b1;
-        #(0.5 * period) adc_clk[k] = 1'b0;
+        phase_ns = adc_phase_ps[k] / 1000.0;
+        rise_ns  = real'(adc_rise_index(period, phase_ns, fall_ns)) * period + phase_ns;
+        wait_until_ps(longint'(rise_ns * 1000.0));
+        adc_clk[k] = 1'b1;
+        fall_ns = rise_ns + 0.5 * period;
+        wait_until_ps(longint'(fall_ns * 1000.0));
+        adc_clk[k] = 1'b0;
       end
     end
+  // clock generation: end
 
     // power-up reset at its minimum length
     initial begin
@@ -301,6 +314,16 @@ module bbc_tb;
       end
     end
   end
+
+  // clocks against their periods, checked through the run and at its end
+  bbc_tb_clock_check #(.ADC(4), .CFG(1), .SCAN(1)) u_clock_check (
+    .core_clk     (core_clk),
+    .cfg_clk      (cfg_clk),
+    .scan_clk     (scan_clk),
+    .adc_clk      ({adc_clk[3], adc_clk[2], adc_clk[1], adc_clk[0]}),
+    .adc_phase_ps ({32'(adc_phase_ps[3]), 32'(adc_phase_ps[2]), 32'(adc_phase_ps[1]), 32'(adc_phase_ps[0])}),
+    .period_ns    (period)
+  );
 
   // drive point of the core domain
   task automatic core_step();
@@ -538,6 +561,7 @@ module bbc_tb;
   int          release_beats [4];
   longint      release_cycle [4];
   longint      release_beat [4];
+  real         release_beat_ns [4];
 
   bit          monitor_on;
   bit          frame_aligned;
@@ -549,6 +573,7 @@ module bbc_tb;
   logic [127:0] last_beat;
   longint      beat_count;
   longint      last_beat_cycle;
+  real         last_beat_ns;
   bit          pps_error_expected;
 
   // integrations
@@ -577,6 +602,7 @@ module bbc_tb;
     last_beat             = '0;
     beat_count            = 0;
     last_beat_cycle       = -1;
+    last_beat_ns          = 0.0;
     pps_error_expected    = 0;
     integration_length    = 1;
     intervals             = 0;
@@ -598,6 +624,7 @@ module bbc_tb;
       release_beats[k]   = -1;
       release_cycle[k]   = -1;
       release_beat[k]    = -1;
+      release_beat_ns[k] = 0.0;
       capture_count[k]   = 0;
       case_name[k]       = "";
       alignments[k]      = 1;
@@ -706,6 +733,7 @@ module bbc_tb;
     last_beat = out_data;
     beat_count++;
     last_beat_cycle = cycle;
+    last_beat_ns    = $realtime;
     for (int k = 0; k < 4; k++)
       lane_beat(k, out_data[32 * k +: 32]);
   endfunction
@@ -976,6 +1004,7 @@ module bbc_tb;
           release_beats[k] = held_beats[k];
           release_cycle[k] = cycle;
           release_beat[k]  = beat_count;
+          release_beat_ns[k] = $realtime;
           if (held_beats[k] < hold_min[k])
             fail($sformatf("cycle %0d: channel %0d released after %0d held beats, at least %0d expected",
                            cycle, k, held_beats[k], hold_min[k]));
@@ -1240,6 +1269,7 @@ module bbc_tb;
   end
 
   task automatic finish_run();
+    u_clock_check.final_check();
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");
@@ -1632,8 +1662,14 @@ module bbc_tb;
     for (int k = 0; k < 4; k++)
       if (!lane_running(k))
         fail($sformatf("channel %0d not running at the end of the workload", k));
+    // beats per microsecond between the first and the last counted beat, in
+    // simulated time
     frames = (last_beat_cycle - from_cycle) / 4 + 1;
-    msps = real'(beat_count - beats_from + 1) * 1000.0 / (real'(frames) * 4.0 * period);
+    if (beat_count - beats_from < 1 || last_beat_ns <= release_beat_ns[0])
+      fail($sformatf("workload: %0d beats from %0.3f to %0.3f ns, no throughput", beat_count - beats_from + 1,
+                     release_beat_ns[0], last_beat_ns));
+    else
+      msps = real'(beat_count - beats_from) * 1000.0 / (last_beat_ns - release_beat_ns[0]);
     note($sformatf("%0d beats in %0d frames", beat_count - beats_from + 1, frames));
     $display("FIGURE sideband_msps %0.1f", msps);
   endtask

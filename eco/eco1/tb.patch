@@ -31,27 +31,7 @@ diff -ru a/tb/axi_lite_master.sv b/tb/axi_lite_master.sv
 diff -ru a/tb/bbc_tb.sv b/tb/bbc_tb.sv
 --- a/tb/bbc_tb.sv
 +++ b/tb/bbc_tb.sv
-@@ -262,7 +262,9 @@
- 
-   // The ADC clocks run on a grid of the core period shifted by their phase.
-   // After a phase change the next edge keeps at least half a period of low
--  // time, so the clock never glitches.
-+  // time, so the clock never glitches. The low-time test allows 1 fs for the
-+  // rounding of the real times, because an exact half period could compare
-+  // short and drop a whole edge (at 256.33 ns and 131,073.33 ns for 330 ps).
- 
-   for (genvar k = 0; k < 4; k++) begin : gen_adc
-     initial begin
-@@ -273,7 +275,7 @@
-       forever begin
-         phase_ns  = adc_phase_ps[k] / 1000.0;
-         next_rise = ($floor(($realtime - phase_ns) / period) + 1.0) * period + phase_ns;
--        if (next_rise < $realtime + 0.5 * period)
-+        if (next_rise < $realtime + 0.5 * period - 1.0e-6)
-           next_rise = next_rise + period;
-         #(next_rise - $realtime) adc_clk[k] = 1'b1;
-         #(0.5 * period) adc_clk[k] = 1'b0;
-@@ -1116,6 +1118,7 @@
+@@ -1145,6 +1145,7 @@
    int          read_served;
    logic [11:0] write_address;
    logic [31:0] write_data;
@@ -59,7 +39,7 @@ diff -ru a/tb/bbc_tb.sv b/tb/bbc_tb.sv
    int          write_stagger;
    logic [1:0]  write_answer;
    longint      write_accepted;
-@@ -1137,9 +1140,9 @@
+@@ -1166,9 +1167,9 @@
      write_served   = 0;
      forever begin
        wait (write_requests != write_served);
@@ -71,7 +51,7 @@ diff -ru a/tb/bbc_tb.sv b/tb/bbc_tb.sv
        write_served = write_requests;
      end
    end
-@@ -1157,9 +1160,10 @@
+@@ -1186,9 +1187,10 @@
    endtask
  
    task automatic axi_write_full(logic [11:0] address, logic [31:0] data, output logic [1:0] resp,
@@ -83,7 +63,7 @@ diff -ru a/tb/bbc_tb.sv b/tb/bbc_tb.sv
      write_stagger = stagger;
      write_requests++;
      wait (write_served == write_requests);
-@@ -1171,30 +1175,38 @@
+@@ -1200,30 +1202,38 @@
      axi_write_full(address, data, resp, last_accept);
    endtask
  
@@ -133,7 +113,7 @@ diff -ru a/tb/bbc_tb.sv b/tb/bbc_tb.sv
        if (address[4:0] == 5'(CH_GAIN))
          loop_load(k, 0, int'($signed(data[15:0])), from + LOAD_AFTER_WRITE, from + LOAD_AFTER_WRITE);
        if (address[4:0] == 5'(CH_PHASE))
-@@ -1582,6 +1594,7 @@
+@@ -1612,6 +1622,7 @@
        "pps":       run_pps();
        "tones":     run_tones();
        "axi":       run_axi();
@@ -141,7 +121,7 @@ diff -ru a/tb/bbc_tb.sv b/tb/bbc_tb.sv
        default: begin
          fail($sformatf("unknown run %s", test_name));
          finish_run();
-@@ -2310,6 +2323,11 @@
+@@ -2346,6 +2357,11 @@
        check_histograms(4'h1 << phase, completed);
      end
      check_status(1, "after the later PPS edges");
@@ -153,7 +133,7 @@ diff -ru a/tb/bbc_tb.sv b/tb/bbc_tb.sv
    endtask
  
    // the free-running frame counts from the core reset release
-@@ -2458,8 +2476,8 @@
+@@ -2494,8 +2510,8 @@
      // every field, and reserved bits read 0
      axi_write(REG_CONTROL, 32'hFFFF_FFF5);
      axi_expect(REG_CONTROL, 32'h0000_0005, 32'hFFFF_FFFF, "CONTROL field");
@@ -164,7 +144,7 @@ diff -ru a/tb/bbc_tb.sv b/tb/bbc_tb.sv
      axi_write(REG_LOOP, 32'h0000_0A0C);
      axi_expect(REG_LOOP, 32'h0000_0A0C, 32'hFFFF_FFFF, "LOOP fields");
      for (int k = 0; k < 4; k++) begin
-@@ -2500,7 +2518,7 @@
+@@ -2536,7 +2552,7 @@
      // one read and one write of a register in the same cycle
      measure_read_lag();
      write_read_together(REG_CONTROL, 32'h0000_000A, 32'h0000_0005, 32'hFFFF_FFFF, "CONTROL");
@@ -173,7 +153,7 @@ diff -ru a/tb/bbc_tb.sv b/tb/bbc_tb.sv
      write_read_together(REG_LOOP, LOOP_RESET, 32'h0000_0A0C, 32'hFFFF_FFFF, "LOOP");
      for (int k = 0; k < 4; k++) begin
        write_read_together(channel_reg(k, CH_NCO_FREQ), nco_freq[k], 32'hA5C3_0F00 ^ (32'h1111_1111 * k),
-@@ -2585,4 +2603,156 @@
+@@ -2621,4 +2637,156 @@
      end
    endtask
  
