@@ -400,11 +400,12 @@ signoff-channel-1024: | build
 	$(SIGNOFF) run signoff/bbc_channel_1024.toml -j 3
 	$(SIGNOFF) run signoff/bbc_channel_1024.toml -j 3 --release --out $(OUT)/bbc_channel_1024.release
 
-# The top's release run at the grade, in its own folder, on the databases of
-# a make signoff that has ended (it is not part of make signoff, whose last
-# hour it would lengthen)
+# The top at the grade by a release run in the configuration's own folder:
+# a release run makes every check of a whole run under the release bars, and
+# nothing reads the top's grade run but grade-paths (its parasitics), so it
+# stands for the whole run too. make signoff runs it beside ECO 1's sign-off.
 release-top-1024: | build
-	$(SIGNOFF) run signoff/bbc_top_1024.toml -j $(THREADS) --release --out $(OUT)/bbc_top_1024.release
+	$(SIGNOFF) run signoff/bbc_top_1024.toml -j $(THREADS) --release
 
 # The worst setup and hold path of each kind (register to register, SRAM,
 # partition pins, crossings, ports, scan ports) at both levels, both modes
@@ -419,10 +420,15 @@ GRADE_PATHS = \
 	grep -E '^(kind|grade_paths|[a-zA-Z].* (slow|typical|fast) )' $(3); \
 	grep -q '^grade_paths $(1): ' $(3) || { echo "grade-paths: $(3) ends before its table"; exit 1; }
 
+# GRADE_LEVELS picks the levels, so that make signoff takes the partition's
+# as soon as its grade run has ended.
+GRADE_LEVELS ?= bbc_channel bbc_top
+
 grade-paths:
 	for mode in func shift; do \
-	  $(call GRADE_PATHS,bbc_channel,build/bbc_channel/final.odb,build/bbc_channel/targets_1024/paths_$$mode.log); \
-	  $(call GRADE_PATHS,bbc_top,$(ECO1)/final.odb,$(ECO1)/targets_1024/paths_$$mode.log); \
+	  $(if $(filter bbc_channel,$(GRADE_LEVELS)),$(call GRADE_PATHS,bbc_channel,build/bbc_channel/final.odb,build/bbc_channel/targets_1024/paths_$$mode.log);) \
+	  $(if $(filter bbc_top,$(GRADE_LEVELS)),$(call GRADE_PATHS,bbc_top,$(ECO1)/final.odb,$(ECO1)/targets_1024/paths_$$mode.log);) \
+	  true; \
 	done
 
 # The SRAM clock offsets of release 1.1's top at the grade, as built and

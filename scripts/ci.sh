@@ -59,6 +59,9 @@ step_bg "floorplan/fault" make check-floorplan-fault
 # a file that has drifted
 step_bg "grade-files" make grade-files-check
 step_bg "grade-files/fault" make grade-files-fault
+
+# the benches' clock check on release 1.1's clock generation at the grade
+step_bg "clock-check/fault" make clock-check-fault
 wait_group
 
 summary ci

@@ -10,18 +10,20 @@
 #
 #   - the top's synthesis and ECO 1's synthesis and cones beside the
 #     partition's layout stages, which need none of them;
-#   - the partition's sign-off at both grades beside the top's layout;
+#   - the partition's sign-off at both grades beside the top's layout, and
+#     the partition's paths at the grade after its grade run;
 #   - ECO 1's rounds as soon as the top's final database and parasitics
 #     exist, beside the top's views, netlist and hand-off stage, the top's
 #     sign-off and the own checks of release 1.0;
-#   - ECO 1's sign-off and the top's at grade 1024 beside their own checks,
-#     the report of the ECO's new paths, the nets to the port strip and the
-#     hand-off folders of release 1.0.
+#   - ECO 1's sign-off and the top's release run at grade 1024 beside their
+#     own checks in two chains (ECO 1's views, the report of the ECO's new
+#     paths, the nets to the port strip and the hand-off folders of release
+#     1.0; flat timing, targets and pin order of ECO 1 and at the grade);
+#   - the top's paths at the grade beside release 1.1's hand-off folder.
 #
 # The steps that read a sign-off run's parasitics come after that run. The
 # flow's stages keep their fixed thread counts, so the schedule changes no
-# database. The top's release run at the grade is not part of this script
-# (make release-top-1024 after it).
+# database.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -43,7 +45,7 @@ wait_group
 # views, beside the partition's sign-off at both grades (a whole run and a
 # release run at grade 1024)
 step_bg "signoff/bbc_channel" signoff run signoff/bbc_channel.toml -j 4
-step_bg "signoff/bbc_channel_1024" make signoff-channel-1024
+step_bg "signoff/bbc_channel_1024+grade-paths" make signoff-channel-1024 grade-paths GRADE_LEVELS=bbc_channel
 step "flow/bbc_top" make -C flow LEVEL=bbc_top finish extract
 wait_group
 
@@ -76,25 +78,34 @@ for level in bbc_channel bbc_top; do
 done
 step "pin-order-fault" make pin-order-fault
 step "grade-files-fault" make grade-files-fault
+step "clock-check-fault" make clock-check-fault
 wait_group
 
-# ECO 1's sign-off, and its layout's at grade 1024, beside ECO 1's views and
-# hand-off set, their own checks, the report of the ECO's new paths, the
-# nets to the port strip and release 1.0's hand-off folders with the
-# sign-off's parasitics, the tables and manifests
-step_bg "signoff/bbc_top_eco1" signoff run signoff/bbc_top_eco1.toml -j 7
-step_bg "signoff/bbc_top_1024" signoff run signoff/bbc_top_1024.toml -j 6
-step "flow/bbc_top_eco1_views" make -C flow -f eco1.mk handoff
-step "eco1-paths" make eco1-paths
-step "eco1-checks" make eco1-checks
-step "grade-checks" make grade-checks
-step "strip-nets" make strip-nets
-step "handoff/release_1.0" scripts/handoff.sh bbc_channel bbc_top
+# ECO 1's sign-off, and its layout's release run at grade 1024, beside two
+# chains of own steps: ECO 1's views and hand-off set, the report of the
+# ECO's new paths, the nets to the port strip and release 1.0's hand-off
+# folders with the sign-off's parasitics, the tables and manifests; and the
+# flat timing, targets and pin order of ECO 1 and at the grade. Each chain
+# runs all its steps and fails if one of them did.
+chain() {
+  local status=0 command
+  for command in "$@"; do
+    echo "--- $command"
+    $command || { echo "--- $command: FAIL"; status=1; }
+  done
+  return $status
+}
+step_bg "signoff/bbc_top_eco1" signoff run signoff/bbc_top_eco1.toml -j 6
+step_bg "signoff/bbc_top_1024.release" make release-top-1024 THREADS=5
+step_bg "eco1-views+paths+handoff_1.0" chain "make -C flow -f eco1.mk handoff" "make eco1-paths" \
+  "make strip-nets" "scripts/handoff.sh bbc_channel bbc_top"
+step "eco1-checks+grade-checks" chain "make eco1-checks" "make grade-checks"
 wait_group
 
-# the paths at the grade and release 1.1's hand-off folder, on the
+# the top's paths at the grade and release 1.1's hand-off folder, on the
 # parasitics of the runs above
-step "grade-paths" make grade-paths
+step_bg "grade-paths/bbc_top" make grade-paths GRADE_LEVELS=bbc_top
 step "handoff/release_1.1" scripts/handoff.sh bbc_top_eco1
+wait_group
 
 summary signoff
