@@ -292,7 +292,7 @@ eco1-source:
 	$(MAKE) -C flow -f eco1.mk source
 
 # The patched RTL synthesized and its changed cones, which need release
-# 1.0's synthesis only (make signoff runs this beside the partition's flow)
+# 1.0's synthesis and the partition's timing view (make eco1 builds them)
 eco1-cones:
 	$(MAKE) -C flow -f eco1.mk cones
 
@@ -343,7 +343,7 @@ eco1-checks:
 GRADE_FAULT := build/grade_fault
 
 .PHONY: grade-files grade-files-check grade-files-fault grade-checks grade-paths grade-offsets \
-        signoff-channel-1024 release-top-1024 clock-check-fault
+        signoff-channel-1024 release-top-1024 clock-check-fault period-sweep
 
 grade-files:
 	python3 scripts/grade_sdc.py
@@ -352,6 +352,12 @@ grade-files:
 # generation at the grade's period: it must refuse it
 clock-check-fault: | build
 	scripts/clock_check_fault.sh
+
+# Every bench run at core periods of 0.95, 0.9765625, 1.0 and 1.05 ns;
+# TB=DIR takes the three bench files from DIR (release 1.1's fail at the
+# grade)
+period-sweep: | build
+	scripts/period_sweep.sh
 
 grade-files-check:
 	python3 scripts/grade_sdc.py --check

@@ -14,6 +14,8 @@ bbc_channel,setup_slack_ns,0.028909
 bbc_channel,synth_cells,27395
 bbc_channel,timed_endpoints,15527
 bbc_channel,wire_length_um,84075.7
+bbc_channel_1024,bench_cycles,6980
+bbc_channel_1024,bench_sideband_msps,256
 bbc_channel_1024,cell_area_um2,4329.34
 bbc_channel_1024,core_area_um2,7027.33
 bbc_channel_1024,die_area_um2,7420.54
@@ -22,6 +24,7 @@ bbc_channel_1024,exceptions,10
 bbc_channel_1024,hold_slack_ns,0.011084
 bbc_channel_1024,max_delays_ns,0.976562
 bbc_channel_1024,period_ns,0.976562
+bbc_channel_1024,power_mw,20.758
 bbc_channel_1024,setup_slack_ns,0.005471
 bbc_channel_1024,synth_cells,27395
 bbc_channel_1024,timed_endpoints,15527
@@ -41,6 +44,8 @@ bbc_top,setup_slack_ns,0.035425
 bbc_top,synth_cells,31230
 bbc_top,timed_endpoints,18083
 bbc_top,wire_length_um,208521
+bbc_top_1024,bench_cycles,6980
+bbc_top_1024,bench_sideband_msps,256
 bbc_top_1024,cell_area_um2,4356.93
 bbc_top_1024,core_area_um2,46264.6
 bbc_top_1024,die_area_um2,47245.3

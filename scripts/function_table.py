@@ -3,14 +3,16 @@
 # function_table.py : function figures of two sign-off reports side by side
 # ============================================================================
 #
-#   scripts/function_table.py BEFORE/report.json AFTER/report.json
+#   scripts/function_table.py [--checks bench,coverage,...] BEFORE/report.json AFTER/report.json
 #
 # Prints, for the bench, coverage, mutants, gatesim, power and ir checks of
-# two runs of the sign-off command: each check's status, every bench run's
-# result, the figures, the uncovered points and the surviving mutants, and
-# whether the two sides are equal. Paths inside texts are cut to the part
-# from rtl/ on, so that runs of different build folders compare. Exits 1 if
-# a report cannot be read or lacks one of these checks.
+# two runs of the sign-off command (or the checks that --checks names): each
+# check's status, every bench run's result, the figures, the uncovered
+# points and the surviving mutants, and whether the two sides are equal.
+# Paths inside texts are cut to the part from rtl/ on, and a run folder's
+# own files to RUN/, so that runs of different build folders compare. Exits
+# 1 if an entry differs, as diff does, and if a report cannot be read or
+# lacks one of these checks.
 
 import json
 import re
@@ -28,14 +30,15 @@ def load(path):
 
 
 def plain(text):
-    text = re.sub(r"\S*/signoff/", "signoff/", str(text))
+    text = re.sub(r"\S*/(mutants|coverage|bench|gatesim|power|ir)/", r"RUN/\1/", str(text))
+    text = re.sub(r"\S*/signoff/", "signoff/", text)
     return re.sub(r"\S*/(rtl|tb)/", r"\1/", text)
 
 
-def entries(report, path):
+def entries(report, path, names):
     rows = {}
     checks = report.get("checks", {})
-    for name in CHECKS:
+    for name in names:
         if name not in checks:
             sys.exit(f"function_table: {path} has no {name} check")
         check = checks[name]
@@ -54,10 +57,17 @@ def entries(report, path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: function_table.py BEFORE/report.json AFTER/report.json")
-    before = entries(load(sys.argv[1]), sys.argv[1])
-    after = entries(load(sys.argv[2]), sys.argv[2])
+    args = sys.argv[1:]
+    names = CHECKS
+    if len(args) == 4 and args[0] == "--checks":
+        names = [name for name in args[1].split(",") if name]
+        if not names or any(name not in CHECKS for name in names):
+            sys.exit(f"function_table: --checks takes names among {','.join(CHECKS)}")
+        args = args[2:]
+    if len(args) != 2:
+        sys.exit("usage: function_table.py [--checks bench,coverage,...] BEFORE/report.json AFTER/report.json")
+    before = entries(load(args[0]), args[0], names)
+    after = entries(load(args[1]), args[1], names)
     differ = 0
     for key in sorted(set(before) | set(after)):
         a = before.get(key, "(none)")
@@ -69,6 +79,7 @@ def main():
             print(f"        before: {str(a)[:300]}")
             print(f"        after:  {str(b)[:300]}")
     print(f"function_table: {differ} of {len(set(before) | set(after))} entries differ")
+    sys.exit(1 if differ else 0)
 
 
 main()

@@ -8,8 +8,8 @@
 # (step_bg, with its output in build/logs/steps/) as soon as what it reads
 # exists:
 #
-#   - the top's synthesis and ECO 1's synthesis and cones beside the
-#     partition's layout stages, which need none of them;
+#   - the top's synthesis and ECO 1's synthesis beside the partition's
+#     layout stages, which need neither;
 #   - the partition's sign-off at both grades beside the top's layout, and
 #     the partition's paths at the grade after its grade run;
 #   - ECO 1's rounds as soon as the top's final database and parasitics
@@ -32,12 +32,13 @@ THREADS=${THREADS:-8}
 source scripts/steps.sh
 
 # the partition's synthesis, then the partition's layout beside the top's
-# synthesis and ECO 1's patched synthesis and cones, which read only RTL and
-# synthesized netlists (the partition's synthesis first, so that the two
-# never write the same source checksum at once)
+# synthesis and ECO 1's patched synthesis, which read only RTL (the
+# partition's synthesis first, so that the two never write the same source
+# checksum at once). ECO 1's cones read the partition's timing view as well,
+# so make eco1 builds them after the top's layout.
 step "flow/bbc_channel_synth" make -C flow LEVEL=bbc_channel synth
-step_bg "flow/bbc_top_synth+eco1_cones" \
-  bash -c 'make -C flow LEVEL=bbc_top synth && make eco1-cones'
+step_bg "flow/bbc_top_synth+eco1_synth" \
+  bash -c 'make -C flow LEVEL=bbc_top synth && make -C flow -f eco1.mk synth'
 step "flow/bbc_channel" make -C flow LEVEL=bbc_channel finish views netlist handoff
 wait_group
 

@@ -81,11 +81,12 @@ module bbc_tb_clock_check #(
 
   // Edges at time 0, where the bench sets its first levels over whatever
   // the simulator starts with, are not counted. Each variable has one
-  // writing process. No check waits for a falling edge of core_clk or
-  // cfg_clk: Verilator 5.046 misses an edge for every process when another
-  // process resumes from a delay in the same time step and then waits for an
-  // edge of the same signal, as the benches' monitors do at each falling
-  // edge of core_clk.
+  // writing process. No check counts or waits for a falling edge of
+  // core_clk, and cfg_clk's falling edges are checked against the core grid
+  // where they are seen but not counted: Verilator 5.046 misses an edge for
+  // every process when another process resumes from a delay in the same
+  // time step and then waits for an edge of the same signal, as the
+  // benches' monitors do at each falling edge of core_clk.
   longint core_rises = 0;
   longint cfg_rises  = 0;
   longint scan_rises = 0;
