@@ -66,7 +66,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 9.765625,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],

@@ -54,6 +54,7 @@ bbc_top_1024,exceptions,10
 bbc_top_1024,hold_slack_ns,0.005586
 bbc_top_1024,max_delays_ns,0.976562
 bbc_top_1024,period_ns,0.976562
+bbc_top_1024,power_mw,156.166
 bbc_top_1024,setup_slack_ns,0.012098
 bbc_top_1024,synth_cells,31424
 bbc_top_1024,timed_endpoints,18147

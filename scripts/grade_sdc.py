@@ -41,8 +41,8 @@ SDC_RULES = {
 }
 
 # Design file of the grade: its source and each changed clock's period in
-# the testbench and target in the SDC, in ns. The testbench runs scan_clk at
-# ten core periods, while the shift SDC keeps its 10 ns.
+# the testbench and target in the SDC, in ns. scan_clk keeps its 10 ns (100
+# MHz) in both the testbench and the SDC.
 BENCH_NS = CORE_NS
 
 DESIGNS = {
@@ -52,7 +52,7 @@ DESIGNS = {
                           {"core_clk": (BENCH_NS, CORE_NS), "cfg_clk": (2 * BENCH_NS, CFG_NS),
                            "adc_clk0": (BENCH_NS, CORE_NS), "adc_clk1": (BENCH_NS, CORE_NS),
                            "adc_clk2": (BENCH_NS, CORE_NS), "adc_clk3": (BENCH_NS, CORE_NS),
-                           "scan_clk": (10 * BENCH_NS, 10.0)}),
+                           "scan_clk": (10.0, 10.0)}),
 }
 
 

@@ -183,13 +183,13 @@ module bbc_counter_tb;
   // rounded once to the 1 ps precision (bbc_tb_clock_pkg), so that rounding
   // never accumulates at any period.
 
-  // scan_clk runs at its shift rate while test_mode is low, as in bbc_tb
+  // scan_clk runs at its shift rate (100 MHz) while test_mode is low, as in bbc_tb
   initial begin
     longint number;
     scan_clk = 1'b0;
     number   = 1;
     forever begin
-      wait_until_ps(grid_ps(period, 2.5 + 5.0 * real'(number)));
+      wait_until_ps(scan_edge_ps(period, number));
       scan_clk = number[0];
       number++;
     end

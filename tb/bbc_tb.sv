@@ -226,14 +226,14 @@ module bbc_tb;
   // never accumulates at any period.
 
   // scan_clk runs at its shift rate in every run while test_mode is low, so a
-  // clock mux that lets it through corrupts the functional clocks. Its edges
-  // stand at 7.5, 12.5, 17.5 ... core periods.
+  // clock mux that lets it through corrupts the functional clocks. It runs at
+  // 100 MHz at every core period, from 2.5 core periods (scan_edge_ps).
   initial begin
     longint number;
     scan_clk = 1'b0;
     number   = 1;
     forever begin
-      wait_until_ps(grid_ps(period, 2.5 + 5.0 * real'(number)));
+      wait_until_ps(scan_edge_ps(period, number));
       scan_clk = number[0];
       number++;
     end

@@ -15,6 +15,16 @@ package bbc_tb_clock_pkg;
     return longint'(position * period_ns * 1000.0);
   endfunction
 
+  // scan_clk's period: 100 MHz, the specification's shift rate, at every
+  // core period
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  // time in ps of scan_clk's edge 'number' (from 1): 2.5 core periods plus
+  // 'number' half scan periods (7.5, 12.5, 17.5 ... ns at 1.0 ns)
+  function automatic longint scan_edge_ps(real period_ns, longint number);
+    return longint'((2.5 * period_ns + 0.5 * SCAN_PERIOD_NS * real'(number)) * 1000.0);
+  endfunction
+
   // time in ps of an ADC clock's rising edge number 'index' on the core grid
   // shifted by its phase
   function automatic longint adc_rise_ps(real period_ns, real phase_ns, longint index);
@@ -49,7 +59,7 @@ endpackage
 // Watches the clocks that a bench drives and fails the run on a mismatch:
 //
 // - each clock's rising edges against elapsed time over its period, within
-//   one edge: core_clk's, cfg_clk's and scan_clk's over the run, and each ADC
+//   one edge: core_clk's, cfg_clk's and scan_clk's (10 ns) over the run, and each ADC
 //   clock's over each stretch of steady phase;
 // - each core_clk rising edge at its grid point, and each cfg_clk edge at the
 //   grid point of a core_clk rising edge (the same rounded time, so the same
@@ -75,6 +85,7 @@ module bbc_tb_clock_check #(
 
   import bbc_tb_pkg::fail;
   import bbc_tb_clock_pkg::grid_ps;
+  import bbc_tb_clock_pkg::SCAN_PERIOD_NS;
 
   localparam real TOLERANCE_NS = 0.0011;
   localparam int  REPORT_LIMIT = 4;  // reported mismatches of each clock
@@ -247,7 +258,7 @@ module bbc_tb_clock_check #(
   // --------------------------------------------------------------------------
 
   // Called by the bench before its verdict. core_clk rises at whole periods
-  // from the first, cfg_clk every two and scan_clk every ten; each ADC clock's
+  // from the first, cfg_clk every two, scan_clk every 10 ns; each ADC clock's
   // last stretch ends at the run's end.
   task automatic final_check();
     real now;
@@ -256,7 +267,7 @@ module bbc_tb_clock_check #(
     if (CFG)
       check_count("cfg_clk", cfg_rises, 0.0, now, 2.0 * period_ns);
     if (SCAN)
-      check_count("scan_clk", scan_rises, 0.0, now, 10.0 * period_ns);
+      check_count("scan_clk", scan_rises, 0.0, now, SCAN_PERIOD_NS);
     for (int k = 0; k < ADC; k++) begin
       if (!adc_risen[k])
         fail($sformatf("clock check: adc_clk[%0d] never rose in %0.3f ns", k, now));
