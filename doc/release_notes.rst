@@ -28,16 +28,17 @@ The releases are listed in this table. Every figure in these notes names
 the run that gave it, and the README of the repository tables each
 release's results against the specification's targets.
 
-=======  ==========================  ====  =========================================
-release  commit                      run   state
-=======  ==========================  ====  =========================================
-1.0      b53c2e1 (build inputs of    12    signed off at both levels, rebuilt byte
-         e4270bd)                          for byte in run 14
-1.1      7bd21ab                     14    signed off at ``bbc_channel``,
-                                           ``bbc_top`` and ``bbc_top_eco1``
-1.2      not released                15,   speed grade 1024, timing met, sign-off
-                                     16    OPEN (section 7)
-=======  ==========================  ====  =========================================
+=======  ==========================  =====  =========================================
+release  commit                      run    state
+=======  ==========================  =====  =========================================
+1.0      b53c2e1 (build inputs of    12     signed off at both levels, rebuilt byte
+         e4270bd)                           for byte in run 14
+1.1      7bd21ab                     14     signed off at ``bbc_channel``,
+                                            ``bbc_top`` and ``bbc_top_eco1``
+1.2      not released                15 to  speed grade 1024, timing met, benches
+                                     18     mended and passing at the grade; no
+                                            clean run yet (section 7)
+=======  ==========================  =====  =========================================
 
 
 2  RTL freeze
@@ -388,9 +389,27 @@ The weaknesses of the benches and checks are these:
   Mutants 16 and 104 clear the partition's CIC integrator, which the combs
   cancel, and the proof of that did not finish.
 * The four-state simulation covers the power-up reset only.
-* Release 1.0's bench drops an ADC clock edge now and then, because a half
-  period is compared exactly in floating point. The ECO's bench patch
-  corrects it, and the released bench stays as it is.
+* The benches of releases 1.0 and 1.1 drop ADC clock edges, because their
+  next-edge test compares two floating-point sums that are equal in exact
+  arithmetic: now and then at 1.0 ns (release 1.1's bench patch gave the
+  test a 1 fs tolerance) and about one edge in five at other periods (run
+  16). Release 1.2's benches place every edge on the period grid (section
+  7.5, run 18); the mended files serve the 1.0 GHz configurations too, with
+  release 1.1's results.
+* Verilator 5.046 misses an edge of a signal for every process when another
+  process resumes from a delay in that time step and then waits on an edge
+  of the same signal, as the benches' monitors do at core_clk's falling
+  edges. The benches' clock check therefore reads core_clk's rising edges
+  only and counts only cfg_clk's rising edges; a falling edge of core_clk
+  is not checked (run 18).
+* The top bench and the counter bench each carry the same nine lines of
+  core_clk and cfg_clk generation (as release 1.1's carried their own
+  copies); they are kept in the benches, beside the markers that the clock
+  check's fault case uses, rather than in a shared task.
+* The clock check's fault case splices release 1.1's generator into the
+  top bench only; the counter and partition benches run the same check
+  module, and release 1.1's partition bench fails the period sweep at the
+  grade, but the check itself was not seen to fail in those two benches.
 * The mutant draws on the patched RTL put no mutant on a line that ECO 1
   changed. The bench's integration checks fail on release 1.0's 8-bit RTL,
   and that is the evidence for them.
@@ -437,14 +456,9 @@ The weaknesses of the timing and the layout are these:
   which carry no data there: +5.5 ps at the partition's ``scan_out[3]`` and
   +12.1 ps at the top's ``scan_out[4]`` (run 15). They stay timed, since
   each meets a register. The functional margins are +35.9 and +31.2 ps.
-* The testbench cannot run at any period but 1.0 ns (run 16), so the
-  grade's function, power and drop are not checked at 1.024 GHz. Its
-  next-edge test for the ADC clocks compares two floating-point sums that
-  are equal in exact arithmetic, and its 1 ps time precision rounds core
-  and cfg half periods apart at 0.9765625 ns. The file is locked.
-* The grade's power and drop are not measured. Scaled by 1.024 from run 14
-  they would reach at most 156.6 mW for the block and 0.42% / 1.19% of
-  static drop, an estimate from arithmetic.
+* The grade's power and drop are measured on the workload at 0.9765625 ns
+  (run 18); like the 1.0 GHz figures they leave out glitch power, and the
+  top's rest on the assumed 2 mW per SRAM.
 
 6.3  ECO 1's method
 -------------------
@@ -531,39 +545,71 @@ and cost 22 to 41 ps of hold at FF, estimates on the SRAM's typical view.
 
 The whole sign-off of both grade configurations (run 16) ended ``SIGNOFF
 OPEN bbc_channel_1024: 20 passed`` and ``SIGNOFF OPEN bbc_top_1024: 21
-passed``. Every layout and timing check passed. The open checks stand in
-signoff/pending. Bench, coverage, mutants, gate-level runs, power, drop and
-throughput are open because the locked testbench drops ADC clock edges at
-any period but 1.0 ns and keeps time to 1 ps, so no run passes at
-0.9765625 ns. The top's ``levels`` check is open while the partition's
-grade run is. ``frozen`` was a 'tool:' row in run 16, since the check
-refuses the signed database as its own start; from run 17 the start is the
-DEF that the finish stage wrote from that database, and the check passes
-with 0 changes at both levels. No clean ``make signoff`` and no release run
-have been made at the grade.
+passed``: every layout and timing check passed, and bench, coverage,
+mutants, gate-level runs, power, drop and throughput were open because the
+released benches drop ADC clock edges at any period but 1.0 ns and keep
+time to 1 ps. ``frozen`` passes at both levels since run 17, with the DEF
+that the finish stage writes as its start.
+
+With the benches mended (section 7.5, run 18) every grade row left
+signoff/pending. On run 18's clean build, after the grade's bench figures
+and power were recorded with ``--record``, the partition's whole run at
+the grade gave ``SIGNOFF PASS bbc_channel_1024: 29 passed`` (bench 16 of
+16, coverage 100% / 100%, mutants 93.3% / 85%, gate-level runs 24 of 24,
+256 MS/s, 20.76 mW, drop 0.42%), and its release run the same. The top's
+release run gave ``SIGNOFF PASS bbc_top_1024: 31 passed`` (bench 21 of 21,
+coverage 99.0% / 95.3%, mutants 96.7% / 85%, gate-level runs 24 of 24,
+levels and record passed), with the benches of ad28a18. The top's power at the grade is 156.17
+mW and its drop 1.18% (VDD) / 1.10% (VSS), on the assumed SRAM power as at
+1.0 GHz.
+
+No clean ``make signoff`` of one commit has yet given SIGNOFF PASS at all
+five configurations, so release 1.2 is not signed off. Run 18's clean run
+of b9fc9b4 failed the grade runs on causes that later commits fix: the
+grade's figures were not yet in runs/signoff.csv, and the benches ran
+scan_clk at ten core periods (9.77 ns at the grade), which the top's power
+check refuses against the SDC's 10 ns.
 
 7.4  ``make signoff`` with the grade
 ------------------------------------
 
-``make signoff`` runs the grade's whole sign-off at both levels, the
-partition's release run at the grade, ``make grade-checks``, ``make
-grade-paths`` and the grade's hand-off files beside release 1.0's and 1.1's
-steps, each started as soon as its inputs exist. The top's release run at
-the grade follows it (``make release-top-1024``). Run 17 ran the schedule
-from ECO 1 on, over a copy of run 14's build. Every database came out
-byte for byte equal to run 14's, and every own check passed. Both grade
-configurations ended OPEN (21 and 22 checks passed) on the rows above, and
-the partition's grade release run failed on them.
+``make signoff`` runs the grade's whole sign-off and release run of the
+partition and its paths at the grade, the top's release run at the grade
+(``make release-top-1024``, which stands for its whole run) and the top's
+grade paths, ``make grade-checks`` and the grade's hand-off files beside
+release 1.0's and 1.1's steps, each started as soon as its inputs exist.
+The clean run of b9fc9b4 (run 18) took 2 h 56 min on a new machine and
+rebuilt every database of run 14 byte for byte. It showed that ECO 1's
+cones read the partition's timing view, which the schedule did not wait
+for; ``make eco1`` now builds them (b03547c).
 
-The top's configurations at 1.0 GHz failed ``levels`` and ``record`` in
-that run. Where a macro names no report, the command reads the newest run
-of the same layout under build/signoff, and in this schedule that is the
-partition's grade release run. The top's power then counted no partition
-power (71.8 against 152.9 mW). Both configurations now name the
-partition's own run at 1.0 GHz. Run again whole on the test's build,
-both configurations gave SIGNOFF PASS (29 and 30 checks), with 152.85 and
-152.91 mW and record 17 of 17.
+The top's configurations at 1.0 GHz name the partition's own run at 1.0
+GHz as its report (run 17): where a macro names no report, the command
+reads the newest run of the same layout under build/signoff, which in this
+schedule is the partition's grade release run.
 
-Added up from run 14's layout stages and run 17's other steps, a clean
-``make signoff`` takes about 6 h, as run 14 did. No clean run has been made
-at the grade, so release 1.2 has no clean-run figures.
+7.5  The benches' clocks (release 1.2's bench change)
+-----------------------------------------------------
+
+Release 1.2 changes the three benches that make clocks, tb/bbc_tb.sv,
+tb/bbc_counter_tb.sv and tb/bbc_channel_tb.sv, in their clock and time
+generation and in the throughput line only (run 18, which records the diff
+against release 1.1 hunk by hunk). Each clock edge stands at an absolute
+time on the grid of the core period, computed from its own position and
+rounded once to the benches' 1 ps precision. cfg_clk changes in the same
+step as every other core rising edge, so it stays 1:2 at any period. Each
+ADC clock finds its next rising edge from its last fall's exact time. The
+shared functions and the clock check are in the new file
+tb/bbc_tb_clocks.sv. The check fails a run on a clock whose rising edges do
+not match elapsed time over its period, on cfg_clk off the core grid or not
+1:2, and on an ADC clock's high or low time (a dropped or added edge); it
+refuses release 1.1's generator at 0.9765625 ns (``make
+clock-check-fault``, in CI and in ``make signoff``). ``FIGURE
+sideband_msps`` is computed from the simulated time between the first and
+the last counted beat.
+
+At 1.0 ns the mended benches give release 1.1's results: bench, coverage
+and mutant reports equal entry for entry, survivors included, at
+``bbc_channel``, ``bbc_top`` and ``bbc_top_eco1`` (run 18). Every run of the
+three benches passes at 0.95, 0.9765625, 1.0 and 1.05 ns (``make
+period-sweep``), where release 1.1's fail 15 of 16 runs at 0.9765625 ns.

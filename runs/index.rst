@@ -125,4 +125,12 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
                    make signoff from ECO 1
                    on, databases equal to
                    run 14's
+18    both         benches' clocks mended;                                                             18_bench_clocks.rst
+                   clean make signoff of
+                   b9fc9b4, databases
+                   equal to run 14's, PASS
+                   at 1.0 GHz; grade 1024
+                   bench, power and drop
+                   measured, its release
+                   runs on the same build
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

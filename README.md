@@ -9,8 +9,10 @@ which holds the image-rejection loop, the histograms and total power in
 eight 64x64 two-port SRAMs, and the AXI4-Lite registers. The modes are
 `func` and `shift`. Releases 1.0 and 1.1 (ECO 1, INTEGRATION widened to 16
 bits) run at 1.0 GHz and are signed off. Release 1.2, the speed grade 1024
-at 1.024 GHz, meets its timing but is not signed off: its bench, and the
-checks that need it, cannot pass until the locked testbench is mended.
+at 1.024 GHz, meets its timing, and since run 18 its benches, whose clocks
+were mended, pass at its period at both levels with the checks that need
+them. It is not signed off: the clean `make signoff` that releases it has
+not been made.
 
 ![bbc_top of run 12: the four partitions in a row, each channel's output slice straight down over its own partition on M7, the SRAM pairs and the top's logic in the north region, the port strip under the partitions](runs/top_routed.png)
 
@@ -20,19 +22,20 @@ The table gives the specification's targets against each release's
 results, from commit b53c2e1 and run 12 for release 1.0 and commit 7bd21ab
 and run 14 for release 1.1. The grade 1024 column comes from runs 15, 16 and 17
 on release 1.1's databases (equal to run 14's) with the grade's files of
-commit 213d152; it is not released and not signed off. The grade's limits
+commit 213d152, and from run 18 (commit b9fc9b4, the mended benches, on the
+same databases rebuilt); it is not released and not signed off. The grade's limits
 are the same but for the periods and a throughput of at least 256. A cell that
 names another run took its figure there. Release 1.1 keeps release 1.0's
 partition, rebuilt byte for byte in run 14 with the same figures.
 
 | target (the specification's) | limit | 1.0 (1.0 GHz) | 1.1 (1.0 GHz) | 1.2, grade 1024 (1.024 GHz) |
 |---|---|---|---|---|
-| bench passes (`signoff --only lock,design,bench`), partition / top | all runs | 12 + 3 runs / 12 runs | as 1.0 / 21 of 21 | no run passes: the locked testbench drops ADC clock edges at any period but 1.0 ns (pending, run 16) |
-| throughput, `bench_sideband_msps` | >= 250 (>= 256 at the grade) | 250 | 250 | not measured (the workload run fails, pending); one beat per 4 cycles gives 256 |
-| mutants caught, all / control, partition | 85% / 70% | 93.3% / 85% by its own bench alone (release run), 96.7% / 95% with its extra bench (run 03) | as 1.0 | not run (needs the bench, pending) |
-| mutants caught, all / control, top | 85% / 70% | 96.7% / 85% by the design's own bench alone (release run), 100% / 90% with the counter run (run 03) | 96.7% / 85% by the design's own bench alone (release run) | not run (needs the bench, pending) |
-| coverage, lines / branches, partition | 90% / 90% | 100% / 100% | as 1.0 | not run (needs the bench, pending) |
-| coverage, lines / branches, top | 90% / 90% | 99.0% / 94.9% | 99.0% / 95.3% (run 13) | not run (needs the bench, pending) |
+| bench passes (`signoff --only lock,design,bench`), partition / top | all runs | 12 + 3 runs / 12 runs | as 1.0 / 21 of 21 | 12 runs + 3 extra / 12 runs + counter run, every run passes (run 18) |
+| throughput, `bench_sideband_msps` | >= 250 (>= 256 at the grade) | 250 | 250 | 256.0, from simulated time (run 18) |
+| mutants caught, all / control, partition | 85% / 70% | 93.3% / 85% by its own bench alone (release run), 96.7% / 95% with its extra bench (run 03) | as 1.0 | 93.3% / 85% by its own bench alone, survivors as at 1.0 (run 18) |
+| mutants caught, all / control, top | 85% / 70% | 96.7% / 85% by the design's own bench alone (release run), 100% / 90% with the counter run (run 03) | 96.7% / 85% by the design's own bench alone (release run) | 96.7% / 85% by the design's own bench alone, survivors as 1.1's (run 18) |
+| coverage, lines / branches, partition | 90% / 90% | 100% / 100% | as 1.0 | 100% / 100% (run 18) |
+| coverage, lines / branches, top | 90% / 90% | 99.0% / 94.9% | 99.0% / 95.3% (run 13) | 99.0% / 95.3% (run 18) |
 | latency, FIFO read to output register | <= 28 cycles | 24 (RTL) | not measured again | 24 cycles, 23.4 ns (RTL, as 1.0) |
 | cells (planned 26,000 / 16,000), partition / top | ceiling 52,000 / 32,000 | 25,959 / 28,982 logic cells, the top over its plan (run 01) | as 1.0 / 31,424 synthesized cells | as 1.1 (same netlists) |
 | setup, all corners and modes, extracted, partition / top | >= 0 | +28.9 ps (SS) / +35.4 ps (SS, func, `scan_out[4]`), flat +68.9 ps | as 1.0 / +35.5 ps (SS, the same path), registers +78.1 ps, flat +78.1 ps | +5.5 ps (SS, `scan_out[3]`; functional +35.9 ps, registers +85.6 ps) / +12.1 ps (SS, `scan_out[4]`; functional +31.2 ps, registers +60.3 ps), flat +31.2 ps (run 15) |
@@ -43,7 +46,7 @@ partition, rebuilt byte for byte in run 14 with the same figures.
 | scheduled offsets | <= 120 ps | none in the partition, SRAM clocks 77 to 96 ps early at SS and 22 to 42 ps at FF (estimates) | no figure, the level targets pass | as 1.1; they buy 77 to 95 ps of setup at SS and cost 22 to 41 ps of hold at FF (estimates, run 15) |
 | SLVT share of cells, partition / top | <= 28% | 19.5% / 20.1% | as 1.0 / 20.1% | as 1.1 (run 15) |
 | hold-buffer area, partition / top | <= 8% | 3.78% / 3.18% (1,881 buffers) | as 1.0 / 3.15% | as 1.1 (run 15) |
-| static IR drop, partition / top | 1% / 2% | 0.41% at 20.3 mW / 1.16% (VDD), 1.09% (VSS) at 152.9 mW (estimate) | as 1.0 / 1.16% (VDD), 1.09% (VSS) at 152.9 mW (estimate) | not measured (the power run needs the bench, pending) |
+| static IR drop, partition / top | 1% / 2% | 0.41% at 20.3 mW / 1.16% (VDD), 1.09% (VSS) at 152.9 mW (estimate) | as 1.0 / 1.16% (VDD), 1.09% (VSS) at 152.9 mW (estimate) | 0.42% at 20.76 mW / 1.18% (VDD), 1.10% (VSS) at 156.2 mW (estimate; run 18) |
 | routing, layers, DRC, LVS, partition / top | clean, M6 / M7 | pass / routing, DRC (on 99 of 493 sampled windows) and LVS pass | as 1.0 / routing, DRC (on 99 of 493 sampled windows) and LVS pass | routing, DRC (on 36 of 91 and 99 of 493 sampled windows) and LVS pass (run 16) |
 | die area (outline goal), partition / top | 7,420.5 / 47,245.3 um^2 | 7,420.5 / 47,245.3 | as 1.0 (outline frozen) | as 1.1 |
 | starting utilization, partition / top | 58% | 57.88% / 45.6% of the rows free of SRAMs (north region sized for 45%) | as 1.0 (release 1.0's floorplan) | as 1.1 |
@@ -60,44 +63,40 @@ Releases 1.0 and 1.1 are signed off. The clean `make signoff` of commit
 7bd21ab (run 14) gave SIGNOFF PASS at bbc_channel, bbc_top and
 bbc_top_eco1, every own check passed on both top databases, and release
 1.0's databases, first signed off in run 12, were rebuilt byte for byte.
+The clean `make signoff` of commit b9fc9b4 on a new machine (run 18, 2 h
+56 min) rebuilt every database of both releases byte for byte again and
+gave SIGNOFF PASS at all three 1.0 GHz configurations.
 
 Open, each with its figure: no sign-off item at either release.
 signoff/pending keeps one row of the project's own, the SRAM clock offset
 at FF (22 to 42 ps against 77 to 96 ps at SS, run 12, on the same
-database in run 14).
+database in runs 14 and 18).
 
 The speed grade 1024 (release 1.2) runs the core and ADC clocks at 1.024
 GHz and cfg_clk at 512 MHz, for 1024 MS/s sampling, on release 1.1's
-layouts, which meet its timing in both modes at every corner (run 15). It
-is not signed off. The whole sign-off of both grade configurations (run
-16) ended SIGNOFF OPEN, 20 and 21 checks passed, with these rows in
-signoff/pending:
+layouts, which meet its timing in both modes at every corner (run 15; the
+thinnest margins, +5.5 ps setup at the partition's `scan_out[3]` in func
+mode and +5.6 ps hold at the top in shift at FF, stand as run 15 gives
+them, since no layout moved). Run 18 mended the benches' clock generation
+(every edge on an absolute grid of the period, a clock check inside the
+benches that refuses release 1.1's generator, the throughput from
+simulated time, scan_clk at its 100 MHz at every period) and measured what
+run 16 could not: at 0.9765625 ns every bench run passes at both levels,
+with coverage, mutants, gate-level runs, 256.0 MS/s, 20.76 mW and 0.42%
+drop in the partition, 156.17 mW and 1.18% (VDD) / 1.10% (VSS) in the top.
+The grade's rows left signoff/pending, its figures are in
+runs/signoff.csv, and on the clean run's databases the grade's release
+runs gave `SIGNOFF PASS bbc_channel_1024: 29 passed` and `SIGNOFF PASS
+bbc_top_1024: 31 passed` (release bars, benches of commit ad28a18, run 18).
 
-- bench, coverage, mutants, gate-level runs, power, drop and throughput of
-  both levels, and the top's `levels` check: the locked testbench drops ADC
-  clock edges at any period but 1.0 ns (its next-edge test compares two
-  floating-point sums that are equal in exact arithmetic) and keeps time to
-  1 ps, so no run passes at 0.9765625 ns. The testbench is locked and is
-  mended only where it is kept.
-
-`frozen` passes at both levels since run 17: the check refuses the signed
-database as its own start, so the start is the DEF that the finish stage
-wrote from it (0 changes in ports, pins, pin order, outline, placement and
-clock tree; against release 1.0's DEF the same check finds ECO 1's 292
-removed cells and 16 new flops).
-
-`make signoff` now starts each step as soon as its inputs exist. Run 17
-ran it from ECO 1 on, over a copy of run 14's build: every database came
-out byte for byte equal to run 14's, and each own check passed. Two
-failures came from the configurations, not the layouts. Without a named
-report, the top's `levels` check read the partition's grade release run
-(FAIL), and power lost the partitions' 81.1 mW. Both configurations now
-name the partition's own run. Run again on the test's build, both top
-configurations gave SIGNOFF PASS, with 152.85 and 152.91 mW and record
-17 of 17.
-A clean run of this schedule adds up to about 6 h, as run 14 did, and has
-not been made. `signoff run --release` cannot pass at the grade while
-rows are open.
+Release 1.2 is not signed off yet: it is the commit whose own clean `make
+signoff` gives SIGNOFF PASS at all five configurations, and that run has
+not been made. Run 18's clean run was of b9fc9b4, which lacked the grade's
+recorded figures and still ran scan_clk at ten core periods, so its grade
+runs failed `record` and, at the top, `power`, `ir` and `levels`; each
+cause is fixed in a later commit (run 18). The mended benches are at 1.0
+ns entry for entry release 1.1's results (bench, coverage, mutants and
+survivors, run 18).
 
 ## Building and testing
 
@@ -117,25 +116,28 @@ flow through global placement with its early views and the top's
 synthesis, then the size check and `signoff run --early` at both levels
 and the floorplan and scan target check with its bad-input case, ECO 1's
 lock, design and bench on the patched RTL, lock, design and bench of both
-grade 1024 configurations (the bench step ends OPEN on its pending row), and
-the grade files against their generator with its bad-input case. A
-clean-clone trial of commit 085ac78 with an empty HOME passed 14 of 14 steps
-in 1,924 s, beside two sign-off runs (4fec367: 643 s alone), both grade
-benches ending OPEN on their pending row; one of commit
-7bd21ab, release 1.1, passed 11 of 11 in 909 s, and one of commit b53c2e1,
-release 1.0's build and checks, 10 of 10 in 830 s.
+grade 1024 configurations (every run passes at 0.9765625 ns), the grade
+files against their generator with its bad-input case, and the benches'
+clock check on release 1.1's clock generation, which it must refuse. A
+clean-clone trial of commit b9fc9b4 with an empty HOME, alone on the
+machine, passed 15 of 15 steps in 542 s, both grade benches passing (run
+18); one of commit 7bd21ab, release 1.1, passed 11 of 11 in 909 s, and one
+of commit b53c2e1, release 1.0's build and checks, 10 of 10 in 830 s.
 
 Other targets:
 
     make signoff          # both levels of release 1.0 to GDS, then ECO 1 on
                           # its top; the sign-off command at each and at
-                          # grade 1024 (whole runs, and the partition's
-                          # release run), flat timing, level targets,
-                          # gate-level runs, the pin order check, each own
-                          # check's fault case, the strip-net report and the
-                          # hand-off folders; every step beside the flow's
-                          # chain as soon as its inputs exist
-    make release-top-1024 # the top's release run at the grade, after it
+                          # grade 1024 (the partition's whole and release
+                          # runs, the top's release run), flat timing, level
+                          # targets, gate-level runs, the pin order check,
+                          # each own check's fault case, the strip-net
+                          # report and the hand-off folders; every step
+                          # beside the flow's chain as soon as its inputs
+                          # exist
+    make release-top-1024 # the top's release run at the grade alone
+    make period-sweep     # every bench run at 0.95, 0.9765625, 1.0, 1.05 ns
+    make clock-check-fault # the clock check on release 1.1's generator
     make grade-files      # grade 1024's SDC and design files from the 1.0 GHz ones
     make grade-checks     # flat timing, level targets and pin order at the grade
     make grade-paths      # worst path of each kind at the grade
