@@ -409,4 +409,7 @@ CI
 A clean-clone trial of b9fc9b4 with an empty HOME, alone on the machine,
 passed 15 of 15 steps in 542 s: both grade configurations' bench passed
 (16 of 16 and 21 of 21, where run 16's ended OPEN), and so did the new
-``clock-check/fault`` step.
+``clock-check/fault`` step. A second trial, of b824e2d (the benches of
+ad28a18), alone, passed 15 of 15 in 452 s; its function runs at 1.0 ns
+against release 1.1's again gave 0 of 40 (partition) and 0 of 45 (top)
+entries that differ.
