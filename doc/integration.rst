@@ -52,10 +52,14 @@ cfg_clk at 512 MHz (section 2.1). A part of the grade must also run at
 well. The pins, the outline, the port delays and every target are the same
 at both rates. The grade's constraints are listed in section 1.2. Release
 1.1's layouts meet the grade's timing in both modes at every corner (run
-15), so the grade carries them unchanged, but the grade is not signed off:
-the testbench cannot run at its period, so its function, power and drop
-checks stand open (run 16, section 10). Every power and drop figure in these
-notes is at 1.0 GHz.
+15), so the grade carries them unchanged. Release 1.2 is the grade, signed
+off at both levels with release 1.1's layouts (run 19: ``SIGNOFF PASS
+bbc_channel_1024: 29 passed`` and ``SIGNOFF PASS bbc_top_1024: 31
+passed``), once the testbench's clocks were mended to run at any period
+(run 18). At the grade the partition draws 20.76 mW with 0.42% of static
+drop and the top 156.17 mW with 1.18% (VDD) and 1.10% (VSS), on the same
+assumed SRAM power as at 1.0 GHz (run 18, the same in run 19). Every other
+power and drop figure in these notes is at 1.0 GHz.
 
 1.1  Hand-off files
 -------------------
@@ -121,13 +125,14 @@ rate        release      level        hand-off SDC
 ==========  ===========  ===========  =====================================================
 1.0 GHz     1.0          bbc_top      build/bbc_top/handoff/bbc_top.MODE.sdc
 1.0 GHz     1.1 (ECO 1)  bbc_top      build/bbc_top_eco1/handoff/bbc_top.MODE.sdc
-grade 1024  1.1 (ECO 1)  bbc_top      build/bbc_top_eco1/handoff/bbc_top_1024.MODE.sdc
+grade 1024  1.2          bbc_top      build/bbc_top_eco1/handoff/bbc_top_1024.MODE.sdc
 1.0 GHz     1.0 and 1.1  bbc_channel  build/bbc_channel/handoff/bbc_channel.MODE.sdc
-grade 1024  1.1          bbc_channel  build/bbc_channel/handoff/bbc_channel_1024.MODE.sdc
+grade 1024  1.2          bbc_channel  build/bbc_channel/handoff/bbc_channel_1024.MODE.sdc
 ==========  ===========  ===========  =====================================================
 
 Release 1.0 has no files of grade 1024, so a part of the grade is integrated
-with release 1.1's top.
+with release 1.1's top, which release 1.2 signs off at the grade; the
+layout, LEF, GDS and netlist are release 1.1's.
 
 
 2  Clocks
@@ -609,12 +614,11 @@ flat shift hold                          +11.1 ps at FF, from                   
 SRAM offset at FF                        22 to 42 ps early against 77 to 96 ps at SS;          12
                                          hold buffers cover the rest of the SRAM inputs'
                                          hold
-grade 1024                               timing met at every corner in both modes (setup       15, 16
-                                         +5.5 ps partition, +12.1 ps top, hold +5.6 ps);
-                                         sign-off OPEN, since the testbench drops ADC
-                                         clock edges at any period but 1.0 ns, so bench,
-                                         coverage, mutants, gate-level runs, power and
-                                         drop are not measured at 1.024 GHz
+grade 1024 margins                       signed off (run 19); the thinnest margins are         15, 19
+                                         setup +5.5 ps (partition, ``scan_out[3]``, func)
+                                         and +12.1 ps (top, ``scan_out[4]``), hold +5.6 ps
+                                         (top, shift, FF); power and drop at the grade rest
+                                         on the same assumed SRAM power
 =======================================  ====================================================  ==========
 
 

@@ -22,7 +22,8 @@ registers. The operating modes are ``func`` and ``shift``.
 
 Releases 1.0 and 1.1 run the core and ADC clocks at 1.0 GHz. Release 1.1
 is ECO 1, made on release 1.0's final top, which widens INTEGRATION to 16
-bits.
+bits. Release 1.2 adds the speed grade 1024 (1.024 GHz) on release 1.1's
+layouts, with the benches' clock generation mended.
 
 The releases are listed in this table. Every figure in these notes names
 the run that gave it, and the README of the repository tables each
@@ -35,9 +36,10 @@ release  commit                      run    state
          e4270bd)                           for byte in run 14
 1.1      7bd21ab                     14     signed off at ``bbc_channel``,
                                             ``bbc_top`` and ``bbc_top_eco1``
-1.2      not released                15 to  speed grade 1024, timing met, benches
-                                     18     mended and passing at the grade; no
-                                            clean run yet (section 7)
+1.2      e3ab29d                     19     signed off at ``bbc_channel``,
+                                            ``bbc_channel_1024``, ``bbc_top``,
+                                            ``bbc_top_eco1`` and ``bbc_top_1024``
+                                            (section 7)
 =======  ==========================  =====  =========================================
 
 
@@ -505,8 +507,9 @@ finished integration had (Plankton-BBC interface specification, section
 =================================
 
 Release 1.2 is the speed grade 1024, with the core and ADC clocks at 1.024
-GHz and cfg_clk at 512 MHz, for 1024 MS/s sampling. It is not released and
-not signed off.
+GHz and cfg_clk at 512 MHz, for 1024 MS/s sampling, on release 1.1's
+layouts. It is commit e3ab29d, signed off by its clean ``make signoff``
+(run 19, section 7.6).
 
 7.1  Constraints and configurations
 -----------------------------------
@@ -563,12 +566,11 @@ levels and record passed), with the benches of ad28a18. The top's power at the g
 mW and its drop 1.18% (VDD) / 1.10% (VSS), on the assumed SRAM power as at
 1.0 GHz.
 
-No clean ``make signoff`` of one commit has yet given SIGNOFF PASS at all
-five configurations, so release 1.2 is not signed off. Run 18's clean run
-of b9fc9b4 failed the grade runs on causes that later commits fix: the
-grade's figures were not yet in runs/signoff.csv, and the benches ran
-scan_clk at ten core periods (9.77 ns at the grade), which the top's power
-check refuses against the SDC's 10 ns.
+Run 18's clean run of b9fc9b4 failed the grade runs on causes that later
+commits fix: the grade's figures were not yet in runs/signoff.csv, and the
+benches ran scan_clk at ten core periods (9.77 ns at the grade), which the
+top's power check refuses against the SDC's 10 ns. Release 1.2's own clean
+run (run 19, section 7.6) passed at all five configurations.
 
 7.4  ``make signoff`` with the grade
 ------------------------------------
@@ -613,3 +615,30 @@ and mutant reports equal entry for entry, survivors included, at
 ``bbc_channel``, ``bbc_top`` and ``bbc_top_eco1`` (run 18). Every run of the
 three benches passes at 0.95, 0.9765625, 1.0 and 1.05 ns (``make
 period-sweep``), where release 1.1's fail 15 of 16 runs at 0.9765625 ns.
+
+
+7.6  Sign-off of release 1.2
+----------------------------
+
+The clean ``make signoff`` of commit e3ab29d (run 19) ran from a fresh
+clone with an empty HOME and an empty build folder at 8 threads, started
+first in a session on a new machine, with no commit switched: 3 h 05 min,
+``signoff: 33 passed, 0 failed``. Its verdicts:
+
+- ``SIGNOFF PASS bbc_channel: 28 passed``
+- ``SIGNOFF PASS bbc_channel_1024: 29 passed``, in the whole run and in
+  the release run
+- ``SIGNOFF PASS bbc_top: 30 passed``
+- ``SIGNOFF PASS bbc_top_eco1: 31 passed``
+- ``SIGNOFF PASS bbc_top_1024: 31 passed`` (release run, ``make
+  release-top-1024``)
+
+Every own check passed with its fault case, at 1.0 GHz and at the grade,
+and the hand-off folders of releases 1.0 and 1.1 were written. Every
+database equals run 14's byte for byte, so the same run rebuilt releases
+1.0 and 1.1. At the grade the figures are run 18's: setup +5.5 ps
+(partition) and +12.1 ps (top), hold +11.1 and +5.6 ps, 256 MS/s, 20.76
+mW and 156.17 mW, worst drop 0.42% and 1.18%, gate-level runs 24 of 24 at
+the top. A first attempt of the same commit on the previous machine ended
+with that machine during the top's layout and is not counted (run 19's
+record).

@@ -92,9 +92,11 @@ sections below give each figure that depends on the rate at both rates.
 Release 1.1's layouts meet the grade in both modes at SS, TT and FF
 (run 15), with setup +5.5 ps at the partition's ``scan_out[3]`` and
 +12.1 ps at the top's ``scan_out[4]`` and hold +11.1 and +5.6 ps at FF, so
-the grade carries them unchanged. The testbench cannot run at the grade's
-period (run 16), so no power or drop figure has been measured at 1.024 GHz,
-and every power and drop figure in this specification is at 1.0 GHz.
+the grade carries them unchanged. Release 1.2 signs the grade off on those
+layouts (run 19). Its power and drop, measured on the workload at 1.024
+GHz, are 20.76 mW and 0.42% for the partition and 156.17 mW and 1.18% for
+the top (run 18; the top's rest on an assumed SRAM power); every other
+power and drop figure in this specification is at 1.0 GHz.
 
 
 2  Channel partition

@@ -133,4 +133,18 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
                    bench, power and drop
                    measured, its release
                    runs on the same build
+19    bbc_channel  clean make signoff of    +28.9       0      +11.1                0    4,329         19_release_1_2.rst
+                   e3ab29d (release 1.2),
+                   rebuilt byte for byte,
+                   PASS at 1.0 GHz
+19    bbc_channel  the same layout at       +5.5        0      +11.1                0    4,329         19_release_1_2.rst
+                   grade 1024, whole and
+                   release run, PASS
+19    bbc_top      clean make signoff of    +35.4       0      +10.6                0    4,313         19_release_1_2.rst
+                   e3ab29d, release 1.0's
+                   top rebuilt, PASS
+19    bbc_top      ECO 1 (release 1.1)      +35.5       0      +10.0                0    4,357         19_release_1_2.rst
+                   rebuilt, PASS
+19    bbc_top      ECO 1's layout at grade  +12.1       0      +10.0                0    4,357         19_release_1_2.rst
+                   1024, release run, PASS
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

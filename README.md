@@ -8,95 +8,94 @@ filter, mixes both to baseband and decimates by 4. The partition
 which holds the image-rejection loop, the histograms and total power in
 eight 64x64 two-port SRAMs, and the AXI4-Lite registers. The modes are
 `func` and `shift`. Releases 1.0 and 1.1 (ECO 1, INTEGRATION widened to 16
-bits) run at 1.0 GHz and are signed off. Release 1.2, the speed grade 1024
-at 1.024 GHz, meets its timing, and since run 18 its benches, whose clocks
-were mended, pass at its period at both levels with the checks that need
-them. It is not signed off: the clean `make signoff` that releases it has
-not been made.
+bits) run at 1.0 GHz. Release 1.2 (commit e3ab29d) adds the speed grade
+1024 at 1.024 GHz on release 1.1's layouts, with the benches' clocks
+mended. All three are signed off: release 1.2's clean `make signoff`
+(run 19) gave SIGNOFF PASS at all five configurations.
 
 ![bbc_top of run 12: the four partitions in a row, each channel's output slice straight down over its own partition on M7, the SRAM pairs and the top's logic in the north region, the port strip under the partitions](runs/top_routed.png)
 
 ## Targets and results
 
 The table gives the specification's targets against each release's
-results, from commit b53c2e1 and run 12 for release 1.0 and commit 7bd21ab
-and run 14 for release 1.1. The grade 1024 column comes from runs 15, 16 and 17
-on release 1.1's databases (equal to run 14's) with the grade's files of
-commit 213d152, and from run 18 (commit b9fc9b4, the mended benches, on the
-same databases rebuilt); it is not released and not signed off. The grade's limits
-are the same but for the periods and a throughput of at least 256. A cell that
-names another run took its figure there. Release 1.1 keeps release 1.0's
+results, from commit b53c2e1 and run 12 for release 1.0, commit 7bd21ab
+and run 14 for release 1.1, and commit e3ab29d and run 19 (its clean `make
+signoff`, databases equal to run 14's) for release 1.2, the grade 1024.
+Where a grade cell names runs 15, 16 or 18, the figure was taken there on
+the same databases; run 19 checked those items again and passed them. The
+grade's limits are the same but for the periods and a throughput of at
+least 256. A cell that names another run took its figure there. Release 1.1 keeps release 1.0's
 partition, rebuilt byte for byte in run 14 with the same figures.
 
 | target (the specification's) | limit | 1.0 (1.0 GHz) | 1.1 (1.0 GHz) | 1.2, grade 1024 (1.024 GHz) |
 |---|---|---|---|---|
-| bench passes (`signoff --only lock,design,bench`), partition / top | all runs | 12 + 3 runs / 12 runs | as 1.0 / 21 of 21 | 12 runs + 3 extra / 12 runs + counter run, every run passes (run 18) |
-| throughput, `bench_sideband_msps` | >= 250 (>= 256 at the grade) | 250 | 250 | 256.0, from simulated time (run 18) |
-| mutants caught, all / control, partition | 85% / 70% | 93.3% / 85% by its own bench alone (release run), 96.7% / 95% with its extra bench (run 03) | as 1.0 | 93.3% / 85% by its own bench alone, survivors as at 1.0 (run 18) |
-| mutants caught, all / control, top | 85% / 70% | 96.7% / 85% by the design's own bench alone (release run), 100% / 90% with the counter run (run 03) | 96.7% / 85% by the design's own bench alone (release run) | 96.7% / 85% by the design's own bench alone, survivors as 1.1's (run 18) |
-| coverage, lines / branches, partition | 90% / 90% | 100% / 100% | as 1.0 | 100% / 100% (run 18) |
-| coverage, lines / branches, top | 90% / 90% | 99.0% / 94.9% | 99.0% / 95.3% (run 13) | 99.0% / 95.3% (run 18) |
+| bench passes (`signoff --only lock,design,bench`), partition / top | all runs | 12 + 3 runs / 12 runs | as 1.0 / 21 of 21 | 12 runs + 3 extra / 12 runs + counter run, every run passes (run 19) |
+| throughput, `bench_sideband_msps` | >= 250 (>= 256 at the grade) | 250 | 250 | 256.0, from simulated time (run 19) |
+| mutants caught, all / control, partition | 85% / 70% | 93.3% / 85% by its own bench alone (release run), 96.7% / 95% with its extra bench (run 03) | as 1.0 | 93.3% / 85% by its own bench alone (release run), survivors as at 1.0 (run 19) |
+| mutants caught, all / control, top | 85% / 70% | 96.7% / 85% by the design's own bench alone (release run), 100% / 90% with the counter run (run 03) | 96.7% / 85% by the design's own bench alone (release run) | 96.7% / 85% by the design's own bench alone (release run), survivors as 1.1's (run 19) |
+| coverage, lines / branches, partition | 90% / 90% | 100% / 100% | as 1.0 | 100% / 100% (run 19) |
+| coverage, lines / branches, top | 90% / 90% | 99.0% / 94.9% | 99.0% / 95.3% (run 13) | 99.0% / 95.3% (run 19) |
 | latency, FIFO read to output register | <= 28 cycles | 24 (RTL) | not measured again | 24 cycles, 23.4 ns (RTL, as 1.0) |
 | cells (planned 26,000 / 16,000), partition / top | ceiling 52,000 / 32,000 | 25,959 / 28,982 logic cells, the top over its plan (run 01) | as 1.0 / 31,424 synthesized cells | as 1.1 (same netlists) |
-| setup, all corners and modes, extracted, partition / top | >= 0 | +28.9 ps (SS) / +35.4 ps (SS, func, `scan_out[4]`), flat +68.9 ps | as 1.0 / +35.5 ps (SS, the same path), registers +78.1 ps, flat +78.1 ps | +5.5 ps (SS, `scan_out[3]`; functional +35.9 ps, registers +85.6 ps) / +12.1 ps (SS, `scan_out[4]`; functional +31.2 ps, registers +60.3 ps), flat +31.2 ps (run 15) |
-| hold, all corners and modes, extracted, partition / top | >= 0 | +11.1 ps (FF) / +10.6 ps func, +6.8 ps shift (FF), flat +11.1 ps func and shift (FF) | as 1.0 / +10.0 ps func, +5.6 ps shift (FF), flat +10.0 ps func and shift (FF) | +11.1 ps (FF) / +10.0 ps func, +5.6 ps shift (FF), flat +10.0 ps (run 15) |
+| setup, all corners and modes, extracted, partition / top | >= 0 | +28.9 ps (SS) / +35.4 ps (SS, func, `scan_out[4]`), flat +68.9 ps | as 1.0 / +35.5 ps (SS, the same path), registers +78.1 ps, flat +78.1 ps | +5.5 ps (SS, `scan_out[3]`; functional +35.9 ps, registers +85.6 ps) / +12.1 ps (SS, `scan_out[4]`; functional +31.2 ps, registers +60.3 ps), flat +31.2 ps (run 15; worst +5.5 / +12.1 ps again in run 19) |
+| hold, all corners and modes, extracted, partition / top | >= 0 | +11.1 ps (FF) / +10.6 ps func, +6.8 ps shift (FF), flat +11.1 ps func and shift (FF) | as 1.0 / +10.0 ps func, +5.6 ps shift (FF), flat +10.0 ps func and shift (FF) | +11.1 ps (FF) / +10.0 ps func, +5.6 ps shift (FF) (run 19), flat +10.0 ps (run 15) |
 | slew, all corners, partition / top | <= 320 ps | pass / pass, nets to the port strip 115.4 ps worst at SS (352.0 ps in run 10b) | as 1.0 / 308.4 ps worst | pass / pass (run 15) |
 | core_clk insertion, partition / top | 350 / 600 ps | 159.8 ps (SS) / 426.7 ps at SS | as 1.0 / 439.1 ps at SS | as 1.1 (same layout; level targets pass at the grade, run 15) |
 | core_clk skew, level / across the hierarchy | 80 / 100 ps | 14.4 ps (SS) / 30.3 ps (SS) at the top, 31.6 ps (SS) flat over all registers | as 1.0 / 37.9 ps (SS) at the top and flat | as 1.1 / 37.9 ps (SS) flat (run 15) |
 | scheduled offsets | <= 120 ps | none in the partition, SRAM clocks 77 to 96 ps early at SS and 22 to 42 ps at FF (estimates) | no figure, the level targets pass | as 1.1; they buy 77 to 95 ps of setup at SS and cost 22 to 41 ps of hold at FF (estimates, run 15) |
 | SLVT share of cells, partition / top | <= 28% | 19.5% / 20.1% | as 1.0 / 20.1% | as 1.1 (run 15) |
 | hold-buffer area, partition / top | <= 8% | 3.78% / 3.18% (1,881 buffers) | as 1.0 / 3.15% | as 1.1 (run 15) |
-| static IR drop, partition / top | 1% / 2% | 0.41% at 20.3 mW / 1.16% (VDD), 1.09% (VSS) at 152.9 mW (estimate) | as 1.0 / 1.16% (VDD), 1.09% (VSS) at 152.9 mW (estimate) | 0.42% at 20.76 mW / 1.18% (VDD), 1.10% (VSS) at 156.2 mW (estimate; run 18) |
+| static IR drop, partition / top | 1% / 2% | 0.41% at 20.3 mW / 1.16% (VDD), 1.09% (VSS) at 152.9 mW (estimate) | as 1.0 / 1.16% (VDD), 1.09% (VSS) at 152.9 mW (estimate) | 0.42% at 20.76 mW / 1.18% (VDD), 1.10% (VSS) at 156.2 mW (estimate; run 18, worst rail 1.18% again in run 19) |
 | routing, layers, DRC, LVS, partition / top | clean, M6 / M7 | pass / routing, DRC (on 99 of 493 sampled windows) and LVS pass | as 1.0 / routing, DRC (on 99 of 493 sampled windows) and LVS pass | routing, DRC (on 36 of 91 and 99 of 493 sampled windows) and LVS pass (run 16) |
 | die area (outline goal), partition / top | 7,420.5 / 47,245.3 um^2 | 7,420.5 / 47,245.3 | as 1.0 (outline frozen) | as 1.1 |
 | starting utilization, partition / top | 58% | 57.88% / 45.6% of the rows free of SRAMs (north region sized for 45%) | as 1.0 (release 1.0's floorplan) | as 1.1 |
 
 The top's cell count is over its plan (run 01), and its north region is
-sized for routing. Every other target with a figure is met in releases 1.0
-and 1.1. The top's figures on the SRAM paths and the scheduled offsets rest
+sized for routing. Every other target with a figure is met in releases 1.0,
+1.1 and 1.2. The top's figures on the SRAM paths and the scheduled offsets rest
 on the SRAM's typical-only view, and its IR drop and power on an assumed
 2 mW per SRAM, so they are estimates.
 
 ## Closed and open
 
-Releases 1.0 and 1.1 are signed off. The clean `make signoff` of commit
-7bd21ab (run 14) gave SIGNOFF PASS at bbc_channel, bbc_top and
-bbc_top_eco1, every own check passed on both top databases, and release
-1.0's databases, first signed off in run 12, were rebuilt byte for byte.
-The clean `make signoff` of commit b9fc9b4 on a new machine (run 18, 2 h
-56 min) rebuilt every database of both releases byte for byte again and
-gave SIGNOFF PASS at all three 1.0 GHz configurations.
+Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2 is commit e3ab29d:
+its clean `make signoff` (run 19: a fresh clone, empty HOME and build
+folder, 8 threads, started first in a session on a new machine, 3 h 05
+min, `signoff: 33 passed, 0 failed`) gave
 
-Open, each with its figure: no sign-off item at either release.
+    SIGNOFF PASS bbc_channel: 28 passed
+    SIGNOFF PASS bbc_channel_1024: 29 passed        (whole run, and the release run)
+    SIGNOFF PASS bbc_top: 30 passed
+    SIGNOFF PASS bbc_top_eco1: 31 passed
+    SIGNOFF PASS bbc_top_1024: 31 passed            (release run)
+
+and every own check passed with its fault case at both grades (flat
+timing, level targets, scan shift, four-state, pin order, the grade files
+and the benches' clock check on release 1.1's generator). Every database
+came out byte for byte equal to run 14's, so releases 1.0 (first signed
+off in run 12) and 1.1 (run 14) were rebuilt by the same run.
+
+The speed grade 1024 runs the core and ADC clocks at 1.024 GHz and cfg_clk
+at 512 MHz, for 1024 MS/s sampling, on release 1.1's layouts, which meet
+its timing in both modes at every corner with no change (run 15; the
+thinnest margins, +5.5 ps setup at the partition's `scan_out[3]` in func
+mode and +5.6 ps hold at the top in shift at FF, are the same in run 19).
+Release 1.2's change is the benches' clock generation (run 18): every edge
+on an absolute grid of the period, a clock check inside the benches that
+refuses release 1.1's generator, the throughput from simulated time, and
+scan_clk at its 100 MHz at every period. At 1.0 ns the mended benches give
+release 1.1's results entry for entry (run 18). At 0.9765625 ns every
+bench run passes at both levels, with 256.0 MS/s, 20.76 mW and 0.42% drop
+in the partition, and 156.17 mW and 1.18% (VDD) / 1.10% (VSS) in the top
+(run 18; in run 19 again 20.76 mW and 156.17 mW, worst rail 0.42% and
+1.18%).
+
+Open, each with its figure: no sign-off item at any release.
 signoff/pending keeps one row of the project's own, the SRAM clock offset
 at FF (22 to 42 ps against 77 to 96 ps at SS, run 12, on the same
-database in runs 14 and 18).
-
-The speed grade 1024 (release 1.2) runs the core and ADC clocks at 1.024
-GHz and cfg_clk at 512 MHz, for 1024 MS/s sampling, on release 1.1's
-layouts, which meet its timing in both modes at every corner (run 15; the
-thinnest margins, +5.5 ps setup at the partition's `scan_out[3]` in func
-mode and +5.6 ps hold at the top in shift at FF, stand as run 15 gives
-them, since no layout moved). Run 18 mended the benches' clock generation
-(every edge on an absolute grid of the period, a clock check inside the
-benches that refuses release 1.1's generator, the throughput from
-simulated time, scan_clk at its 100 MHz at every period) and measured what
-run 16 could not: at 0.9765625 ns every bench run passes at both levels,
-with coverage, mutants, gate-level runs, 256.0 MS/s, 20.76 mW and 0.42%
-drop in the partition, 156.17 mW and 1.18% (VDD) / 1.10% (VSS) in the top.
-The grade's rows left signoff/pending, its figures are in
-runs/signoff.csv, and on the clean run's databases the grade's release
-runs gave `SIGNOFF PASS bbc_channel_1024: 29 passed` and `SIGNOFF PASS
-bbc_top_1024: 31 passed` (release bars, benches of commit ad28a18, run 18).
-
-Release 1.2 is not signed off yet: it is the commit whose own clean `make
-signoff` gives SIGNOFF PASS at all five configurations, and that run has
-not been made. Run 18's clean run was of b9fc9b4, which lacked the grade's
-recorded figures and still ran scan_clk at ten core periods, so its grade
-runs failed `record` and, at the top, `power`, `ir` and `levels`; each
-cause is fixed in a later commit (run 18). The mended benches are at 1.0
-ns entry for entry release 1.1's results (bench, coverage, mutants and
-survivors, run 18).
+database in runs 14, 18 and 19). The top's power and drop rest on an
+assumed 2 mW per SRAM and its SRAM paths on the SRAM's typical-only view,
+so they are estimates at every release.
 
 ## Building and testing
 
