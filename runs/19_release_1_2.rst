@@ -139,3 +139,12 @@ when that machine was replaced (the cache folder with its build was not
 kept). Its steps up to then had passed, among them the partition's whole
 runs at 1.0 ns and at the grade and its grade release run. It is not
 counted: release 1.2's run is this one, started again from an empty build.
+
+CI
+==
+
+A clean-clone trial of commit 0336f1f (this record's first commit; its
+build inputs are e3ab29d's) with an empty HOME, run alone on the same
+machine after the sign-off run had ended, passed ``ci: 15 passed, 0
+failed`` in 478 s, both grade configurations' bench and the clock check's
+fault case (158 s) among them.

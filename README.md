@@ -118,9 +118,10 @@ lock, design and bench on the patched RTL, lock, design and bench of both
 grade 1024 configurations (every run passes at 0.9765625 ns), the grade
 files against their generator with its bad-input case, and the benches'
 clock check on release 1.1's clock generation, which it must refuse. A
-clean-clone trial of commit b824e2d with an empty HOME, alone on the
-machine, passed 15 of 15 steps in 452 s, both grade benches passing (run
-18; b9fc9b4: 15 of 15 in 542 s); one of commit 7bd21ab, release 1.1, passed 11 of 11 in 909 s, and one
+clean-clone trial of commit 0336f1f (release 1.2's record) with an empty
+HOME, alone on run 19's machine after its sign-off run, passed 15 of 15
+steps in 478 s, both grade benches passing (run 19); one of b824e2d passed
+15 of 15 in 452 s and one of b9fc9b4 15 of 15 in 542 s (run 18); one of commit 7bd21ab, release 1.1, passed 11 of 11 in 909 s, and one
 of commit b53c2e1, release 1.0's build and checks, 10 of 10 in 830 s.
 
 Other targets:
