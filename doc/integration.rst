@@ -372,7 +372,7 @@ reset           seen by the other domains
                 core cycles at 31 taps, before its first valid sample.
 ``core_rst_n``  ``out_valid`` is low and ``out_data`` zero. The ADC write sides keep
                 writing and every sample is dropped. AXI stays ready; STATUS.core_reset
-                reads 1, and a GAIN or PHASE write or a HIST read is answered SLVERR.
+                reads 1, and a GAIN or PHASE write or a HIST_LO read is answered SLVERR.
                 After the release every channel restarts its FIFO, and ``out_valid`` stays
                 low until the first PPS edge aligns the frame.
 ``cfg_rst_n``   All AXI ready and valid outputs are low and a transfer in flight is

@@ -328,20 +328,31 @@ The W1C write of STATUS needs ``s_axi_wstrb[0]``.
 The response timing, in cfg_clk cycles from the handshake edge, is listed in
 this table.
 
-=============================================  ===========================================
-access                                         response
-=============================================  ===========================================
-AW and W acceptance                            both readies rise together, one cycle
-                                               after both valid signals are seen
-write of a cfg register                        ``s_axi_bvalid`` at the handshake edge
-write of GAIN, PHASE or the W1C bit of STATUS  ``s_axi_bvalid`` after 1 cycle, at the
-                                               edge at which the write lands
-read of any register but HIST_LO               ``s_axi_rvalid`` at the handshake edge,
-                                               with the data sampled at that edge
-read of HIST_LO                                2 cycles, or as listed in section 5
-                                               around a swap
-throughput                                     a write every 3 cycles, a read every 2
-=============================================  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - access
+     - response
+   * - AW and W acceptance
+     - both readies rise together, one cycle after both valid signals are
+       seen
+   * - write of a cfg register
+     - ``s_axi_bvalid`` at the handshake edge
+   * - write that loads GAIN or PHASE (``s_axi_wstrb[1:0]`` = 11) or clears
+       STATUS.pps_phase_error (``s_axi_wstrb[0]`` and bit 1), out of core
+       reset
+     - ``s_axi_bvalid`` after 1 cycle, at the edge at which the write lands
+   * - every other write, including one that is ignored, refused with SLVERR
+       or without effect in core reset
+     - ``s_axi_bvalid`` at the handshake edge
+   * - read of any register but HIST_LO
+     - ``s_axi_rvalid`` at the handshake edge, with the data sampled at that
+       edge
+   * - read of HIST_LO
+     - 2 cycles, or as listed in section 5 around a swap
+   * - throughput
+     - a write every 3 cycles, a read every 2
 
 4.2  Register map
 -----------------
@@ -473,7 +484,9 @@ unless stated otherwise, and S is the swap edge of section 3.
    * - CONTROL freezes a loop while a step is on its way
      - The step is cancelled. A step changes g and p at edge
        v + 8 + max(sh, 1), where v is the ``out_valid`` cycle of the block's
-       last beat, and K and the step shift are sampled at v + 6.
+       last beat, and K and the step shift are sampled at v + 6. A freeze
+       also discards the partly counted block. The next block starts with
+       the first counted beat after the loop is unfrozen.
    * - AXI write of GAIN or PHASE while the loop is frozen
      - The value is loaded and held.
    * - AXI read of GAIN or PHASE in the cycle of a loop step
@@ -506,15 +519,20 @@ unless stated otherwise, and S is the swap edge of section 3.
        new one. SEQUENCE read before and after tells them apart.
    * - First rising edge of ``pps_in`` after core reset
      - It aligns the frame as listed in section 3 and sets
-       STATUS.frame_aligned.
+       STATUS.frame_aligned. The frame is aligned by the first rising edge
+       whose T is the fifth core_clk edge after the release or later. An
+       earlier one is not seen. Edge 1 is the first edge at which the reset
+       synchronizer samples the release.
    * - Later rising edge of ``pps_in`` on time
      - It counts one PPS interval of the integration.
    * - Later rising edge of ``pps_in`` off time
-     - It sets STATUS.pps_phase_error and does not move the frame. It still
-       counts as an interval of the integration.
+     - It sets STATUS.pps_phase_error at edge T + 1 and does not move the
+       frame. It still counts as an interval of the integration.
+   * - Integration ends whose swap edges S coincide
+     - One swap, and SEQUENCE advances by 1.
    * - ``pps_in`` high when core reset is released
-     - It is not an edge. The first rising edge after the release aligns the
-       frame.
+     - It is not an edge. The frame is aligned by the first rising edge after
+       it, within the limit given for the first rising edge after core reset.
    * - W1C write of STATUS.pps_phase_error at the edge at which a PPS sets it
      - The bit stays set.
    * - W1C write of STATUS while the core domain is in reset
@@ -583,7 +601,8 @@ The minimum length of each reset is given in the specification, section 5.2.
      - ``out_valid`` is low and ``out_data`` is zero. The ADC write sides
        keep writing, and every sample is dropped. AXI accesses to cfg
        registers complete normally. STATUS.core_reset reads 1. A write of
-       GAIN or PHASE or a read of HIST is answered SLVERR with no effect.
+       GAIN or PHASE or a read of HIST_LO is answered SLVERR with no effect.
+       HIST_HI and the power HI registers return the latch with OKAY.
        Reads of other core-domain registers return their reset values.
      - Every channel restarts its FIFO and holds. ``out_valid`` stays low
        until the first PPS edge aligns the frame. ``ctl_sync`` then restarts
@@ -614,7 +633,7 @@ waits with its valid high until the slave leaves reset behind its
 synchronizer, and then completes normally. ``s_axi_arready`` rises at the
 first edge after that, within 4 cfg_clk edges of the release, and the write
 readies follow the rule of section 4.1. A write of GAIN or PHASE or a
-read of HIST presented in the first cycle after ``core_rst_n`` rises is
+read of HIST_LO presented in the first cycle after ``core_rst_n`` rises is
 answered SLVERR until the core domain has left reset behind its synchronizer,
 and normally from then on. STATUS.core_reset shows which applies.
 

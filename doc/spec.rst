@@ -212,9 +212,16 @@ NTAPS  23       27       31       35       39       43       47
 dB     45.1     51.2     57.3     62.8     68.0     72.5     78.3
 =====  =======  =======  =======  =======  =======  =======  =======
 
-With NTAPS = 31 and g = p = 0, a tone anywhere from 50 to 450 MHz is
-rejected in the opposite sideband by 57.5 to 64.9 dB, alike for USB and LSB.
-At grade 1024 the same rejection holds from 51.2 to 460.8 MHz.
+With NTAPS = 31 and g = p = 0, a tone of 100 LSB amplitude with 1 LSB rms
+of noise on I and Q, anywhere from 50 to 450 MHz, is rejected in the opposite
+sideband by at least 56.2 dB, alike for USB and LSB. This is the minimum of a
+sweep in 0.5 MHz steps through the bit-accurate model of the whole channel,
+read from the 8-bit output lanes (model/irr_sweep.py, runs/irr_sweep.txt).
+The lowest readings lie near the filter's ripple minima, 56.2 dB at 99.5 and
+400.5 MHz. They are below the filter's own figure in the table because the
+terms of the Hilbert sum are truncated to its 4 guard bits, and with a tone
+of this size the truncation error partly follows the tone. At grade 1024 the
+same rejection holds from 51.2 to 460.8 MHz.
 
 2.5  NCO and mixer
 ------------------
@@ -332,7 +339,10 @@ reset aligns it, so that the cycle after the edge is seen becomes frame phase
 0, the frame is marked aligned and ``ctl_sync`` is pulsed to all partitions
 in that cycle. Until then ``out_valid`` stays low and ``hist``, ``power`` and
 ``irr_loop`` do nothing. A strobe that is already high when core reset ends
-is not taken as an edge.
+is not taken as an edge. The frame is aligned by the first rising edge whose
+edge T (the interface specification, section 3) is the fifth core_clk edge
+after the release or later. An earlier one is not seen. Edge 1 is the first
+edge at which the reset synchronizer samples the release.
 
 One PPS interval is 10^9 core cycles, which is a whole number of frames, so
 every later PPS of a frequency-locked station falls on the same frame phase.
@@ -351,9 +361,9 @@ keeps the count, as given in the interface specification, section 5. At the
 next edge at which the top takes a beat from the channels, the swap edge S,
 the histogram
 banks swap, the valid bits of the newly active banks are cleared, the power
-sums are captured and cleared, the loop accumulators are cleared and the
-sequence number is incremented, all at the one edge. The exact cycles are
-given in the interface specification, section 3.
+sums are captured and cleared and the sequence number is incremented, all at
+the one edge. The exact cycles are given in the interface specification,
+section 3.
 
 3.2  Histograms (hist)
 ----------------------
@@ -466,8 +476,9 @@ after core reset.
 
 ``irr_loop`` correlates each channel's USB output with the conjugate of its
 LSB output over 2^K counted beats, with K from the LOOP register (4 to 20).
-Frozen beats are not counted. One 9 x 8 multiplier per channel forms one
-product per cycle of the beat, and the correlation C is accumulated as
+Frozen beats are not counted. A swap does not affect the loop. A block runs
+on across it. One 9 x 8 multiplier per channel forms one product per cycle of
+the beat, and the correlation C is accumulated as
 
   Re C = sum(ui li + uq lq),   -Im C = sum(ui lq - uq li)
 
@@ -483,9 +494,11 @@ component, so a block of 2^20 beats needs 37 bits per accumulator.
 
 g and p are held here on core_clk and drive ``ctl_gain`` and ``ctl_phase``.
 The loop can be frozen per channel from the CONTROL register, which holds g
-and p and stops the steps. An AXI write of GAIN or PHASE reaches the loop as
-a one-cycle load that wins over a step at the same edge. The step's timing is
-given in the interface specification, section 5.
+and p and stops the steps. A freeze also discards the partly counted block.
+The next block starts with the first counted beat after the loop is
+unfrozen. An AXI write of GAIN or PHASE reaches the loop as a one-cycle load
+that wins over a step at the same edge. The step's timing is given in the
+interface specification, section 5.
 
 The model measures convergence from a gain imbalance of 5% and a phase
 imbalance of 3 degrees, with a USB tone of amplitude 40 at +50 MHz, an LSB
@@ -818,7 +831,7 @@ adc_rst_nK  Channel K restarts its FIFO (section 6). Its lanes read zero,
             channels, ``out_valid`` and AXI carry on.
 core_rst_n  ``out_valid`` is low and ``out_data`` is zero. The ADC write sides
             keep writing. AXI stays ready. STATUS reads the core domain as in
-            reset, and a GAIN or PHASE write or a HIST read is answered
+            reset, and a GAIN or PHASE write or a HIST_LO read is answered
             SLVERR with no effect. After release every channel restarts its
             FIFO and the frame waits for the next PPS.
 cfg_rst_n   The core domain keeps running and sees the reset values of the
