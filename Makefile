@@ -334,6 +334,67 @@ eco1-checks:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# ECO 2: reset assertion at the first edge and the AXI write commit, on
+# release 1.1's final top
+# ----------------------------------------------------------------------------
+
+# The ECO's database and the project's own checks on it, each with its
+# output under build/bbc_top_eco2/, at 1.0 GHz and at grade 1024. The
+# targets of releases 1.0 and 1.1 above stay as they are.
+ECO2 := build/bbc_top_eco2
+
+.PHONY: eco2 eco2-source eco2-except eco2-checks eco2-grade-checks eco2-picture release-top-eco2-1024
+
+eco2-source:
+	$(MAKE) -C flow -f eco2.mk source
+
+eco2:
+	$(MAKE) -C flow -f eco2.mk final netlist
+
+# The cells that the ECO removed and the flops that it replaced, from its
+# record, into the [frozen] table's except list; a replaced flop is listed
+# only where the ECO moved it from release 1.1's place
+eco2-except:
+	python3 scripts/eco_except.py $(ECO2)/edits.txt signoff/bbc_top_eco2.toml \
+	  build/bbc_top_eco1/final.def $(ECO2)/final.def
+
+# The layout picture of the record: the ECO's final database around its
+# new cells (named eco2_*; the tie cells stand by the five new flops)
+eco2-picture:
+	QT_QPA_PLATFORM=offscreen DATABASE=$(ECO2)/final.odb PICTURE=runs/top_eco2.png \
+	  HIGHLIGHT='eco2_*' WIDTH_PX=900 \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl
+
+eco2-checks:
+	status=0; \
+	TOP_NETLIST=$(ECO2)/final.v TOP_SPEF=$(ECO2)/final.spef OUT=$(ECO2)/targets/flat \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	  scripts/flat_timing.sh || status=1; \
+	LEVEL=bbc_top ODB=$(ECO2)/final.odb SPEF=$(ECO2)/final.spef OUT=$(ECO2)/targets \
+	  scripts/level_targets.sh || status=1; \
+	$(MAKE) scan-shift LEVEL=bbc_top NETLIST=$(ECO2)/final.v CHAINS=$(ECO2)/scan_chains.txt \
+	  GATE=$(ECO2)/gate || status=1; \
+	$(MAKE) four-state LEVEL=bbc_top NETLIST=$(ECO2)/final.v GATE=$(ECO2)/gate || status=1; \
+	LEVEL=bbc_top ODB=$(ECO2)/final.odb CHECK=doc/pin_order_bbc_top.rst \
+	  openroad -no_init -no_splash -exit scripts/pin_order.tcl || status=1; \
+	exit $$status
+
+# The top of ECO 2 at grade 1024: its release run, and flat timing and the
+# level targets at the grade's constraints
+release-top-eco2-1024: | build
+	$(SIGNOFF) run signoff/bbc_top_eco2_1024.toml -j $(THREADS) --release
+
+eco2-grade-checks:
+	status=0; \
+	TOP_NETLIST=$(ECO2)/final.v TOP_SPEF=$(ECO2)/final.spef OUT=$(ECO2)/targets_1024/flat \
+	  TOP_SDC='$(GRADE_SDC_TOP)' PARTITION_SDC='$(GRADE_SDC_PARTITION)' \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	  scripts/flat_timing.sh || status=1; \
+	LEVEL=bbc_top ODB=$(ECO2)/final.odb SPEF=$(ECO2)/final.spef SDC=constraints/bbc_top_1024.func.sdc \
+	  OUT=$(ECO2)/targets_1024 scripts/level_targets.sh || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Grade 1024: release 1.1's layout with core and ADC clocks at 1.024 GHz
 # ----------------------------------------------------------------------------
 

@@ -4,9 +4,10 @@
 # ============================================================================
 #
 # Two groups of steps side by side, within the machine's 15 cores: the
-# function checks of both levels and ECO 1's bench (four jobs each) and the
-# grade 1024 benches (two jobs each) beside the partition's flow through
-# placement (six threads, fixed in flow/Makefile) and the top's synthesis;
+# function checks of both levels and ECO 1's bench (four jobs each), and the
+# grade 1024 benches and ECO 2's benches (two jobs each), beside the
+# partition's flow through placement (six threads, fixed in flow/Makefile)
+# and the top's synthesis;
 # then the size, early, floorplan, grade-file and fault checks, which read
 # what the first group built. Each step's output is in build/logs/steps/
 # and is printed when its group ends.
@@ -28,6 +29,11 @@ done
 step_bg "function/bbc_top_eco1" bash -c "make eco1-source && signoff run signoff/bbc_top_eco1.toml \
   -j $JOBS --only lock,design,bench --out build/signoff/bbc_top_eco1.function && \
   signoff run signoff/bbc_top_1024.toml -j 2 --only lock,design,bench --out build/signoff/bbc_top_1024.function"
+# ECO 2's bench on its patched RTL (ECO 1's patches, then ECO 2's), at 1.0
+# GHz and at grade 1024
+step_bg "function/bbc_top_eco2" bash -c "make eco2-source && signoff run signoff/bbc_top_eco2.toml \
+  -j 2 --only lock,design,bench --out build/signoff/bbc_top_eco2.function && \
+  signoff run signoff/bbc_top_eco2_1024.toml -j 2 --only lock,design,bench --out build/signoff/bbc_top_eco2_1024.function"
 step_bg "function/bbc_channel_1024" signoff run signoff/bbc_channel_1024.toml -j 2 \
   --only lock,design,bench --out build/signoff/bbc_channel_1024.function
 

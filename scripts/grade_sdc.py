@@ -53,6 +53,11 @@ DESIGNS = {
                            "adc_clk0": (BENCH_NS, CORE_NS), "adc_clk1": (BENCH_NS, CORE_NS),
                            "adc_clk2": (BENCH_NS, CORE_NS), "adc_clk3": (BENCH_NS, CORE_NS),
                            "scan_clk": (10.0, 10.0)}),
+    "bbc_top_eco2_1024.json": ("bbc_top_eco2.json",
+                               {"core_clk": (BENCH_NS, CORE_NS), "cfg_clk": (2 * BENCH_NS, CFG_NS),
+                                "adc_clk0": (BENCH_NS, CORE_NS), "adc_clk1": (BENCH_NS, CORE_NS),
+                                "adc_clk2": (BENCH_NS, CORE_NS), "adc_clk3": (BENCH_NS, CORE_NS),
+                                "scan_clk": (10.0, 10.0)}),
 }
 
 

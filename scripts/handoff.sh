@@ -17,16 +17,17 @@
 #                    (scripts/offsets_table.sh)
 #   LEVEL_1024.func.sdc, LEVEL_1024.shift.sdc, offsets_1024.rst
 #       grade 1024's constraints and offsets, beside the partition's views
-#       and release 1.1's top, which carry the grade
+#       and the tops of releases 1.1 and 1.3, which carry the grade
 #   MANIFEST.txt     each file with its size in bytes and its SHA-256
 #
 # RUN names the run that built the databases, for the tables' headers.
 #
 #   scripts/handoff.sh [FOLDER ...]
 #
-# FOLDER is a build folder: bbc_channel, bbc_top (release 1.0) or
-# bbc_top_eco1 (release 1.1); all three when none is named. make signoff
-# completes release 1.0's while ECO 1 is signed off, and release 1.1's last.
+# FOLDER is a build folder: bbc_channel, bbc_top (release 1.0),
+# bbc_top_eco1 (release 1.1) or bbc_top_eco2 (release 1.3); the first three
+# when none is named. make signoff completes release 1.0's while ECO 1 is
+# signed off, and those of releases 1.1 and 1.3 last.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -34,14 +35,15 @@ cd "$(dirname "$0")/.."
 RUN=${RUN:-"the build of commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"}
 
 # Each build folder with the level whose views it holds: release 1.0's
-# partition and top, and release 1.1's top after ECO 1
+# partition and top, release 1.1's top after ECO 1 and release 1.3's after
+# ECO 2
 names=("$@")
 [ ${#names[@]} -gt 0 ] || names=(bbc_channel bbc_top bbc_top_eco1)
 for name in "${names[@]}"; do
   case $name in
     bbc_channel) level=bbc_channel ;;
-    bbc_top|bbc_top_eco1) level=bbc_top ;;
-    *) echo "handoff: no build folder $name (bbc_channel, bbc_top or bbc_top_eco1)"; exit 1 ;;
+    bbc_top|bbc_top_eco1|bbc_top_eco2) level=bbc_top ;;
+    *) echo "handoff: no build folder $name (bbc_channel, bbc_top, bbc_top_eco1 or bbc_top_eco2)"; exit 1 ;;
   esac
   folder=build/$name/handoff
   [ -d "$folder" ] || { echo "handoff: no $folder; run make handoff's flow steps first"; exit 1; }
@@ -66,7 +68,7 @@ for name in "${names[@]}"; do
         || { tail -3 build/$name/logs/handoff_1024_$mode.log; exit 1; }
     done
   fi
-  if [ "$name" = bbc_top_eco1 ]; then
+  if [ "$name" = bbc_top_eco1 ] || [ "$name" = bbc_top_eco2 ]; then
     ODB=build/$name/final.odb SPEF=build/$name/final.spef SDC=constraints/bbc_top_1024.func.sdc \
       OUT=build/$name/targets_1024/offsets RUN="$RUN" scripts/offsets_table.sh
     cp build/$name/targets_1024/offsets/offsets.rst "$folder/offsets_1024.rst"

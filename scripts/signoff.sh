@@ -19,6 +19,9 @@
 #     own checks in two chains (ECO 1's views, the report of the ECO's new
 #     paths, the nets to the port strip and the hand-off folders of release
 #     1.0; flat timing, targets and pin order of ECO 1 and at the grade);
+#   - ECO 2's rounds on release 1.1's final database beside those, then
+#     ECO 2's sign-off at 1.0 GHz and its release run at grade 1024 beside
+#     its own checks;
 #   - the top's paths at the grade beside release 1.1's hand-off folder.
 #
 # The steps that read a sign-off run's parasitics come after that run. The
@@ -100,12 +103,23 @@ step_bg "signoff/bbc_top_eco1" signoff run signoff/bbc_top_eco1.toml -j 6
 step_bg "signoff/bbc_top_1024.release" make release-top-1024 THREADS=5
 step_bg "eco1-views+paths+handoff_1.0" chain "make -C flow -f eco1.mk handoff" "make eco1-paths" \
   "make strip-nets" "scripts/handoff.sh bbc_channel bbc_top"
+step_bg "flow/bbc_top_eco2" make eco2
 step "eco1-checks+grade-checks" chain "make eco1-checks" "make grade-checks"
 wait_group
 
-# the top's paths at the grade and release 1.1's hand-off folder, on the
-# parasitics of the runs above
+# ECO 2's sign-off at 1.0 GHz and its release run at grade 1024, beside its
+# own checks at both (flat timing, targets, scan shift, four-state and pin
+# order; flat timing and targets at the grade)
+step_bg "signoff/bbc_top_eco2" signoff run signoff/bbc_top_eco2.toml -j 6
+step_bg "signoff/bbc_top_eco2_1024.release" make release-top-eco2-1024 THREADS=5
+step "eco2-views+checks+grade-checks" chain "make -C flow -f eco2.mk handoff" "make eco2-checks" \
+  "make eco2-grade-checks"
+wait_group
+
+# the top's paths at the grade and the hand-off folders of releases 1.1
+# and 1.3, on the parasitics of the runs above
 step_bg "grade-paths/bbc_top" make grade-paths GRADE_LEVELS=bbc_top
+step_bg "handoff/release_1.3" scripts/handoff.sh bbc_top_eco2
 step "handoff/release_1.1" scripts/handoff.sh bbc_top_eco1
 wait_group
 
