@@ -74,3 +74,33 @@ bbc_top_eco1,setup_slack_ns,0.035535
 bbc_top_eco1,synth_cells,31424
 bbc_top_eco1,timed_endpoints,18147
 bbc_top_eco1,wire_length_um,219719
+bbc_top_eco2,bench_cycles,6980
+bbc_top_eco2,bench_sideband_msps,250
+bbc_top_eco2,cell_area_um2,4357.73
+bbc_top_eco2,core_area_um2,46264.6
+bbc_top_eco2,die_area_um2,47245.3
+bbc_top_eco2,excepted_endpoints,44
+bbc_top_eco2,exceptions,10
+bbc_top_eco2,hold_slack_ns,0.006515
+bbc_top_eco2,max_delays_ns,1
+bbc_top_eco2,period_ns,1
+bbc_top_eco2,power_mw,152.915
+bbc_top_eco2,setup_slack_ns,0.035687
+bbc_top_eco2,synth_cells,31549
+bbc_top_eco2,timed_endpoints,18147
+bbc_top_eco2,wire_length_um,219777
+bbc_top_eco2_1024,bench_cycles,6980
+bbc_top_eco2_1024,bench_sideband_msps,256
+bbc_top_eco2_1024,cell_area_um2,4357.73
+bbc_top_eco2_1024,core_area_um2,46264.6
+bbc_top_eco2_1024,die_area_um2,47245.3
+bbc_top_eco2_1024,excepted_endpoints,44
+bbc_top_eco2_1024,exceptions,10
+bbc_top_eco2_1024,hold_slack_ns,0.006515
+bbc_top_eco2_1024,max_delays_ns,0.976562
+bbc_top_eco2_1024,period_ns,0.976562
+bbc_top_eco2_1024,power_mw,156.166
+bbc_top_eco2_1024,setup_slack_ns,0.01225
+bbc_top_eco2_1024,synth_cells,31549
+bbc_top_eco2_1024,timed_endpoints,18147
+bbc_top_eco2_1024,wire_length_um,219777

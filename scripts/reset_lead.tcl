@@ -54,6 +54,10 @@ close $channel
 read_sdc $unbound
 file delete $unbound
 
+# The timer leaves a flop's clear-to-output arc out of paths unless this
+# is set.
+set sta_preset_clear_arcs_enabled 1
+
 set status 0
 foreach {port clock through} {
   core_rst_n core_clk {core_reset_n$_DFF_P_/QN}
