@@ -343,7 +343,8 @@ eco1-checks:
 # targets of releases 1.0 and 1.1 above stay as they are.
 ECO2 := build/bbc_top_eco2
 
-.PHONY: eco2 eco2-source eco2-except eco2-checks eco2-grade-checks eco2-picture release-top-eco2-1024
+.PHONY: eco2 eco2-source eco2-except eco2-checks eco2-grade-checks eco2-picture release-top-eco2-1024 \
+  eco2-reset-lead eco2-reset-lead-fault
 
 eco2-source:
 	$(MAKE) -C flow -f eco2.mk source
@@ -365,6 +366,42 @@ eco2-picture:
 	  HIGHLIGHT='eco2_*' WIDTH_PX=900 \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl
 
+# The lead that a fall of core_rst_n or cfg_rst_n needs over a clock edge
+# at the block's port to be taken by every register of its domain at that
+# edge (specification, section 5.1), at SS and FF, under the 1.0 GHz
+# constraints or those of RESET_LEAD_SDC; one log a corner under
+# build/bbc_top_eco2/targets/. A reset with no path through its cleared
+# flop fails.
+RESET_LEAD_SDC ?= constraints/bbc_top.func.sdc
+RESET_LEAD_ENV  = LEVEL=bbc_top PROJECT=$(CURDIR) SDC=$(RESET_LEAD_SDC)
+RESET_LEAD_TAG  = $(basename $(notdir $(RESET_LEAD_SDC)))
+
+eco2-reset-lead:
+	mkdir -p $(ECO2)/targets; status=0; \
+	for corner in slow fast; do \
+	  log=$(ECO2)/targets/reset_lead_$(RESET_LEAD_TAG)_$$corner.log; \
+	  $(RESET_LEAD_ENV) CORNER=$$corner ODB=$(ECO2)/final.odb SPEF=$(ECO2)/final.spef \
+	    OUT=$(ECO2)/targets openroad -no_init -no_splash -exit scripts/reset_lead.tcl \
+	    > $$log 2>&1 || status=1; \
+	  grep -E '^(reset_lead|FAIL)' $$log || { echo "FAIL  reset_lead: no result in $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# The same check on release 1.1's database, whose synchronizers have no
+# clear, must find no path from either pin and fail.
+RESET_LEAD_FAULT := $(ECO2)/targets/fault
+
+eco2-reset-lead-fault:
+	mkdir -p $(RESET_LEAD_FAULT)
+	if $(RESET_LEAD_ENV) CORNER=slow ODB=build/bbc_top_eco1/final.odb SPEF=build/bbc_top_eco1/final.spef \
+	    OUT=$(RESET_LEAD_FAULT) openroad -no_init -no_splash -exit scripts/reset_lead.tcl \
+	    > $(RESET_LEAD_FAULT)/reset_lead.log 2>&1; then \
+	  echo "eco2-reset-lead-fault: the check passed release 1.1's database"; exit 1; \
+	fi
+	grep -q '^FAIL  reset_lead core_rst_n: no timed path' $(RESET_LEAD_FAULT)/reset_lead.log
+	grep -q '^FAIL  reset_lead cfg_rst_n: no timed path' $(RESET_LEAD_FAULT)/reset_lead.log
+	echo "eco2-reset-lead-fault: release 1.1's database fails, as it must"
+
 eco2-checks:
 	status=0; \
 	TOP_NETLIST=$(ECO2)/final.v TOP_SPEF=$(ECO2)/final.spef OUT=$(ECO2)/targets/flat \
@@ -377,6 +414,8 @@ eco2-checks:
 	$(MAKE) four-state LEVEL=bbc_top NETLIST=$(ECO2)/final.v GATE=$(ECO2)/gate || status=1; \
 	LEVEL=bbc_top ODB=$(ECO2)/final.odb CHECK=doc/pin_order_bbc_top.rst \
 	  openroad -no_init -no_splash -exit scripts/pin_order.tcl || status=1; \
+	$(MAKE) eco2-reset-lead || status=1; \
+	$(MAKE) eco2-reset-lead-fault || status=1; \
 	exit $$status
 
 # The top of ECO 2 at grade 1024: its release run, and flat timing and the
@@ -392,6 +431,7 @@ eco2-grade-checks:
 	  scripts/flat_timing.sh || status=1; \
 	LEVEL=bbc_top ODB=$(ECO2)/final.odb SPEF=$(ECO2)/final.spef SDC=constraints/bbc_top_1024.func.sdc \
 	  OUT=$(ECO2)/targets_1024 scripts/level_targets.sh || status=1; \
+	$(MAKE) eco2-reset-lead RESET_LEAD_SDC=constraints/bbc_top_1024.func.sdc || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

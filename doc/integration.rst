@@ -41,8 +41,19 @@ ports, the pins or the clock tree's structure (the ECO's [frozen] check
 holds them). Its hand-off files stand in ``build/bbc_top_eco1/handoff/``
 beside release 1.0's, made by the same ``make handoff``. Release 1.1 is
 signed off (run 14, ``SIGNOFF PASS bbc_top_eco1: 31 passed``, and its
-release run), so its files are the ones to integrate, and release 1.0's
-remain for reference.
+release run), and release 1.0's remain for reference.
+
+Release 1.3, made by ECO 2 on release 1.1's final top, makes ``core_rst_n``
+and ``cfg_rst_n`` take effect at the first clock edge after they fall and
+lets an AXI write take effect only at its handshake edge (section 4; the
+interface specification, sections 4.1 and 6.1). Its ports, pins, outline
+and clock tree are release 1.1's (the ECO's [frozen] check holds them);
+five flops leave the top's scan chains (section 5). Its hand-off files
+stand in ``build/bbc_top_eco2/handoff/``. Release 1.3 is not yet signed
+off: in run 20 its layout passed the sign-off command's whole run at grade
+1024 and failed at 1.0 GHz only the ECO's own goal on moved cells (the
+release notes, section 8.3), so release 1.1's files remain the ones to
+integrate until it is.
 
 The block also has a speed grade, grade 1024, for stations that sample their
 IFs at 1024 MS/s. It runs the same RTL, and the same layout unless a later
@@ -278,8 +289,11 @@ resets                 ``core_rst_n``, ``cfg_rst_n``,   both   none, asynchronou
                                                                                        synchronizer
 =====================  ===============================  =====  ======================  ===============  ============
 
-A reset path is bounded only from its pin to the first stage of its
-synchronizer, and has no hold check. At grade 1024 every window of the table
+A reset path is bounded from its pin to its synchronizer, the clear pins
+of the synchronizers of ``core_rst_n`` and ``cfg_rst_n`` included, and has
+no hold check. From those clears a fall reaches every register of its
+domain within 415 ps (``core_rst_n``) or 388 ps (``cfg_rst_n``) at the slow
+corner (specification, section 5.1). At grade 1024 every window of the table
 is the same, because each is a figure of the ADC or of a neighbouring block
 in ns, and the reset bound is one core period, 0.9765625 ns, in both modes.
 
@@ -338,12 +352,21 @@ on ``s_axi_wdata[7]``.
 
 Every reset port is asynchronous and active low. It passes a two-flop
 synchronizer on its own clock, which then resets its domain synchronously,
-so that clock must run while the reset is asserted. The resets may be
+so that clock must run while the reset is asserted. ``core_rst_n`` and
+``cfg_rst_n`` clear their synchronizer at once: their domain, and with it
+every AXI output or ``out_valid`` and ``out_data``, takes the reset at the
+first clock edge that comes at least 415 ps (``core_rst_n``) or 388 ps
+(``cfg_rst_n``) after the pin falls at the block's port, the slow corner's
+figures of the specification, section 5.1, and
+leaves it through the synchronizer as before. The resets may be
 asserted together or alone and released in any order. At power-up all three
 are asserted with the clocks running, each for at least its minimum length
 below. No port accepts a transfer while the logic behind it is in reset.
-While ``test_mode`` is high the synchronizers hold their domains
-out of reset, so the reset ports have no effect in shift.
+While ``test_mode`` is high the synchronizers hold their domains out of
+reset, and ``cfg_rst_n`` and ``adc_rst_nK`` have no effect. ``core_rst_n``
+still clears the core reset register: hold it high in capture, unless a
+capture of the core domain's reset values is wanted, and in shift, where
+by the logic it reaches no chain but where it has been run only high.
 
 The reset domains and the minimum length of each reset, as the specification
 derives them in its section 5.2, are listed in this table. The length in
@@ -388,8 +411,8 @@ reset           seen by the other domains
 Scan is mux-scan in 24 chains, in one mode, ``shift``. The chains are listed
 in this table with their functional clock tree, their length and the
 polarity at ``scan_out`` after a full load, as the scan shift simulation of
-run 12 found them (24 of 24 chains passed, 1,453 shifts of a 192-bit
-pattern). An inverted chain delivers the complement of the pattern shifted
+release 1.3's top found them in run 20 (24 of 24 chains passed, 1,458
+shifts of a 192-bit pattern). An inverted chain delivers the complement of the pattern shifted
 in.
 
 ================  ===================  ==========  ===========  =========
@@ -398,11 +421,12 @@ chains            where                tree        length       polarity
 5K                partition K          core_clk    929          inverted
 5K + 1 .. 5K + 3  partition K          core_clk    930          true
 5K + 4            partition K          adc_clkK    154          true
-20, 21, 22        top                  core_clk    1,253        inverted
-23                top                  cfg_clk     270          true
+20, 22            top                  core_clk    1,253        inverted
+21                top                  core_clk    1,258        true
+23                top                  cfg_clk     276          true
 ================  ===================  ==========  ===========  =========
 
-A load of the longest chain takes 1,253 x 10 ns = 12.53 us. The test ports
+A load of the longest chain takes 1,258 x 10 ns = 12.58 us. The test ports
 and what the chip must hold in each mode are listed in this table.
 
 =============  ==========================================  =============================================

@@ -214,8 +214,11 @@ section 2.1), because the clock travels with the data. The data is valid from
 0.40 ns after a rising edge to 0.05 ns after the next one, which is
 1.0 - 0.40 + 0.05 = 0.65 ns at 1.0 GHz and 0.9765625 - 0.40 + 0.05 =
 0.627 ns at grade 1024. The asynchronous resets are not timed against a
-clock and are bounded only to 1.0 ns inside the block, or 0.9765625 ns at
-grade 1024. In shift mode every port is referenced to the mean arrival of
+clock. Every path from a reset pin to its synchronizer, including the
+asynchronous clear pins of the synchronizers of ``core_rst_n`` and
+``cfg_rst_n``, is bounded to 1.0 ns inside the block, or 0.9765625 ns at
+grade 1024. A fall of ``core_rst_n`` or ``cfg_rst_n`` reaches every register
+of its domain within the lead of the specification, section 5.1. In shift mode every port is referenced to the mean arrival of
 scan_clk at the block's registers (reference S).
 
 The reference codes of section 2.1 are listed in this table.
@@ -313,7 +316,11 @@ The slave takes a 12-bit byte address and 32-bit data and has no protection
 signals. It holds at most one read and one write outstanding. The write
 address and the write data are accepted together, so ``s_axi_awready`` and
 ``s_axi_wready`` rise in the same cycle and only when both valid signals are
-high. The read and
+high. They stand for one cycle. A write takes effect only at its handshake
+edge, a rising edge at which both valid signals and both readies are high;
+the readies fall after their cycle either way, so a write whose valid
+signals fall before that edge (which AXI allows only at the master's reset)
+has no effect and gets no response. The read and
 the write channels are independent, so the order of a B response and an R
 response is free. The response codes are OKAY (00) and SLVERR (10).
 
@@ -575,10 +582,17 @@ just after S, so it is read from cycle S + 3.
 6.1  Port behaviour
 -------------------
 
-No port accepts a transfer while the logic behind it is in reset. Every
-clock must run while the reset of its domain is asserted, because every flop
-resets synchronously. What each port shows during each reset and after its
-release is listed in this table.
+No port accepts a transfer while the logic behind it is in reset.
+``core_rst_n`` and ``cfg_rst_n`` clear their synchronizers at once, so their
+domain takes the reset at the first edge of its clock that comes at least
+the lead of the specification, section 5.1, after the pin falls (at most
+415 ps for ``core_rst_n`` and 388 ps for ``cfg_rst_n``, at the slow corner),
+and from that edge on each of the domain's outputs shows its reset value. A
+fall closer to the edge is taken by some registers at that edge and by all
+at the next. Every clock must run while the reset of its domain is
+asserted, because every flop but the synchronizers' resets synchronously.
+What each port shows during each reset and after its release is listed in
+this table.
 The minimum length of each reset is given in the specification, section 5.2.
 
 .. list-table::
@@ -598,8 +612,9 @@ The minimum length of each reset is given in the specification, section 5.2.
        cycle. The channel then holds for HOLD_CYCLES, lanes at zero, before
        its first valid sample.
    * - ``core_rst_n``
-     - ``out_valid`` is low and ``out_data`` is zero. The ADC write sides
-       keep writing, and every sample is dropped. AXI accesses to cfg
+     - ``out_valid`` is low and ``out_data`` is zero, from the first
+       core_clk edge after the fall. The ADC write sides keep writing, and
+       every sample is dropped. AXI accesses to cfg
        registers complete normally. STATUS.core_reset reads 1. A write of
        GAIN or PHASE or a read of HIST_LO is answered SLVERR with no effect.
        HIST_HI and the power HI registers return the latch with OKAY.
@@ -609,10 +624,13 @@ The minimum length of each reset is given in the specification, section 5.2.
        every channel's hold, so the first beats after alignment carry zero
        lanes. SEQUENCE counts from 0. g and p are 0 until loaded or stepped.
    * - ``cfg_rst_n``
-     - All AXI ready and valid outputs are low, so no transfer is accepted
-       and none is answered. A transfer in flight is dropped and the master
-       must be reset with it. A GAIN or PHASE write whose handshake came
-       before the reset may still load, and its response is lost. The core
+     - All AXI ready and valid outputs are low, from the first cfg_clk
+       edge after the fall, so no transfer is accepted and none is
+       answered. A transfer in flight is dropped and the master must be
+       reset with it. A GAIN or PHASE write whose handshake came before the
+       reset may still load, and its response is lost. A write whose
+       handshake edge did not come, its readies high when the master
+       dropped its valid signals, has no effect. The core
        domain keeps running with the reset values of the cfg registers, so
        INTEGRATION is 1 and a running integration ends at the next PPS
        edge.

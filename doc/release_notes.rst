@@ -23,7 +23,11 @@ registers. The operating modes are ``func`` and ``shift``.
 Releases 1.0 and 1.1 run the core and ADC clocks at 1.0 GHz. Release 1.1
 is ECO 1, made on release 1.0's final top, which widens INTEGRATION to 16
 bits. Release 1.2 adds the speed grade 1024 (1.024 GHz) on release 1.1's
-layouts, with the benches' clock generation mended.
+layouts, with the benches' clock generation mended. Release 1.3 is ECO 2,
+made on release 1.1's final top, in which ``core_rst_n`` and ``cfg_rst_n``
+take effect at the first clock edge after they fall and an AXI write takes
+effect only at its handshake edge, at 1.0 GHz and at grade 1024 (section
+8).
 
 The releases are listed in this table. Every figure in these notes names
 the run that gave it, and the README of the repository tables each
@@ -40,6 +44,11 @@ release  commit                      run    state
                                             ``bbc_channel_1024``, ``bbc_top``,
                                             ``bbc_top_eco1`` and ``bbc_top_1024``
                                             (section 7)
+1.3      31507a8 (build inputs)      20     not signed off: PASS at
+                                            ``bbc_top_eco2_1024`` (whole
+                                            run); ``bbc_top_eco2`` failed
+                                            its own goal ``cells_moved``
+                                            only (section 8.3)
 =======  ==========================  =====  =========================================
 
 
@@ -425,6 +434,12 @@ The weaknesses of the benches and checks are these:
   keeps the protocol shows (run 13).
 * The bench's integration checks use the bench's register model, not the
   width parameter of the reference model (run 13).
+* The bench holds the image rejection of its tones (runs ``tones`` and
+  ``loop``) to 57.5 dB, above the specification's minimum of 56.2 dB over
+  50 to 450 MHz (Plankton-BBC specification, section 2.4). Its tones pass;
+  a tone placed near a ripple minimum of the Hilbert filter would read
+  below 57.5 dB and fail the bench while it meets the specification. The
+  bench does not sweep the band; model/irr_sweep.py does, on the model.
 
 6.2  Timing and layout
 ----------------------
@@ -642,3 +657,196 @@ mW and 156.17 mW, worst drop 0.42% and 1.18%, gate-level runs 24 of 24 at
 the top. A first attempt of the same commit on the previous machine ended
 with that machine during the top's layout and is not counted (run 19's
 record).
+
+
+8  Release 1.3 (ECO 2)
+======================
+
+8.1  Change
+-----------
+
+Release 1.3 makes ``core_rst_n`` and ``cfg_rst_n`` take effect at the first
+edge of their clock after the pin falls, and lets an AXI write take effect
+only at its handshake edge (Plankton-BBC specification, section 5.1;
+interface specification, sections 4.1 and 6.1). It is made as an ECO on
+release 1.1's final top database, as ECO 1 was; the partition does not
+change. Releases 1.0 and 1.1 keep their RTL, bench and stage scripts, and
+make still rebuilds their databases from them.
+
+The RTL change is eco/eco2/rtl.patch, applied after ECO 1's patches to the
+copy under build/bbc_top_eco2/src:
+
+* the new module rtl/common/reset_sync_async.sv, a two-flop synchronizer
+  whose flops the pin clears at once and whose release passes both flops,
+  serves ``u_core_reset_sync`` and ``u_cfg_reset_sync``;
+* the core reset register ``core_reset_n`` is cleared by ``core_rst_n`` at
+  once as well;
+* ``axi_regs`` commits a write at an edge at which ``write_ready``,
+  ``s_axi_awvalid`` and ``s_axi_wvalid`` are all high (``write_fire``),
+  and ``write_ready`` falls after its cycle either way.
+
+The bench change is eco/eco2/tb.patch: cfg resets that fall with B and R
+responses waiting, with ``s_axi_arready`` high, and in the ready cycle of
+a GAIN write or a STATUS W1C write that the master withdraws with the
+fall (run ``reset_cfg``); core resets that fall before each frame phase
+(run ``reset_core``); a GAIN write and a STATUS W1C write withdrawn in
+their ready cycle with no reset (run ``axi``); and, in every run, the
+reset values of ``out_valid``, ``out_data`` and every AXI output from the
+first edge after time 0.
+
+The ECO's flow (flow/eco2.mk, flow/bbc_top_eco2/) synthesizes the patched
+copy with release 1.0's settings for the equivalence check and makes the
+edits by hand on release 1.1's final database (flow/bbc_top_eco2/eco.tcl):
+
+* the five flops become DFFASRHQNx1, on the same place, clock, D and QN
+  nets, with RESETN on the net that the synchronizer's first stage reads
+  from its pin and SETN on a new tie cell. The kit's scan flops have no
+  asynchronous clear, so the five leave the scan chains, and each chain
+  is closed over them by moving the scan input that followed them to the
+  net that the first of them read;
+* a NAND3 of ``write_ready``, ``s_axi_awvalid`` and ``s_axi_wvalid`` drives
+  the buffer tree that ``write_ready`` drove, so every load of the tree
+  reads ``write_fire``; an inverter after the flop gives ``write_ready`` to
+  the two ready ports and the scan chain.
+
+The changed nets are then routed and the ECO's cells repaired in rounds, as
+in ECO 1, and fill, GDS, netlist and parasitics come from release 1.0's own
+stage scripts. The ECO's sign-off configurations are
+signoff/bbc_top_eco2.toml (1.0 GHz) and signoff/bbc_top_eco2_1024.toml
+(grade 1024), each with the top's locked limits, a [frozen] table and, at
+1.0 GHz, its own goals. The record of the ECO is run 20.
+
+8.2  Build
+----------
+
+Release 1.3's figures come from run 20, which ran in the working tree on a
+build folder that make had rebuilt from the committed scripts, with every
+database of releases 1.0 and 1.1 equal to run 14's (partition final.odb
+d8c4ea54..., release 1.0's top final.odb 14c9839e..., release 1.1's top
+final.odb dd2fbadb...). ECO 2's stages (``make eco2``) ran there from
+commit d333200's files; commit 31507a8 adds the reset lead check's
+clear-to-output setting and the ``cells_moved`` goal of 3 and changes no
+stage. A clean ``make signoff`` of commit 31507a8 (run 21) was started on
+a new machine, rebuilt the partition and the tops of releases 1.0 and 1.1
+byte for byte equal to run 14's, and was stopped in ECO 2's stages, so no
+clean run has built ECO 2.
+
+8.3  Sign-off
+-------------
+
+Release 1.3 is not signed off. The sign-off command's whole runs of run
+20, side by side at ``-j 6`` with ``--record`` (which writes the recorded
+figures to runs/signoff.csv in place of comparing them), gave:
+
+- ``SIGNOFF PASS bbc_top_eco2_1024: 30 passed; not applicable: antenna,
+  rebuilt, faults, record``
+- ``SIGNOFF FAIL bbc_top_eco2: 29 passed; failed: goals``
+
+The one failed item is the ECO's own goal ``cells_moved``: 3 cells moved,
+against a maximum of 0 set before the run. The three are replaced flops:
+DFFASRHQNx1 is one site (54 nm) wider than SDFHx1, and a replaced flop with
+an abutting neighbour is moved by legalization. The [frozen] check, which
+holds every other cell of release 1.1 in place, passed. The goal is now a
+maximum of 3, with that reason in signoff/bbc_top_eco2.toml (commit
+31507a8); no whole run has judged it. Every other group passed at both
+configurations: timing (setup, hold, slew and capacitance in both modes at
+SS, TT and FF), crossings, equivalence, structure, frozen, gate-level runs,
+mutants, coverage, power, drop, DRC on the sampled windows, LVS and
+routing. Still to run: the whole run of ``bbc_top_eco2`` with the goal of
+3, the ``--release`` runs of both configurations, and a clean ``make
+signoff`` with ECO 2's steps.
+
+8.4  ECO figures
+----------------
+
+The figures of ECO 2 in run 20 are listed in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - figure
+   * - edits
+     - 16 cells added (5 flops, 5 tie cells, a NAND3, an inverter and 4
+       buffers that close chain 21), 2 hold buffers removed, 42 nets routed
+       again, 3 replaced flops moved by legalization
+   * - round 1, on its own extraction
+     - setup +35.7 ps at SS, hold +9.0 ps at FF, no slew, capacitance or
+       fanout violator; no second round
+   * - sign-off, 1.0 GHz (whole run)
+     - setup +35.7 ps (SS), hold +6.5 ps (FF), worst of both modes;
+       18,147 timed endpoints, 44 excepted; 152.9 mW at TT on the
+       workload (estimate: 2 mW a SRAM assumed); 31,549 synthesized
+       cells; cell area 4,357.7 um^2; wire length 219,777 um
+   * - sign-off, grade 1024 (whole run)
+     - setup +12.3 ps (SS), hold +6.5 ps (FF); 156.2 mW (estimate); the
+       bench's throughput 256 MS/s
+
+8.5  Own checks
+---------------
+
+The project's own checks on run 20's database (``make eco2-checks`` and
+``make eco2-grade-checks``, both exit 0):
+
+* flat timing with the four partitions linked in: setup +78.0 ps (SS,
+  func), hold +10.0 ps (FF, func and shift), no path failed; at the
+  grade's constraints no path failed;
+* level targets at 1.0 GHz and at the grade: pass;
+* gate-level scan shift: 24 of 24 chains, 1,458 shifts of a 192-bit
+  pattern, with chains 20 and 22 inverted (1,253 flops), 21 true (1,258)
+  and 23 true (276); the four-state run: no unknown at any output after
+  reset;
+* pin order against the committed table: pass;
+* the reset lead (specification, section 5.1; scripts/reset_lead.tcl):
+  L = 415.3 ps for ``core_rst_n`` and 388.1 ps for ``cfg_rst_n`` at SS,
+  268.0 and 217.4 ps at FF, the same under the grade's constraints. On
+  release 1.1's database the same check finds no path from either pin
+  through the synchronizer and fails, as it must. In run 20 it was run
+  by hand; ``make eco2-reset-lead`` and its fault case
+  ``make eco2-reset-lead-fault`` now run it within ``make eco2-checks``.
+  The fault case ran in run 21 on release 1.1's rebuilt database and
+  failed there as it must (``no timed path`` from either pin); the check
+  itself has not yet run in that form on ECO 2's database.
+
+The new cells of ECO 2 are shown in the figure below, drawn by ``make
+eco2-picture`` from run 20's final database.
+
+.. figure:: ../runs/top_eco2.png
+   :alt: bbc_top_eco2, the new cells of ECO 2 highlighted
+
+   ``bbc_top_eco2`` (release 1.3): the new cells of ECO 2 highlighted.
+
+8.6  Known weaknesses of release 1.3
+------------------------------------
+
+The weaknesses of release 1.3 are these:
+
+* The five flops with an asynchronous clear are not scan flops. Their
+  faults, and those of the logic that only they observe, are not reached
+  by scan, and ``core_rst_n`` still clears ``core_reset_n`` in test mode,
+  so it is held high in capture unless a capture of the core domain's
+  reset values is wanted. The gate-level shift runs hold it high; shift
+  with it low has not been run.
+* A fall of ``core_rst_n`` or ``cfg_rst_n`` later than the lead L before
+  an edge is taken by some registers at that edge and by all at the next.
+  The benches run the RTL without delays, so they do not reach that
+  window; a write whose valid signals fall in it has no effect only by the
+  commit rule (``write_fire``), which the bench shows in zero-delay
+  simulation alone.
+* The power-up checks pass on release 1.1's RTL in the sign-off command's
+  bench runs, so they have not been seen to fail (run 20).
+* The withdrawn-write cases without a reset withdraw the valid signals at
+  one point only, 0.7 core periods into the ready cycle, and keep address,
+  data and strobes through the edge.
+* A simulated asynchronous clear acts on its pin's falling edge, so the
+  benches start ``core_rst_n`` and ``cfg_rst_n`` high and let them fall at
+  0.1 ns, before any clock edge.
+* The edits are written by hand; only the sign-off's equivalence check
+  proves them against the synthesized patched RTL. The two buffers before
+  each closed scan input are fixed in the script, sized from one
+  extraction of the first try (hold -11.3 ps at FF).
+* ECO 2's round script repeats the procedures of ECO 1's for legalizing,
+  repair and routing, since ECO 1's scripts stay as release 1.1 ran them.
+* The minimum length of ``cfg_rst_n`` stays at 4 cfg_clk cycles, although
+  the assertion at once needs 2 (specification, section 5.2).

@@ -754,9 +754,8 @@ layout, have no grade version.
 ------------------
 
 Every reset port is asynchronous and active low. It passes a two-flop
-synchronizer in its own domain, which then resets that domain synchronously.
-The ASAP7 scan flops have no asynchronous reset, so no functional flop has one,
-and the domain's clock must run while its reset is asserted. The synchronizer
+synchronizer in its own domain, which then resets that domain synchronously,
+so the domain's clock must run while its reset is asserted. The synchronizer
 outputs are held inactive in test mode. The reset domains are listed in this
 table.
 
@@ -772,6 +771,30 @@ cfg_rst_n        cfg_clk    the AXI slave and the software registers
 a register, where it is registered again at the port. A port behind a domain
 in reset accepts nothing: AXI ready signals stay low, ``out_valid`` stays low
 and ADC samples are dropped.
+
+The assertion of ``core_rst_n`` and ``cfg_rst_n``, whose domains drive the
+block's ports, is not synchronized. The pin clears both stages of its
+synchronizer at once, and ``core_rst_n`` clears the core reset register as
+well, so the synchronized reset falls with the pin and every register of the
+domain takes it at the next edge; only the release passes the stages, and
+its timing is unchanged. A fall is taken by every register at the first
+clock edge at the block's port that comes at least the lead L after it: L
+is 415 ps for ``core_rst_n`` and 388 ps for ``cfg_rst_n`` at the slow
+corner (268 and 217 ps at the fast), on release 1.3's layout at 1.0 GHz and
+at grade 1024 alike, as scripts/reset_lead.tcl measures it from the pin's
+fall through the cleared flops to every register of the domain. A later fall is taken by some registers at that edge and by
+all at the next. These five flops (``u_core_reset_sync`` and
+``u_cfg_reset_sync`` stages 1 and 2, ``core_reset_n``) are the only
+functional flops with an asynchronous clear. The kit's scan flops have
+none, so they are plain DFFASRHQNx1 flops and stay out of the scan chains
+(section 7). In functional mode the clear is released while each flop's D
+is low, the first stage aside, whose possible metastability the second
+stage resolves, so recovery and removal need no timing against the clock.
+The constraints bound each path from the pin, to the flops' D and clear
+pins, to one core period and leave out its hold check; the paths on from
+the clear are the lead L above. ``adc_rst_nK``, whose
+domain drives no port of the block, keeps a synchronizer without a clear:
+its assertion takes two adc_clk edges, within its minimum length.
 
 5.2  Minimum reset length
 -------------------------
@@ -798,9 +821,11 @@ adc_rst_nK  sampling 1, write side marked inactive 1, pointers cleared 1,   8 ad
 core_rst_n  sampling 1, flush of the partition's delay lines without a       64 core_clk cycles
             reset term; the top alone needs 4, for the core-in-reset
             level seen at a cfg_clk edge and the toggle handshakes
-cfg_rst_n   sampling 1, two-flop synchronizer 2, AXI slave and registers    4 cfg_clk cycles
-            cleared 1; the cfg-in-reset level is seen by the core side
-            of the handshakes within the same cfg_clk cycle
+cfg_rst_n   sampling 1 (the pin clears the synchronizer at once), AXI       4 cfg_clk cycles
+            slave and registers cleared at the next edge 1; the
+            cfg-in-reset level is seen by the core side of the
+            handshakes within the same cfg_clk cycle; total 2, kept at
+            the 4 that the synchronized assertion needed
 ==========  ==============================================================  ==================
 
 The ADC and core clocks run at the same frequency, so the minimum of
@@ -810,9 +835,9 @@ grade 1024 the ADC and core clocks again share one frequency, and the
 minimums are 8 x 0.9765625 = 7.8125 ns for ``adc_rst_nK``,
 64 x 0.9765625 = 62.5 ns for ``core_rst_n`` and 4 x 1.953125 = 7.8125 ns
 for ``cfg_rst_n``.
-A shorter ``cfg_rst_n`` ends before the synchronized reset has cleared the
-slave, so a request presented in the first cycle after the release would be
-accepted and then lost. The
+The release of ``cfg_rst_n`` passes the two stages of its synchronizer, so
+the slave stays in reset for at least two cfg_clk edges after the pin rises, and a
+request presented in the first cycle after the release waits. The
 testbench applies each reset at exactly its minimum length.
 
 5.3  What other domains see
@@ -933,15 +958,15 @@ kit's scan flops after the floorplan, and stitches the chains by location
 after global placement. There are 24 chains, each within one clock tree. The
 chains are listed in this table.
 
-==============  ======  ==========  ===================  ==============
+==============  ======  ==========  ===================  ===================
 level           chains  tree        scan_in, scan_out    length
-==============  ======  ==========  ===================  ==============
+==============  ======  ==========  ===================  ===================
 each partition  4       core_clk    [5K + 0..3]          929 to 930
 each partition  1       adc_clkK    [5K + 4]             154
-top             3       core_clk    [20..22]             1,253
-top             1       cfg_clk     [23]                 270
+top             3       core_clk    [20..22]             1,253, 1,258, 1,253
+top             1       cfg_clk     [23]                 276
 total           24
-==============  ======  ==========  ===================  ==============
+==============  ======  ==========  ===================  ===================
 
 The partition's lengths are those of its first placement, 3,873 flops in all.
 A load of the longest partition chain takes 930 x 10 ns = 9.3 us of shift.
@@ -950,6 +975,16 @@ In shift mode ``test_mode`` is high and scan_clk at 100 MHz replaces every
 functional clock through the six clock muxes, and the reset synchronizers
 hold their domains out of reset. No chain ends on
 a synchronizer's first stage.
+
+The top's five flops with an asynchronous clear (section 5.1) are not scan
+flops and lie in no chain. Chain 23 ends on the register of
+``s_axi_rdata[23]``. In test mode
+the cfg synchronizer's output is held high and ``cfg_rst_n`` has no effect.
+``core_rst_n`` still clears the core reset register at once, so it is
+held high in capture unless a capture of the core domain's reset values is
+wanted. In shift every scan flop takes its scan input, so by the logic the
+pin does not reach the chains; the gate-level shift runs hold it high and
+have not run it low.
 
 In shift both trees of a partition carry scan_clk, so the FIFO's paths from
 the ADC tree to the core tree become hold paths. The flow's SDC leaves
@@ -1232,10 +1267,17 @@ reset_adc    each channel's ADC reset alone in mid-traffic at its minimum
              length, at every FIFO phase
 reset_core   core resets at the minimum length in each cycle of a GAIN write
              or HIST read crossing between the clocks, released at every
-             FIFO phase, accesses in the first cycle after the release, and
-             reads during a long reset
+             FIFO phase, accesses in the first cycle after the release,
+             reads during a long reset, and a fall in each frame phase with
+             ``out_valid`` low and ``out_data`` zero from the first core_clk
+             edge after it
 reset_cfg    cfg resets in mid-traffic in each cycle of a GAIN write crossing
-             between the clocks, with the channels running on through them
+             between the clocks, with the channels running on through them;
+             falls with B and R responses waiting, with ``s_axi_arready``
+             high, and in the ready cycle of a GAIN write or a STATUS W1C
+             write that the master withdraws with the fall, with every AXI
+             output at 0 from the first cfg_clk edge after the fall, no
+             response and no effect
 reset_all    all resets together at their minimum lengths
 adc_phase    restarts with the ADC clock phase moved 100 ps a round across the
              core period, the channels 25 ps apart, then around the
@@ -1248,8 +1290,14 @@ pps          PPS at each frame phase, after reset and in mid-integration
 tones        a tone in each sideband, image rejection, passband and alias
              rejection against the model
 axi          collisions on one address, LO/HI latch, unmapped and read-only
-             accesses, SLVERR cases
+             accesses, SLVERR cases, and a GAIN write and a STATUS W1C write
+             whose valid signals fall in their ready cycle with no reset,
+             with no effect and no response
 ===========  ================================================================
+
+Every run also checks, from time 0, that ``out_valid``, ``out_data`` and
+every AXI output are at their reset values from the first edge of their
+clock, with the reset pins falling at 0.1 ns before any clock edge.
 
 11.3  Review findings
 ---------------------

@@ -147,4 +147,16 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
                    rebuilt, PASS
 19    bbc_top      ECO 1's layout at grade  +12.1       0      +10.0                0    4,357         19_release_1_2.rst
                    1024, release run, PASS
+20    bbc_top      ECO 2 (release 1.3),     +35.7       0      +6.5                 0    4,358         20_eco2.rst
+                   whole runs: PASS at
+                   grade 1024; at 1.0 GHz
+                   FAIL on the ECO's goal
+                   cells_moved alone
+                   (hold: worst of both
+                   modes)
+21    both         clean make signoff of                                                               21_clean_1_3.rst
+                   31507a8, stopped in ECO
+                   2's round; databases
+                   equal to run 14's; CI
+                   trial 16 of 16
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

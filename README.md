@@ -11,7 +11,11 @@ eight 64x64 two-port SRAMs, and the AXI4-Lite registers. The modes are
 bits) run at 1.0 GHz. Release 1.2 (commit e3ab29d) adds the speed grade
 1024 at 1.024 GHz on release 1.1's layouts, with the benches' clocks
 mended. All three are signed off: release 1.2's clean `make signoff`
-(run 19) gave SIGNOFF PASS at all five configurations.
+(run 19) gave SIGNOFF PASS at all five configurations. Release 1.3 (ECO 2
+on release 1.1's top) makes `core_rst_n` and `cfg_rst_n` take effect at
+the first clock edge after they fall and an AXI write take effect only at
+its handshake edge, at 1.0 GHz and at grade 1024. Release 1.3 is not yet
+signed off (see Closed and open).
 
 ![bbc_top of run 12: the four partitions in a row, each channel's output slice straight down over its own partition on M7, the SRAM pairs and the top's logic in the north region, the port strip under the partitions](runs/top_routed.png)
 
@@ -90,7 +94,43 @@ in the partition, and 156.17 mW and 1.18% (VDD) / 1.10% (VSS) in the top
 (run 18; in run 19 again 20.76 mW and 156.17 mW, worst rail 0.42% and
 1.18%).
 
-Open, each with its figure: no sign-off item at any release.
+Release 1.3 (ECO 2 on release 1.1's top; its build inputs are those of
+commit 31507a8) is open. Its figures come from run 20, which built it in
+the working tree from commit d333200's files on a build folder whose
+databases of releases 1.0 and 1.1 equal run 14's, and ran the sign-off
+command's whole runs with `--record`:
+
+    SIGNOFF PASS bbc_top_eco2_1024: 30 passed       (whole run, grade 1024)
+    SIGNOFF FAIL bbc_top_eco2: 29 passed; failed: goals
+
+The one failed item at 1.0 GHz is the ECO's own goal `cells_moved`, 3
+against the maximum of 0 set before the run: the three cells are replaced
+flops whose new cell, DFFASRHQNx1, is one site wider than the scan flop it
+replaces. The goal is now 3 (commit 31507a8), and no whole run has judged
+it yet. Still to run for release 1.3: the whole run of `bbc_top_eco2` with
+that goal, the release runs of both configurations, and a clean `make
+signoff` that holds ECO 2's steps. Run 21, that clean run of commit
+31507a8, started on this release's machine, rebuilt the partition and
+the tops of releases 1.0 and 1.1 byte for byte equal to run 14's, passed
+every step that ended (among them SIGNOFF PASS at `bbc_channel`,
+`bbc_channel_1024` and `bbc_top`), and was stopped in ECO 2's stages,
+since this machine runs the chain about twice as slowly as run 19's and
+the whole run takes about seven hours. Run 20's figures of ECO 2:
+
+| item | 1.0 GHz | grade 1024 |
+|---|---|---|
+| bench, coverage (lines / branches) | 21 of 21 runs, 99.0% / 95.4% | bench passes (whole run) |
+| mutants caught, all / control | 96.7% / 85% by the design's own bench, 100% / 90% with the counter run | passes (whole run) |
+| setup, worst, extracted | +35.7 ps (SS) | +12.3 ps (SS) |
+| hold, worst, extracted | +6.5 ps (FF) | +6.5 ps (FF) |
+| flat timing with the partitions | setup +78.0 ps (SS, func), hold +10.0 ps (FF, func and shift) | 0 paths failed |
+| reset lead L (core_rst_n / cfg_rst_n), SS / FF | 415.3 / 388.1 ps, 268.0 / 217.4 ps | the same |
+| power (TT, workload) | 152.9 mW (estimate) | 156.2 mW (estimate) |
+| synthesized cells, cell area | 31,549, 4,357.7 um^2 | the same |
+| scan shift, gate level | 24 of 24 chains, 1,458 shifts | not run |
+
+Open, each with its figure: release 1.3's sign-off above; no sign-off
+item at releases 1.0 to 1.2.
 signoff/pending keeps one row of the project's own, the SRAM clock offset
 at FF (22 to 42 ps against 77 to 96 ps at SS, run 12, on the same
 database in runs 14, 18 and 19). The top's power and drop rest on an
@@ -114,10 +154,14 @@ It runs bench, coverage and mutants at both levels beside the partition's
 flow through global placement with its early views and the top's
 synthesis, then the size check and `signoff run --early` at both levels
 and the floorplan and scan target check with its bad-input case, ECO 1's
-lock, design and bench on the patched RTL, lock, design and bench of both
+lock, design and bench on the patched RTL, ECO 2's at 1.0 GHz and at grade
+1024, lock, design and bench of both
 grade 1024 configurations (every run passes at 0.9765625 ns), the grade
 files against their generator with its bad-input case, and the benches'
 clock check on release 1.1's clock generation, which it must refuse. A
+clean-clone trial of commit 31507a8 with an empty HOME, at nice 15 beside
+the start of run 21 on release 1.3's machine, passed 16 of 16 steps in 738
+s, ECO 2's bench at 1.0 GHz and at the grade among them (run 21). A
 clean-clone trial of commit 0336f1f (release 1.2's record) with an empty
 HOME, alone on run 19's machine after its sign-off run, passed 15 of 15
 steps in 478 s, both grade benches passing (run 19); one of b824e2d passed
@@ -127,9 +171,10 @@ of commit b53c2e1, release 1.0's build and checks, 10 of 10 in 830 s.
 Other targets:
 
     make signoff          # both levels of release 1.0 to GDS, then ECO 1 on
-                          # its top; the sign-off command at each and at
-                          # grade 1024 (the partition's whole and release
-                          # runs, the top's release run), flat timing, level
+                          # its top and ECO 2 on ECO 1's; the sign-off
+                          # command at each and at grade 1024 (the
+                          # partition's whole and release runs, the tops'
+                          # release runs), flat timing, level
                           # targets, gate-level runs, the pin order check,
                           # each own check's fault case, the strip-net
                           # report and the hand-off folders; every step
@@ -161,6 +206,17 @@ Other targets:
     make eco1-checks      # flat timing, targets, scan shift, four-state and
                           # pin order on the ECO's database
     make eco1-picture     # runs/top_eco1.png, the ECO's new cells highlighted
+    make eco2-source      # ECO 2's patched RTL and bench under build/bbc_top_eco2/src
+    make eco2             # ECO 2 on release 1.1's final top, to GDS
+    make eco2-except      # ECO 2's removed cells and moved flops into [frozen]
+    make eco2-checks      # flat timing, targets, scan shift, four-state, pin
+                          # order and reset lead (with its fault case) on
+                          # ECO 2's database
+    make eco2-grade-checks # flat timing, level targets and reset lead of ECO 2 at the grade
+    make eco2-reset-lead  # the lead that a reset's fall needs over a clock edge
+    make eco2-reset-lead-fault # the same check on release 1.1's top, which must fail
+    make release-top-eco2-1024 # ECO 2's top, release run at the grade
+    make eco2-picture     # runs/top_eco2.png, the ECO's new cells highlighted
 
 Each release's history, sign-off verdicts and own-check figures, the
 hand-off views, the RTL freeze and the known weaknesses are given in the
@@ -171,6 +227,6 @@ hand-off views, the RTL freeze and the known weaknesses are given in the
 - `doc/`: specification, interface specification, review table, integration notes, release notes, pin order and offsets tables
 - `model/`, `rtl/`, `tb/`: bit-accurate reference model, RTL (wrappers, partition, top) and testbenches
 - `tests/cases/`: vectors and the own checks' bad inputs
-- `constraints/`, `flow/`, `eco/`: SDC by level and mode, synthesis settings and Tcl stages, ECO 1's patches
+- `constraints/`, `flow/`, `eco/`: SDC by level and mode, synthesis settings and Tcl stages, the patches of ECO 1 and ECO 2
 - `signoff/`: sign-off configurations, locked limits and the pending list
 - `scripts/`, `runs/`: CI, sign-off driver, own checks and pictures, run records and sign-off figures
