@@ -20,7 +20,11 @@ CI trial
 A clean clone of the same commit ran ``.ci/run`` with an empty HOME at
 nice 15 beside the start of the sign-off run: ``ci: 16 passed, 0 failed``
 in 738 s (20:10:29 to 20:22:47 UTC), ECO 2's bench at 1.0 GHz and at the
-grade (223 s) and the clock check's fault case (240 s) among them.
+grade (223 s) and the clock check's fault case (240 s) among them. After
+the sign-off run was stopped, a clean clone of commit aec120f (this
+record's first commit: the same build inputs, with the reset lead targets
+added to the Makefile) ran ``.ci/run`` alone with an empty HOME: ``ci: 16
+passed, 0 failed`` in 814 s (01:26:42 to 01:40:16 UTC on 2026-12-31).
 
 Steps reached
 =============

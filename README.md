@@ -161,8 +161,10 @@ files against their generator with its bad-input case, and the benches'
 clock check on release 1.1's clock generation, which it must refuse. A
 clean-clone trial of commit 31507a8 with an empty HOME, at nice 15 beside
 the start of run 21 on release 1.3's machine, passed 16 of 16 steps in 738
-s, ECO 2's bench at 1.0 GHz and at the grade among them (run 21). A
-clean-clone trial of commit 0336f1f (release 1.2's record) with an empty
+s, ECO 2's bench at 1.0 GHz and at the grade among them, and one of
+commit aec120f (the same build inputs, with the reset lead targets in the
+Makefile) passed 16 of 16 in 814 s alone on the same machine after run 21
+was stopped (run 21). A clean-clone trial of commit 0336f1f (release 1.2's record) with an empty
 HOME, alone on run 19's machine after its sign-off run, passed 15 of 15
 steps in 478 s, both grade benches passing (run 19); one of b824e2d passed
 15 of 15 in 452 s and one of b9fc9b4 15 of 15 in 542 s (run 18); one of commit 7bd21ab, release 1.1, passed 11 of 11 in 909 s, and one
