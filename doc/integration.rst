@@ -45,15 +45,16 @@ release run), and release 1.0's remain for reference.
 
 Release 1.3, made by ECO 2 on release 1.1's final top, makes ``core_rst_n``
 and ``cfg_rst_n`` take effect at the first clock edge after they fall and
-lets an AXI write take effect only at its handshake edge (section 4; the
-interface specification, sections 4.1 and 6.1). Its ports, pins, outline
-and clock tree are release 1.1's (the ECO's [frozen] check holds them);
-five flops leave the top's scan chains (section 5). Its hand-off files
-stand in ``build/bbc_top_eco2/handoff/``. Release 1.3 is not yet signed
-off: in run 20 its layout passed the sign-off command's whole run at grade
-1024 and failed at 1.0 GHz only the ECO's own goal on moved cells (the
-release notes, section 8.3), so release 1.1's files remain the ones to
-integrate until it is.
+lets an AXI write take effect only at its handshake edge (the interface
+specification, sections 4.1 and 6.1). Its ports, pins, outline and clock
+tree are release 1.1's (the ECO's [frozen] check holds them); five flops
+leave the top's scan chains. Its hand-off files stand in
+``build/bbc_top_eco2/handoff/``. Release 1.3 is not signed off (the release
+notes, section 8.3). The last layout that finished sign-off is release
+1.2's, commit e3ab29d, so the files to integrate are release 1.1's at
+1.0 GHz and release 1.2's at grade 1024, which are release 1.1's layouts.
+These notes describe those files, with the faults that they keep (section
+4), and say where release 1.3 differs (sections 3.1, 4 and 5).
 
 The block also has a speed grade, grade 1024, for stations that sample their
 IFs at 1024 MS/s. It runs the same RTL, and the same layout unless a later
@@ -289,11 +290,12 @@ resets                 ``core_rst_n``, ``cfg_rst_n``,   both   none, asynchronou
                                                                                        synchronizer
 =====================  ===============================  =====  ======================  ===============  ============
 
-A reset path is bounded from its pin to its synchronizer, the clear pins
-of the synchronizers of ``core_rst_n`` and ``cfg_rst_n`` included, and has
-no hold check. From those clears a fall reaches every register of its
-domain within 415 ps (``core_rst_n``) or 388 ps (``cfg_rst_n``) at the slow
-corner (specification, section 5.1). At grade 1024 every window of the table
+A reset path runs from its pin to the first stage of its synchronizer, is
+bounded, and has no hold check. In release 1.3 the bound also covers
+the clear pins of the synchronizers of ``core_rst_n`` and ``cfg_rst_n``,
+and from those clears a fall reaches every register of its domain within
+415 ps (``core_rst_n``) or 388 ps (``cfg_rst_n``) at the slow corner
+(specification, section 5.1). At grade 1024 every window of the table
 is the same, because each is a figure of the ADC or of a neighbouring block
 in ns, and the reset bound is one core period, 0.9765625 ns, in both modes.
 
@@ -352,21 +354,41 @@ on ``s_axi_wdata[7]``.
 
 Every reset port is asynchronous and active low. It passes a two-flop
 synchronizer on its own clock, which then resets its domain synchronously,
-so that clock must run while the reset is asserted. ``core_rst_n`` and
-``cfg_rst_n`` clear their synchronizer at once: their domain, and with it
-every AXI output or ``out_valid`` and ``out_data``, takes the reset at the
-first clock edge that comes at least 415 ps (``core_rst_n``) or 388 ps
-(``cfg_rst_n``) after the pin falls at the block's port, the slow corner's
-figures of the specification, section 5.1, and
-leaves it through the synchronizer as before. The resets may be
+so that clock must run while the reset is asserted. The resets may be
 asserted together or alone and released in any order. At power-up all three
 are asserted with the clocks running, each for at least its minimum length
-below. No port accepts a transfer while the logic behind it is in reset.
-While ``test_mode`` is high the synchronizers hold their domains out of
-reset, and ``cfg_rst_n`` and ``adc_rst_nK`` have no effect. ``core_rst_n``
-still clears the core reset register: hold it high in capture, unless a
-capture of the core domain's reset values is wanted, and in shift, where
-by the logic it reaches no chain but where it has been run only high.
+below. While ``test_mode`` is high the synchronizers hold their domains out
+of reset, so the reset ports have no effect in shift.
+
+Releases 1.1 and 1.2 synchronize a reset's fall as well as its release, and
+keep two faults against the rule that no port accepts a transfer while the
+logic behind it is in reset (interface specification, sections 4.1 and
+6.1). With the pin falling before edge E of its domain's clock, the cfg
+domain takes ``cfg_rst_n`` at cfg_clk edge E + 2 and the core domain takes
+``core_rst_n`` at core_clk edge E + 3. Until then the AXI slave can accept
+a request and give a response, and ``out_valid`` can be high with a beat
+on ``out_data``; at power-up these outputs show the flops' random state for
+the same cycles. And a write whose valid signals fall in the cycle in which
+the write readies are high, as a master's do when it is reset with
+``cfg_rst_n``, still takes effect and is answered. With these files the
+chip must allow for both: the AXI master takes no response and presents no
+request in the 2 cfg_clk cycles after ``cfg_rst_n`` falls; software reads
+GAIN, PHASE and STATUS again after a cfg reset that may have cut a write
+short, since such a write may have loaded; and the formatter takes
+``out_valid`` and ``out_data`` only from the fourth core_clk edge after
+``core_rst_n`` falls, at power-up too.
+
+In release 1.3 ``core_rst_n`` and ``cfg_rst_n`` clear their synchronizer at
+once: their domain, and with it every AXI output or ``out_valid`` and
+``out_data``, takes the reset at the first clock edge that comes at least
+415 ps (``core_rst_n``) or 388 ps (``cfg_rst_n``) after the pin falls at the
+block's port, the slow corner's figures of the specification, section 5.1,
+and leaves it through the synchronizer as before. A write takes effect only
+at its handshake edge. In its test mode ``cfg_rst_n`` and ``adc_rst_nK``
+have no effect, but ``core_rst_n`` still clears the core reset register: hold
+it high in capture, unless a capture of the core domain's reset values is
+wanted, and in shift, where by the logic it reaches no chain but where it
+has been run only high.
 
 The reset domains and the minimum length of each reset, as the specification
 derives them in its section 5.2, are listed in this table. The length in
@@ -408,11 +430,12 @@ reset           seen by the other domains
 5  Test
 =======
 
-Scan is mux-scan in 24 chains, in one mode, ``shift``. The chains are listed
-in this table with their functional clock tree, their length and the
-polarity at ``scan_out`` after a full load, as the scan shift simulation of
-release 1.3's top found them in run 20 (24 of 24 chains passed, 1,458
-shifts of a 192-bit pattern). An inverted chain delivers the complement of the pattern shifted
+Scan is mux-scan in 24 chains, in one mode, ``shift``. The chains of
+release 1.1's top, which release 1.2 keeps, are listed in this table with
+their functional clock tree, their length and the polarity at ``scan_out``
+after a full load, as the scan shift simulation found them on release
+1.1's top (run 14, 24 of 24 chains passed; the partition's chains as in
+run 12). An inverted chain delivers the complement of the pattern shifted
 in.
 
 ================  ===================  ==========  ===========  =========
@@ -422,12 +445,15 @@ chains            where                tree        length       polarity
 5K + 1 .. 5K + 3  partition K          core_clk    930          true
 5K + 4            partition K          adc_clkK    154          true
 20, 22            top                  core_clk    1,253        inverted
-21                top                  core_clk    1,258        true
-23                top                  cfg_clk     276          true
+21                top                  core_clk    1,261        inverted
+23                top                  cfg_clk     278          true
 ================  ===================  ==========  ===========  =========
 
-A load of the longest chain takes 1,258 x 10 ns = 12.58 us. The test ports
-and what the chip must hold in each mode are listed in this table.
+A load of the longest chain takes 1,261 x 10 ns = 12.61 us. In release 1.3
+the five flops with an asynchronous clear leave the chains: chain 21 holds
+1,258 flops and is true at ``scan_out`` and chain 23 holds 276 (run 20, 24
+of 24 chains passed, 1,458 shifts of a 192-bit pattern). The test ports and
+what the chip must hold in each mode are listed in this table.
 
 =============  ==========================================  =============================================
 port           functional mode                             shift
@@ -643,6 +669,11 @@ grade 1024 margins                       signed off (run 19); the thinnest margi
                                          and +12.1 ps (top, ``scan_out[4]``), hold +5.6 ps
                                          (top, shift, FF); power and drop at the grade rest
                                          on the same assumed SRAM power
+reset assertion and withdrawn writes     faults of releases 1.1 and 1.2 (section 4): a         20
+                                         domain takes a reset's fall 2 (cfg) or 3 (core)
+                                         edges late, and a write withdrawn in its ready
+                                         cycle is loaded; release 1.3 mends both and is not
+                                         signed off (release notes, section 8.3)
 =======================================  ====================================================  ==========
 
 

@@ -25,6 +25,14 @@ depend on the rate are given for both.
 Bit 0 of every bus is its least significant bit, and every sample and
 coefficient is two's complement.
 
+This document gives the rules of release 1.3, which is not signed off
+(Plankton-BBC release notes, section 8). Releases 1.0 to 1.2, whose files
+the Plankton-BBC integration notes name for integration, differ from them
+in three places, each stated where it applies: the reset paths of section
+2.3, the write handshake of section 4.1 and the port behaviour in reset of
+section 6.1. Every other rule holds for all four releases, with the
+register widths of section 4.2.
+
 
 2  Ports
 ========
@@ -218,8 +226,11 @@ clock. Every path from a reset pin to its synchronizer, including the
 asynchronous clear pins of the synchronizers of ``core_rst_n`` and
 ``cfg_rst_n``, is bounded to 1.0 ns inside the block, or 0.9765625 ns at
 grade 1024. A fall of ``core_rst_n`` or ``cfg_rst_n`` reaches every register
-of its domain within the lead of the specification, section 5.1. In shift mode every port is referenced to the mean arrival of
-scan_clk at the block's registers (reference S).
+of its domain within the lead of the specification, section 5.1. In
+releases 1.0 to 1.2 the synchronizers have no clear, and each reset path
+ends at the first stage of its synchronizer. In shift
+mode every port is referenced to the mean arrival of scan_clk at the
+block's registers (reference S).
 
 The reference codes of section 2.1 are listed in this table.
 
@@ -320,7 +331,10 @@ high. They stand for one cycle. A write takes effect only at its handshake
 edge, a rising edge at which both valid signals and both readies are high;
 the readies fall after their cycle either way, so a write whose valid
 signals fall before that edge (which AXI allows only at the master's reset)
-has no effect and gets no response. The read and
+has no effect and gets no response. In releases 1.0 to 1.2 the write is
+committed at the edge that ends the readies' cycle whether or not the valid
+signals are still high there, so a write whose valid signals fall in that
+cycle takes effect and is answered. The read and
 the write channels are independent, so the order of a B response and an R
 response is free. The response codes are OKAY (00) and SLVERR (10).
 
@@ -594,6 +608,19 @@ asserted, because every flop but the synchronizers' resets synchronously.
 What each port shows during each reset and after its release is listed in
 this table.
 The minimum length of each reset is given in the specification, section 5.2.
+
+Releases 1.0 to 1.2 have no flop with an asynchronous clear. They
+synchronize the fall as well as the release, so a domain takes its reset
+later and its ports run on as out of reset until then. With the pin
+falling before edge E of the domain's clock, the cfg domain's outputs
+reach their reset values at edge E + 2 and the core domain's at E + 3. At edges E and E + 1 an AXI request can still be
+accepted and a response still given, and up to edge E + 2 ``out_valid`` can
+be high and ``out_data`` carries beats. A write whose valid signals fall
+with ``cfg_rst_n`` in its ready cycle still takes effect (section 4.1),
+and its response can rise before the slave takes the reset. At power-up,
+with every reset asserted before the first clock edge, ``out_data`` and the
+AXI valid outputs show the flops' random state for the same 3 to 4 cycles.
+The table gives the state from those edges on.
 
 .. list-table::
    :header-rows: 1

@@ -517,6 +517,27 @@ Nothing records that a histogram count clipped or how many intervals a
 finished integration had (Plankton-BBC interface specification, section
 5).
 
+Releases 1.0 to 1.2 keep two faults against the requirement that no port
+accepts a transfer while the logic behind it is in reset, which release 1.3
+mends (section 8) and which stay in the files to integrate until release
+1.3 is signed off:
+
+* The fall of ``core_rst_n`` and ``cfg_rst_n`` passes the two-flop
+  synchronizer, which has no clear, so the cfg domain takes it at the third
+  cfg_clk edge after the fall and the core domain, behind ``core_reset_n``,
+  at the fourth core_clk edge. Until then the AXI slave accepts requests and gives responses, and
+  ``out_valid`` and ``out_data`` carry beats; at power-up the same outputs
+  show the flops' random state for those cycles.
+* ``axi_regs`` commits a write at the edge that ends the cycle in which the
+  write readies are high, without checking that both valid signals are
+  still high, so a write that a master withdraws with its own reset is
+  loaded and answered.
+
+The bench cases of each are given in the record of ECO 2 (run 20), where
+they fail on release 1.1's RTL and pass on release 1.3's. What the chip
+must allow for with these files is given in the Plankton-BBC integration
+notes, section 4.
+
 
 7  Release 1.2 (speed grade 1024)
 =================================

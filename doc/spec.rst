@@ -34,6 +34,14 @@ The block is built in ASAP7 at 1.0 GHz as two levels. The partition
 SRAMs (``fakeregfile_64x64`` behind the wrapper ``hist_ram``) and the logic
 common to all channels. The operating modes are ``func`` and ``shift``.
 
+This specification describes release 1.3, which is not signed off
+(Plankton-BBC release notes, section 8). Releases 1.0 to 1.2, whose files
+the Plankton-BBC integration notes name for integration, differ in the
+reset synchronizers of ``core_rst_n`` and ``cfg_rst_n`` and in the AXI
+write commit (sections 5.1 and 5.2), in the top's scan chains (section 7)
+and in the testbench cases of section 11.2; each difference is stated
+there.
+
 The planned sizes are listed in this table.
 
 =============  ==========  ============  ===================================
@@ -796,6 +804,19 @@ the clear are the lead L above. ``adc_rst_nK``, whose
 domain drives no port of the block, keeps a synchronizer without a clear:
 its assertion takes two adc_clk edges, within its minimum length.
 
+In releases 1.0 to 1.2 the synchronizers of ``core_rst_n`` and
+``cfg_rst_n`` have no clear either, and no functional flop has one, so the
+assertion passes both stages as the release does, and the core domain
+waits one edge more for ``core_reset_n``. With the pin falling before edge
+E of the domain's clock, the cfg domain's registers take the reset at edge
+E + 2 and the core domain's at E + 3, and until then the domain and its
+ports run on as out of reset. ``axi_regs`` there commits a write at the
+edge that ends the cycle in which ``write_ready`` is high, without checking
+that ``s_axi_awvalid`` and ``s_axi_wvalid`` are still high at that edge.
+The port behaviour that follows is given in the interface specification,
+sections 4.1 and 6.1. There the only path from each pin ends at the first
+stage of its synchronizer, which the same constraint bounds.
+
 5.2  Minimum reset length
 -------------------------
 
@@ -835,6 +856,9 @@ grade 1024 the ADC and core clocks again share one frequency, and the
 minimums are 8 x 0.9765625 = 7.8125 ns for ``adc_rst_nK``,
 64 x 0.9765625 = 62.5 ns for ``core_rst_n`` and 4 x 1.953125 = 7.8125 ns
 for ``cfg_rst_n``.
+In releases 1.0 to 1.2 the chain of ``cfg_rst_n`` is sampling 1,
+two-flop synchronizer 2 and AXI slave and registers cleared 1, which sets
+its minimum of 4.
 The release of ``cfg_rst_n`` passes the two stages of its synchronizer, so
 the slave stays in reset for at least two cfg_clk edges after the pin rises, and a
 request presented in the first cycle after the release waits. The
@@ -968,6 +992,11 @@ top             1       cfg_clk     [23]                 276
 total           24
 ==============  ======  ==========  ===================  ===================
 
+The top's lengths are release 1.3's. In release 1.0 chains 20 to 22 hold
+1,253 flops each and chain 23 holds 270; ECO 1's wider INTEGRATION makes
+chain 21 1,261 and chain 23 278 in releases 1.1 and 1.2. In releases 1.0 to
+1.2 every functional flop of the top is a scan flop.
+
 The partition's lengths are those of its first placement, 3,873 flops in all.
 A load of the longest partition chain takes 930 x 10 ns = 9.3 us of shift.
 
@@ -976,15 +1005,16 @@ functional clock through the six clock muxes, and the reset synchronizers
 hold their domains out of reset. No chain ends on
 a synchronizer's first stage.
 
-The top's five flops with an asynchronous clear (section 5.1) are not scan
-flops and lie in no chain. Chain 23 ends on the register of
+In release 1.3 the top's five flops with an asynchronous clear (section
+5.1) are not scan flops and lie in no chain. Chain 23 ends on the register of
 ``s_axi_rdata[23]``. In test mode
 the cfg synchronizer's output is held high and ``cfg_rst_n`` has no effect.
 ``core_rst_n`` still clears the core reset register at once, so it is
 held high in capture unless a capture of the core domain's reset values is
 wanted. In shift every scan flop takes its scan input, so by the logic the
 pin does not reach the chains; the gate-level shift runs hold it high and
-have not run it low.
+have not run it low. In releases 1.0 to 1.2 the synchronizers hold both
+domains out of reset in test mode, and no reset pin has an effect there.
 
 In shift both trees of a partition carry scan_clk, so the FIFO's paths from
 the ADC tree to the core tree become hold paths. The flow's SDC leaves
@@ -1298,6 +1328,13 @@ axi          collisions on one address, LO/HI latch, unmapped and read-only
 Every run also checks, from time 0, that ``out_valid``, ``out_data`` and
 every AXI output are at their reset values from the first edge of their
 clock, with the reset pins falling at 0.1 ns before any clock edge.
+
+The table is the bench of release 1.3. The bench of releases 1.0 to 1.2
+(tb/) has the same runs without the cases of the reset pins' falls, of the
+withdrawn writes and of the reset values from time 0; those cases are
+eco/eco2/tb.patch, which ECO 2's build applies to a copy of the bench.
+The cases of the falls and of the withdrawn writes fail on the RTL of
+releases 1.1 and 1.2 (run 20); the checks from time 0 pass on it.
 
 11.3  Review findings
 ---------------------

@@ -11,11 +11,14 @@ eight 64x64 two-port SRAMs, and the AXI4-Lite registers. The modes are
 bits) run at 1.0 GHz. Release 1.2 (commit e3ab29d) adds the speed grade
 1024 at 1.024 GHz on release 1.1's layouts, with the benches' clocks
 mended. All three are signed off: release 1.2's clean `make signoff`
-(run 19) gave SIGNOFF PASS at all five configurations. Release 1.3 (ECO 2
-on release 1.1's top) makes `core_rst_n` and `cfg_rst_n` take effect at
-the first clock edge after they fall and an AXI write take effect only at
-its handshake edge, at 1.0 GHz and at grade 1024. Release 1.3 is not yet
-signed off (see Closed and open).
+(run 19) gave SIGNOFF PASS at all five configurations. Release 1.2,
+commit e3ab29d, is the last layout that finished sign-off, so the files to
+integrate are release 1.1's at 1.0 GHz and release 1.2's at grade 1024
+(release 1.1's layouts). They keep two faults: `cfg_rst_n` takes effect
+only at the third cfg_clk edge after it falls and `core_rst_n` at the
+fourth core_clk edge, and an AXI write withdrawn in its ready cycle is
+still loaded. Release 1.3 (ECO 2 on release 1.1's top) mends both, at
+1.0 GHz and at grade 1024, and is not signed off (see Closed and open).
 
 ![bbc_top of run 12: the four partitions in a row, each channel's output slice straight down over its own partition on M7, the SRAM pairs and the top's logic in the north region, the port strip under the partitions](runs/top_routed.png)
 
