@@ -349,8 +349,10 @@ ECO2 := build/bbc_top_eco2
 eco2-source:
 	$(MAKE) -C flow -f eco2.mk source
 
+# ECO 2's patched sources and their synthesis (the sign-off's files.synth),
+# then the ECO's rounds on release 1.1's final top, to GDS and netlist
 eco2:
-	$(MAKE) -C flow -f eco2.mk final netlist
+	$(MAKE) -C flow -f eco2.mk synth final netlist
 
 # The cells that the ECO removed and the flops that it replaced, from its
 # record, into the [frozen] table's except list; a replaced flop is listed

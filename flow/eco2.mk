@@ -2,7 +2,11 @@
 # eco2.mk : ECO 2 of the top, on release 1.1's final database
 # ==============================================================================
 #
-#   make -C flow -f eco2.mk final netlist
+#   make -C flow -f eco2.mk synth final netlist
+#
+# The rounds, GDS, netlist and parasitics read release 1.1's files alone;
+# the patched sources and their synthesis are what the ECO's sign-off reads
+# (its RTL, bench and files.synth), so synth comes first.
 #
 # ECO 2 makes each reset pin clear its domain's reset at once and lets a
 # write take effect only at its handshake edge. Release 1.1's database,

@@ -8,8 +8,9 @@
 # (step_bg, with its output in build/logs/steps/) as soon as what it reads
 # exists:
 #
-#   - the top's synthesis and ECO 1's synthesis beside the partition's
-#     layout stages, which need neither;
+#   - the top's synthesis and the patched sources and synthesis of ECO 1
+#     and ECO 2 beside the partition's layout stages, which need none of
+#     them;
 #   - the partition's sign-off at both grades beside the top's layout, and
 #     the partition's paths at the grade after its grade run;
 #   - ECO 1's rounds as soon as the top's final database and parasitics
@@ -35,13 +36,15 @@ THREADS=${THREADS:-8}
 source scripts/steps.sh
 
 # the partition's synthesis, then the partition's layout beside the top's
-# synthesis and ECO 1's patched synthesis, which read only RTL (the
-# partition's synthesis first, so that the two never write the same source
-# checksum at once). ECO 1's cones read the partition's timing view as well,
-# so make eco1 builds them after the top's layout.
+# synthesis and the patched sources and synthesis of ECO 1 and ECO 2, which
+# read only RTL (the partition's synthesis first, and the three others one
+# after another, so that no two write the same source checksum at once).
+# ECO 2's sign-off reads its patched RTL, bench and synthesis, which its
+# rounds do not need. ECO 1's cones read the partition's timing view as
+# well, so make eco1 builds them after the top's layout.
 step "flow/bbc_channel_synth" make -C flow LEVEL=bbc_channel synth
-step_bg "flow/bbc_top_synth+eco1_synth" \
-  bash -c 'make -C flow LEVEL=bbc_top synth && make -C flow -f eco1.mk synth'
+step_bg "flow/bbc_top_synth+eco_synth" \
+  bash -c 'make -C flow LEVEL=bbc_top synth && make -C flow -f eco1.mk synth && make -C flow -f eco2.mk synth'
 step "flow/bbc_channel" make -C flow LEVEL=bbc_channel finish views netlist handoff
 wait_group
 

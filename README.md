@@ -212,7 +212,8 @@ Other targets:
                           # pin order on the ECO's database
     make eco1-picture     # runs/top_eco1.png, the ECO's new cells highlighted
     make eco2-source      # ECO 2's patched RTL and bench under build/bbc_top_eco2/src
-    make eco2             # ECO 2 on release 1.1's final top, to GDS
+    make eco2             # ECO 2's patched sources and synthesis, and ECO 2
+                          # on release 1.1's final top, to GDS
     make eco2-except      # ECO 2's removed cells and moved flops into [frozen]
     make eco2-checks      # flat timing, targets, scan shift, four-state, pin
                           # order and reset lead (with its fault case) on
