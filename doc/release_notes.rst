@@ -44,8 +44,8 @@ release  commit                      run    state
                                             ``bbc_channel_1024``, ``bbc_top``,
                                             ``bbc_top_eco1`` and ``bbc_top_1024``
                                             (section 7)
-1.3      31507a8 (build inputs)      20     not signed off: PASS at
-                                            ``bbc_top_eco2_1024`` (whole
+1.3      81b12ce (build inputs)      20,    not signed off: PASS at
+                                     22     ``bbc_top_eco2_1024`` (whole
                                             run); ``bbc_top_eco2`` failed
                                             its own goal ``cells_moved``
                                             only (section 8.3)
@@ -747,10 +747,16 @@ d8c4ea54..., release 1.0's top final.odb 14c9839e..., release 1.1's top
 final.odb dd2fbadb...). ECO 2's stages (``make eco2``) ran there from
 commit d333200's files; commit 31507a8 adds the reset lead check's
 clear-to-output setting and the ``cells_moved`` goal of 3 and changes no
-stage. A clean ``make signoff`` of commit 31507a8 (run 21) was started on
-a new machine, rebuilt the partition and the tops of releases 1.0 and 1.1
-byte for byte equal to run 14's, and was stopped in ECO 2's stages, so no
-clean run has built ECO 2.
+stage. Commit 81b12ce makes ``make signoff`` and ``make eco2`` build ECO
+2's patched sources and their synthesis, which the ECO's sign-off reads
+as RTL, bench and ``files.synth`` and which the rounds do not need; the
+stages that build the databases are unchanged. Clean ``make signoff``
+runs of commit 31507a8 (run 21) and commit 81b12ce (run 22) were started
+on a new machine, rebuilt the partition and the tops of releases 1.0 and
+1.1 byte for byte equal to run 14's, and were stopped in ECO 2's stages,
+so no clean run has built ECO 2's layout. Run 22 built ECO 2's patched
+sources and synthesis in a clean clone, with the same synthesized netlist
+as its clean ``make signoff``.
 
 8.3  Sign-off
 -------------
@@ -773,9 +779,14 @@ maximum of 3, with that reason in signoff/bbc_top_eco2.toml (commit
 configurations: timing (setup, hold, slew and capacitance in both modes at
 SS, TT and FF), crossings, equivalence, structure, frozen, gate-level runs,
 mutants, coverage, power, drop, DRC on the sampled windows, LVS and
-routing. Still to run: the whole run of ``bbc_top_eco2`` with the goal of
-3, the ``--release`` runs of both configurations, and a clean ``make
-signoff`` with ECO 2's steps.
+routing. On ECO 2's patched sources and synthesis built in a clean clone
+(run 22), ``--only`` runs passed lock, design, bench (21 of 21 runs, 250
+MS/s) and coverage (lines 99.0%, branches 95.4%) of ``bbc_top_eco2`` and
+its size check (31,549 cells), and lock, design and bench of
+``bbc_top_eco2_1024`` (21 of 21 runs, 256 MS/s). Still to run: the whole
+run of ``bbc_top_eco2`` with the goal of 3, the ``--release`` runs of
+both configurations, and a clean ``make signoff`` with ECO 2's steps to
+its end.
 
 8.4  ECO figures
 ----------------

@@ -65,7 +65,7 @@ running and are not counted: ECO 1's sign-off, the top's release run at
 the grade, ECO 1's views and release 1.0's hand-off, ECO 1's own checks,
 and ECO 2's stages (``make eco2``, in its round).
 
-The partition's sign-off runs found no ``../shared/lock`` beside the
+The partition's sign-off runs found no lock folder beside the
 clone's folder, so their lock check reported nothing to compare (not
 applicable). The lock was placed beside the clone before the top's run,
 ``signoff lock`` passed (46 locked files, 0 pending rows not on the list),

@@ -159,4 +159,13 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
                    2's round; databases
                    equal to run 14's; CI
                    trial 16 of 16
+22    both         ECO 2's sign-off inputs                                                             22_clean_eco2_sources.rst
+                   from a clean clone
+                   (lock, design, bench,
+                   coverage, size pass);
+                   clean make signoff of
+                   81b12ce, stopped in ECO
+                   2's rounds; databases
+                   equal to run 14's; CI
+                   trial 16 of 16
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================

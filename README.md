@@ -98,7 +98,8 @@ in the partition, and 156.17 mW and 1.18% (VDD) / 1.10% (VSS) in the top
 1.18%).
 
 Release 1.3 (ECO 2 on release 1.1's top; its build inputs are those of
-commit 31507a8) is open. Its figures come from run 20, which built it in
+commit 81b12ce, whose stages build the same databases as 31507a8's) is
+open. Its figures come from run 20, which built it in
 the working tree from commit d333200's files on a build folder whose
 databases of releases 1.0 and 1.1 equal run 14's, and ran the sign-off
 command's whole runs with `--record`:
@@ -112,13 +113,21 @@ flops whose new cell, DFFASRHQNx1, is one site wider than the scan flop it
 replaces. The goal is now 3 (commit 31507a8), and no whole run has judged
 it yet. Still to run for release 1.3: the whole run of `bbc_top_eco2` with
 that goal, the release runs of both configurations, and a clean `make
-signoff` that holds ECO 2's steps. Run 21, that clean run of commit
-31507a8, started on this release's machine, rebuilt the partition and
-the tops of releases 1.0 and 1.1 byte for byte equal to run 14's, passed
-every step that ended (among them SIGNOFF PASS at `bbc_channel`,
-`bbc_channel_1024` and `bbc_top`), and was stopped in ECO 2's stages,
-since this machine runs the chain about twice as slowly as run 19's and
-the whole run takes about seven hours. Run 20's figures of ECO 2:
+signoff` that holds ECO 2's steps. `make signoff` and `make eco2` build
+ECO 2's patched sources and synthesis, which its sign-off reads as RTL,
+bench and `files.synth`. From a clean clone of commit 81b12ce (run 22)
+the sign-off items of ECO 2 that read them and no layout pass: lock,
+design, bench (21 of 21 runs) and coverage (99.0% / 95.4%) of
+`bbc_top_eco2`, its size (31,549 cells), and lock, design and bench of
+`bbc_top_eco2_1024` (256 MS/s). The items that read ECO 2's layout as
+well have not run on a clean build. Runs 21 and 22, clean `make signoff`
+runs of commits 31507a8 and 81b12ce on this release's machine, rebuilt
+the partition and the tops of releases 1.0 and 1.1 byte for byte equal
+to run 14's, passed every step that ended (among them SIGNOFF PASS at
+`bbc_channel`, `bbc_channel_1024` and `bbc_top`), and were stopped in
+ECO 2's stages, since this machine takes 5 h 21 min to reach release
+1.1's final top (run 22) and the whole run about seven hours. Run 20's
+figures of ECO 2:
 
 | item | 1.0 GHz | grade 1024 |
 |---|---|---|
@@ -162,6 +171,8 @@ lock, design and bench on the patched RTL, ECO 2's at 1.0 GHz and at grade
 grade 1024 configurations (every run passes at 0.9765625 ns), the grade
 files against their generator with its bad-input case, and the benches'
 clock check on release 1.1's clock generation, which it must refuse. A
+clean-clone trial of commit 81b12ce with an empty HOME, at nice 19 beside
+run 22's sign-off run, passed 16 of 16 steps in 1,098 s (run 22). A
 clean-clone trial of commit 31507a8 with an empty HOME, at nice 15 beside
 the start of run 21 on release 1.3's machine, passed 16 of 16 steps in 738
 s, ECO 2's bench at 1.0 GHz and at the grade among them, and one of
@@ -176,7 +187,9 @@ of commit b53c2e1, release 1.0's build and checks, 10 of 10 in 830 s.
 Other targets:
 
     make signoff          # both levels of release 1.0 to GDS, then ECO 1 on
-                          # its top and ECO 2 on ECO 1's; the sign-off
+                          # its top and ECO 2 on ECO 1's (the ECOs' patched
+                          # sources and synthesis beside the partition's
+                          # layout); the sign-off
                           # command at each and at grade 1024 (the
                           # partition's whole and release runs, the tops'
                           # release runs), flat timing, level
