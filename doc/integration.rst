@@ -49,12 +49,13 @@ lets an AXI write take effect only at its handshake edge (the interface
 specification, sections 4.1 and 6.1). Its ports, pins, outline and clock
 tree are release 1.1's (the ECO's [frozen] check holds them); five flops
 leave the top's scan chains. Its hand-off files stand in
-``build/bbc_top_eco2/handoff/``. Release 1.3 is not signed off (the release
-notes, section 8.3). The last layout that finished sign-off is release
-1.2's, commit e3ab29d, so the files to integrate are release 1.1's at
-1.0 GHz and release 1.2's at grade 1024, which are release 1.1's layouts.
-These notes describe those files, with the faults that they keep (section
-4), and say where release 1.3 differs (sections 3.1, 4 and 5).
+``build/bbc_top_eco2/handoff/``, with the SDC of both rates. Release 1.3
+is commit 81b12ce, signed off at 1.0 GHz and at grade 1024 by one clean
+``make signoff`` (runs 22 and 23: ``SIGNOFF PASS bbc_top_eco2: 31
+passed`` and, in its release run, ``SIGNOFF PASS bbc_top_eco2_1024: 31
+passed``; the release notes, section 8). Its files are the ones to
+integrate, at both rates. Sections 4 and 5 give its resets and scan
+chains and say where releases 1.1 and 1.2 differ.
 
 The block also has a speed grade, grade 1024, for stations that sample their
 IFs at 1024 MS/s. It runs the same RTL, and the same layout unless a later
@@ -68,7 +69,8 @@ at both rates. The grade's constraints are listed in section 1.2. Release
 off at both levels with release 1.1's layouts (run 19: ``SIGNOFF PASS
 bbc_channel_1024: 29 passed`` and ``SIGNOFF PASS bbc_top_1024: 31
 passed``), once the testbench's clocks were mended to run at any period
-(run 18). At the grade the partition draws 20.76 mW with 0.42% of static
+(run 18). Release 1.3 carries the grade on its own top (run 23: setup
++12.3 ps at SS, hold +6.5 ps at FF). At the grade the partition draws 20.76 mW with 0.42% of static
 drop and the top 156.17 mW with 1.18% (VDD) and 1.10% (VSS), on the same
 assumed SRAM power as at 1.0 GHz (run 18, the same in run 19). Every other
 power and drop figure in these notes is at 1.0 GHz.
@@ -138,13 +140,15 @@ rate        release      level        hand-off SDC
 1.0 GHz     1.0          bbc_top      build/bbc_top/handoff/bbc_top.MODE.sdc
 1.0 GHz     1.1 (ECO 1)  bbc_top      build/bbc_top_eco1/handoff/bbc_top.MODE.sdc
 grade 1024  1.2          bbc_top      build/bbc_top_eco1/handoff/bbc_top_1024.MODE.sdc
-1.0 GHz     1.0 and 1.1  bbc_channel  build/bbc_channel/handoff/bbc_channel.MODE.sdc
-grade 1024  1.2          bbc_channel  build/bbc_channel/handoff/bbc_channel_1024.MODE.sdc
+1.0 GHz     1.3 (ECO 2)  bbc_top      build/bbc_top_eco2/handoff/bbc_top.MODE.sdc
+grade 1024  1.3 (ECO 2)  bbc_top      build/bbc_top_eco2/handoff/bbc_top_1024.MODE.sdc
+1.0 GHz     1.0 to 1.3   bbc_channel  build/bbc_channel/handoff/bbc_channel.MODE.sdc
+grade 1024  1.2, 1.3     bbc_channel  build/bbc_channel/handoff/bbc_channel_1024.MODE.sdc
 ==========  ===========  ===========  =====================================================
 
-Release 1.0 has no files of grade 1024, so a part of the grade is integrated
-with release 1.1's top, which release 1.2 signs off at the grade; the
-layout, LEF, GDS and netlist are release 1.1's.
+Release 1.0 has no files of grade 1024. A part of the grade is integrated
+with release 1.3's top, whose layout, LEF, GDS and netlist are the same at
+both rates.
 
 
 2  Clocks
@@ -360,6 +364,18 @@ are asserted with the clocks running, each for at least its minimum length
 below. While ``test_mode`` is high the synchronizers hold their domains out
 of reset, so the reset ports have no effect in shift.
 
+``core_rst_n`` and ``cfg_rst_n`` clear their synchronizer at once. Their
+domain, and with it every AXI output or ``out_valid`` and ``out_data``,
+takes the reset at the first clock edge that comes at least
+415 ps (``core_rst_n``) or 388 ps (``cfg_rst_n``) after the pin falls at the
+block's port, the slow corner's figures of the specification, section 5.1,
+and leaves it through the synchronizer as before. A write takes effect only
+at its handshake edge. In its test mode ``cfg_rst_n`` and ``adc_rst_nK``
+have no effect, but ``core_rst_n`` still clears the core reset register: hold
+it high in capture, unless a capture of the core domain's reset values is
+wanted, and in shift, where by the logic it reaches no chain but where it
+has been run only high.
+
 Releases 1.1 and 1.2 synchronize a reset's fall as well as its release, and
 keep two faults against the rule that no port accepts a transfer while the
 logic behind it is in reset (interface specification, sections 4.1 and
@@ -370,25 +386,14 @@ a request and give a response, and ``out_valid`` can be high with a beat
 on ``out_data``; at power-up these outputs show the flops' random state for
 the same cycles. And a write whose valid signals fall in the cycle in which
 the write readies are high, as a master's do when it is reset with
-``cfg_rst_n``, still takes effect and is answered. With these files the
-chip must allow for both: the AXI master takes no response and presents no
-request in the 2 cfg_clk cycles after ``cfg_rst_n`` falls; software reads
+``cfg_rst_n``, still takes effect and is answered. A chip built with
+those files would have to allow for both: the AXI master takes no response
+and presents no request in the 2 cfg_clk cycles after ``cfg_rst_n`` falls;
+software reads
 GAIN, PHASE and STATUS again after a cfg reset that may have cut a write
 short, since such a write may have loaded; and the formatter takes
 ``out_valid`` and ``out_data`` only from the fourth core_clk edge after
 ``core_rst_n`` falls, at power-up too.
-
-In release 1.3 ``core_rst_n`` and ``cfg_rst_n`` clear their synchronizer at
-once: their domain, and with it every AXI output or ``out_valid`` and
-``out_data``, takes the reset at the first clock edge that comes at least
-415 ps (``core_rst_n``) or 388 ps (``cfg_rst_n``) after the pin falls at the
-block's port, the slow corner's figures of the specification, section 5.1,
-and leaves it through the synchronizer as before. A write takes effect only
-at its handshake edge. In its test mode ``cfg_rst_n`` and ``adc_rst_nK``
-have no effect, but ``core_rst_n`` still clears the core reset register: hold
-it high in capture, unless a capture of the core domain's reset values is
-wanted, and in shift, where by the logic it reaches no chain but where it
-has been run only high.
 
 The reset domains and the minimum length of each reset, as the specification
 derives them in its section 5.2, are listed in this table. The length in
@@ -431,12 +436,11 @@ reset           seen by the other domains
 =======
 
 Scan is mux-scan in 24 chains, in one mode, ``shift``. The chains of
-release 1.1's top, which release 1.2 keeps, are listed in this table with
-their functional clock tree, their length and the polarity at ``scan_out``
-after a full load, as the scan shift simulation found them on release
-1.1's top (run 14, 24 of 24 chains passed; the partition's chains as in
-run 12). An inverted chain delivers the complement of the pattern shifted
-in.
+release 1.3's top are listed in this table with their functional clock
+tree, their length and the polarity at ``scan_out`` after a full load, as
+the scan shift simulation found them on that top (run 23, 24 of 24 chains
+passed, 1,458 shifts of a 192-bit pattern). An inverted chain delivers the
+complement of the pattern shifted in.
 
 ================  ===================  ==========  ===========  =========
 chains            where                tree        length       polarity
@@ -445,14 +449,14 @@ chains            where                tree        length       polarity
 5K + 1 .. 5K + 3  partition K          core_clk    930          true
 5K + 4            partition K          adc_clkK    154          true
 20, 22            top                  core_clk    1,253        inverted
-21                top                  core_clk    1,261        inverted
-23                top                  cfg_clk     278          true
+21                top                  core_clk    1,258        true
+23                top                  cfg_clk     276          true
 ================  ===================  ==========  ===========  =========
 
-A load of the longest chain takes 1,261 x 10 ns = 12.61 us. In release 1.3
-the five flops with an asynchronous clear leave the chains: chain 21 holds
-1,258 flops and is true at ``scan_out`` and chain 23 holds 276 (run 20, 24
-of 24 chains passed, 1,458 shifts of a 192-bit pattern). The test ports and
+A load of the longest chain takes 1,258 x 10 ns = 12.58 us. The five flops
+with an asynchronous clear are in no chain. In releases 1.1 and 1.2 they
+are scan flops, so chain 21 holds 1,261 flops and is inverted and chain 23
+holds 278 (run 14). The test ports and
 what the chip must hold in each mode are listed in this table.
 
 =============  ==========================================  =============================================
@@ -664,16 +668,17 @@ flat shift hold                          +11.1 ps at FF, from                   
 SRAM offset at FF                        22 to 42 ps early against 77 to 96 ps at SS;          12
                                          hold buffers cover the rest of the SRAM inputs'
                                          hold
-grade 1024 margins                       signed off (run 19); the thinnest margins are         15, 19
-                                         setup +5.5 ps (partition, ``scan_out[3]``, func)
-                                         and +12.1 ps (top, ``scan_out[4]``), hold +5.6 ps
-                                         (top, shift, FF); power and drop at the grade rest
-                                         on the same assumed SRAM power
-reset assertion and withdrawn writes     faults of releases 1.1 and 1.2 (section 4): a         20
-                                         domain takes a reset's fall 2 (cfg) or 3 (core)
-                                         edges late, and a write withdrawn in its ready
-                                         cycle is loaded; release 1.3 mends both and is not
-                                         signed off (release notes, section 8.3)
+grade 1024 margins                       signed off (runs 19 and 23); the thinnest margins     15, 19,
+                                         are setup +5.5 ps (partition, ``scan_out[3]``,        23
+                                         func) and +12.3 ps (release 1.3's top,
+                                         ``scan_out[4]``), hold +6.5 ps (top, shift, FF);
+                                         power and drop at the grade rest on the same
+                                         assumed SRAM power
+reset assertion                          a fall of ``core_rst_n`` or ``cfg_rst_n`` later       23
+                                         than its lead (415 or 388 ps at SS) before an edge
+                                         is taken by some registers at that edge and by all
+                                         at the next; the five flops that the pins clear are
+                                         in no scan chain (section 5)
 =======================================  ====================================================  ==========
 
 

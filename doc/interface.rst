@@ -25,9 +25,9 @@ depend on the rate are given for both.
 Bit 0 of every bus is its least significant bit, and every sample and
 coefficient is two's complement.
 
-This document gives the rules of release 1.3, which is not signed off
-(Plankton-BBC release notes, section 8). Releases 1.0 to 1.2, whose files
-the Plankton-BBC integration notes name for integration, differ from them
+This document gives the rules of release 1.3, the signed-off release whose
+files the Plankton-BBC integration notes name for integration
+(Plankton-BBC release notes, section 8). Releases 1.0 to 1.2 differ from them
 in three places, each stated where it applies: the reset paths of section
 2.3, the write handshake of section 4.1 and the port behaviour in reset of
 section 6.1. Every other rule holds for all four releases, with the

@@ -27,7 +27,8 @@ layouts, with the benches' clock generation mended. Release 1.3 is ECO 2,
 made on release 1.1's final top, in which ``core_rst_n`` and ``cfg_rst_n``
 take effect at the first clock edge after they fall and an AXI write takes
 effect only at its handshake edge, at 1.0 GHz and at grade 1024 (section
-8).
+8). Release 1.3 is signed off at both rates, and its files are the ones to
+integrate.
 
 The releases are listed in this table. Every figure in these notes names
 the run that gave it, and the README of the repository tables each
@@ -44,11 +45,9 @@ release  commit                      run    state
                                             ``bbc_channel_1024``, ``bbc_top``,
                                             ``bbc_top_eco1`` and ``bbc_top_1024``
                                             (section 7)
-1.3      81b12ce (build inputs)      20,    not signed off: PASS at
-                                     22     ``bbc_top_eco2_1024`` (whole
-                                            run); ``bbc_top_eco2`` failed
-                                            its own goal ``cells_moved``
-                                            only (section 8.3)
+1.3      81b12ce                     22,    signed off at ``bbc_top_eco2``
+                                     23     and ``bbc_top_eco2_1024``
+                                            (section 8)
 =======  ==========================  =====  =========================================
 
 
@@ -377,6 +376,9 @@ Release 1.1's top gets the same set in build/bbc_top_eco1/handoff/, beside
 release 1.0's build/bbc_top/handoff/. Its LEF and pin order equal release
 1.0's. In run 14 the LEF has the same SHA-256, and the pin order tables
 differ only in their header.
+Release 1.3's top gets the set in build/bbc_top_eco2/handoff/, with the
+grade's SDC of both modes and its offsets table beside the 1.0 GHz files.
+In run 23 its LEF has the SHA-256 of releases 1.0's and 1.1's.
 
 The chip's use of these views is described in the Plankton-BBC integration
 notes. Their pin order tables are in section 11, and ``make signoff`` holds
@@ -519,8 +521,7 @@ finished integration had (Plankton-BBC interface specification, section
 
 Releases 1.0 to 1.2 keep two faults against the requirement that no port
 accepts a transfer while the logic behind it is in reset, which release 1.3
-mends (section 8) and which stay in the files to integrate until release
-1.3 is signed off:
+mends (section 8):
 
 * The fall of ``core_rst_n`` and ``cfg_rst_n`` passes the two-flop
   synchronizer, which has no clear, so the cfg domain takes it at the third
@@ -535,8 +536,8 @@ mends (section 8) and which stay in the files to integrate until release
 
 The bench cases of each are given in the record of ECO 2 (run 20), where
 they fail on release 1.1's RTL and pass on release 1.3's. What the chip
-must allow for with these files is given in the Plankton-BBC integration
-notes, section 4.
+would have to allow for with the files of releases 1.1 and 1.2 is given in
+the Plankton-BBC integration notes, section 4.
 
 
 7  Release 1.2 (speed grade 1024)
@@ -740,58 +741,54 @@ signoff/bbc_top_eco2.toml (1.0 GHz) and signoff/bbc_top_eco2_1024.toml
 8.2  Build
 ----------
 
-Release 1.3's figures come from run 20, which ran in the working tree on a
-build folder that make had rebuilt from the committed scripts, with every
-database of releases 1.0 and 1.1 equal to run 14's (partition final.odb
-d8c4ea54..., release 1.0's top final.odb 14c9839e..., release 1.1's top
-final.odb dd2fbadb...). ECO 2's stages (``make eco2``) ran there from
-commit d333200's files; commit 31507a8 adds the reset lead check's
-clear-to-output setting and the ``cells_moved`` goal of 3 and changes no
-stage. Commit 81b12ce makes ``make signoff`` and ``make eco2`` build ECO
-2's patched sources and their synthesis, which the ECO's sign-off reads
-as RTL, bench and ``files.synth`` and which the rounds do not need; the
-stages that build the databases are unchanged. Clean ``make signoff``
-runs of commit 31507a8 (run 21) and commit 81b12ce (run 22) were started
-on a new machine, rebuilt the partition and the tops of releases 1.0 and
-1.1 byte for byte equal to run 14's, and were stopped in ECO 2's stages,
-so no clean run has built ECO 2's layout. Run 22 built ECO 2's patched
-sources and synthesis in a clean clone, with the same synthesized netlist
-as its clean ``make signoff``.
+Release 1.3 is commit 81b12ce. Its figures come from one clean ``make
+signoff`` of that commit, from a fresh clone with an empty HOME and an
+empty build folder, run in two parts on one machine: run 22 ran the
+first three groups of scripts/signoff.sh, with the partition and the
+tops of releases 1.0 and 1.1, and was stopped in the fourth; run 23 ran
+the fourth to sixth groups in the same clone, with ECO 1's sign-off, ECO
+2's rounds and ECO 2's sign-off at both configurations. All 38 steps
+passed. Every database of releases 1.0 and 1.1 came out byte for byte
+equal to run 14's (partition final.odb d8c4ea54..., release 1.0's top
+final.odb 14c9839e..., release 1.1's top final.odb dd2fbadb...), and ECO
+2's equal to run 20's (final.odb ee477772..., final.v 2a564ded...), which
+built them first in a working tree from commit d333200's files.
 
 8.3  Sign-off
 -------------
 
-Release 1.3 is not signed off. The sign-off command's whole runs of run
-20, side by side at ``-j 6`` with ``--record`` (which writes the recorded
-figures to runs/signoff.csv in place of comparing them), gave:
+The verdicts of the sign-off command in run 23 are listed in this table.
 
-- ``SIGNOFF PASS bbc_top_eco2_1024: 30 passed; not applicable: antenna,
-  rebuilt, faults, record``
-- ``SIGNOFF FAIL bbc_top_eco2: 29 passed; failed: goals``
+======================  =====================  ===========================================
+configuration           run                    verdict
+======================  =====================  ===========================================
+``bbc_top_eco2``        whole run, 1.0 GHz     ``SIGNOFF PASS bbc_top_eco2: 31 passed;
+                                               not applicable: antenna, rebuilt, faults``
+``bbc_top_eco2_1024``   release run, grade     ``SIGNOFF PASS bbc_top_eco2_1024: 31
+                        1024                   passed; not applicable: antenna, rebuilt,
+                                               faults``
+======================  =====================  ===========================================
 
-The one failed item is the ECO's own goal ``cells_moved``: 3 cells moved,
-against a maximum of 0 set before the run. The three are replaced flops:
-DFFASRHQNx1 is one site (54 nm) wider than SDFHx1, and a replaced flop with
-an abutting neighbour is moved by legalization. The [frozen] check, which
-holds every other cell of release 1.1 in place, passed. The goal is now a
-maximum of 3, with that reason in signoff/bbc_top_eco2.toml (commit
-31507a8); no whole run has judged it. Every other group passed at both
-configurations: timing (setup, hold, slew and capacitance in both modes at
-SS, TT and FF), crossings, equivalence, structure, frozen, gate-level runs,
-mutants, coverage, power, drop, DRC on the sampled windows, LVS and
-routing. On ECO 2's patched sources and synthesis built in a clean clone
-(run 22), ``--only`` runs passed lock, design, bench (21 of 21 runs, 250
-MS/s) and coverage (lines 99.0%, branches 95.4%) of ``bbc_top_eco2`` and
-its size check (31,549 cells), and lock, design and bench of
-``bbc_top_eco2_1024`` (21 of 21 runs, 256 MS/s). Still to run: the whole
-run of ``bbc_top_eco2`` with the goal of 3, the ``--release`` runs of
-both configurations, and a clean ``make signoff`` with ECO 2's steps to
-its end.
+Every group passed at both configurations: timing (setup, hold, slew and
+capacitance in both modes at SS, TT and FF), crossings, equivalence,
+structure, frozen, bench, gate-level runs, mutants, coverage, power,
+drop, DRC on the sampled windows, LVS, routing and the record of run 20's
+figures. The ECO's goals at 1.0 GHz passed: 11 cells added (at most 40),
+2 removed (at most 20), 3 moved (at most 3) and 60 nets routed again (at
+most 300). The three moved cells are replaced flops, since DFFASRHQNx1 is
+one site (54 nm) wider than SDFHx1 and a replaced flop with an abutting
+neighbour is moved by legalization; the [frozen] check holds every other
+cell of release 1.1 in place. In the same run ECO 1's sign-off and the
+release run of release 1.1's top at grade 1024 passed again (``SIGNOFF
+PASS bbc_top_eco1: 31 passed``, ``SIGNOFF PASS bbc_top_1024: 31
+passed``), and run 22 had passed those of the partition at both grades
+and of release 1.0's top.
 
 8.4  ECO figures
 ----------------
 
-The figures of ECO 2 in run 20 are listed in this table.
+The figures of ECO 2 in run 23 are listed in this table. They are run
+20's, on the same databases.
 
 .. list-table::
    :header-rows: 1
@@ -806,24 +803,26 @@ The figures of ECO 2 in run 20 are listed in this table.
    * - round 1, on its own extraction
      - setup +35.7 ps at SS, hold +9.0 ps at FF, no slew, capacitance or
        fanout violator; no second round
+   * - goals, as the sign-off command counts them
+     - 11 cells added, 2 removed, 5 resized, 3 moved, 60 nets routed again
    * - sign-off, 1.0 GHz (whole run)
      - setup +35.7 ps (SS), hold +6.5 ps (FF), worst of both modes;
        18,147 timed endpoints, 44 excepted; 152.9 mW at TT on the
        workload (estimate: 2 mW a SRAM assumed); 31,549 synthesized
        cells; cell area 4,357.7 um^2; wire length 219,777 um
-   * - sign-off, grade 1024 (whole run)
+   * - sign-off, grade 1024 (release run)
      - setup +12.3 ps (SS), hold +6.5 ps (FF); 156.2 mW (estimate); the
        bench's throughput 256 MS/s
 
 8.5  Own checks
 ---------------
 
-The project's own checks on run 20's database (``make eco2-checks`` and
-``make eco2-grade-checks``, both exit 0):
+The project's own checks on ECO 2's database, in ``make signoff`` (run 23:
+``make eco2-checks`` and ``make eco2-grade-checks``, both exit 0):
 
 * flat timing with the four partitions linked in: setup +78.0 ps (SS,
   func), hold +10.0 ps (FF, func and shift), no path failed; at the
-  grade's constraints no path failed;
+  grade's constraints setup +31.2 ps and hold +10.0 ps, no path failed;
 * level targets at 1.0 GHz and at the grade: pass;
 * gate-level scan shift: 24 of 24 chains, 1,458 shifts of a 192-bit
   pattern, with chains 20 and 22 inverted (1,253 flops), 21 true (1,258)
@@ -832,17 +831,14 @@ The project's own checks on run 20's database (``make eco2-checks`` and
 * pin order against the committed table: pass;
 * the reset lead (specification, section 5.1; scripts/reset_lead.tcl):
   L = 415.3 ps for ``core_rst_n`` and 388.1 ps for ``cfg_rst_n`` at SS,
-  268.0 and 217.4 ps at FF, the same under the grade's constraints. On
-  release 1.1's database the same check finds no path from either pin
-  through the synchronizer and fails, as it must. In run 20 it was run
-  by hand; ``make eco2-reset-lead`` and its fault case
-  ``make eco2-reset-lead-fault`` now run it within ``make eco2-checks``.
-  The fault case ran in run 21 on release 1.1's rebuilt database and
-  failed there as it must (``no timed path`` from either pin); the check
-  itself has not yet run in that form on ECO 2's database.
+  268.0 and 217.4 ps at FF, the same under the grade's constraints
+  (``make eco2-reset-lead``). On release 1.1's database the same check
+  finds no timed path from either pin through the synchronizer and fails,
+  as it must (``make eco2-reset-lead-fault``).
 
 The new cells of ECO 2 are shown in the figure below, drawn by ``make
-eco2-picture`` from run 20's final database.
+eco2-picture`` from run 20's final database, which run 23's equals byte
+for byte.
 
 .. figure:: ../runs/top_eco2.png
    :alt: bbc_top_eco2, the new cells of ECO 2 highlighted

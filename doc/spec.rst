@@ -34,9 +34,9 @@ The block is built in ASAP7 at 1.0 GHz as two levels. The partition
 SRAMs (``fakeregfile_64x64`` behind the wrapper ``hist_ram``) and the logic
 common to all channels. The operating modes are ``func`` and ``shift``.
 
-This specification describes release 1.3, which is not signed off
-(Plankton-BBC release notes, section 8). Releases 1.0 to 1.2, whose files
-the Plankton-BBC integration notes name for integration, differ in the
+This specification describes release 1.3, the signed-off release whose
+files the Plankton-BBC integration notes name for integration
+(Plankton-BBC release notes, section 8). Releases 1.0 to 1.2 differ in the
 reset synchronizers of ``core_rst_n`` and ``cfg_rst_n`` and in the AXI
 write commit (sections 5.1 and 5.2), in the top's scan chains (section 7)
 and in the testbench cases of section 11.2; each difference is stated

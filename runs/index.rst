@@ -168,4 +168,11 @@ run   level        stage reached            WNS (ps)    TNS    hold (ps)  overfl
                    2's rounds; databases
                    equal to run 14's; CI
                    trial 16 of 16
+23    bbc_top      run 22's make signoff    +35.7       0      +10.0                0    4,358         23_release_1_3.rst
+                   to its end: ECO 2
+                   (release 1.3) PASS at
+                   1.0 GHz (whole run) and
+                   at grade 1024 (release
+                   run), databases equal
+                   to run 20's
 ====  ===========  =======================  ==========  =====  =========  ========  ===  ============  =============================
