@@ -140,6 +140,13 @@ The hand-off folder build/bbc_top_eco2/handoff/ holds 19 files in its
 MANIFEST.txt, among them the grade's SDC of both modes and both offsets
 tables. Its LEF has the SHA-256 of releases 1.0's and 1.1's (dba1ef50...).
 
+CI trial
+========
+
+A fresh clone of commit 19300ea (this record's first form, the same build
+inputs as 81b12ce) ran ``.ci/run`` with an empty HOME alone after the
+run: ``ci: 16 passed, 0 failed`` in 836 s (07:44:13 to 07:58:09 UTC).
+
 Time
 ====
 

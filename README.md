@@ -149,6 +149,8 @@ lock, design and bench on the patched RTL, ECO 2's at 1.0 GHz and at grade
 grade 1024 configurations (every run passes at 0.9765625 ns), the grade
 files against their generator with its bad-input case, and the benches'
 clock check on release 1.1's clock generation, which it must refuse. A
+clean-clone trial of commit 19300ea (release 1.3's record) with an empty
+HOME, alone after run 23, passed 16 of 16 steps in 836 s (run 23). A
 clean-clone trial of commit 81b12ce with an empty HOME, at nice 19 beside
 run 22's sign-off run, passed 16 of 16 steps in 1,098 s (run 22). A
 clean-clone trial of commit 31507a8 with an empty HOME, at nice 15 beside
